@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed by reading only, against the requirements, before any
+design work, in three passes: ordinary operation, limits and mode changes, and
+budgets.
+A second reading added cases S1 to S6.
+Each row gives the failing case, its severity, the fix or the reason for none,
+and the testbench run or flow run that covers it.
+The testbench runs are named by their ``+test`` argument.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 7.68 MHz a sample arrives every 10 cycles. With the buffer on one port, FIFO writes wait out a 138-cycle burst and the 8-entry FIFO drops 6 to 9 samples per symbol.
+     - serious
+     - Bursts read on port 1 while the writer uses port 0, always in the other slot.
+     - ``acceptance``: output bit-exact and ``DROP_COUNT`` equal to the model's count
+   * - R2
+     - ``rx_clk`` stops after sample 70 of a symbol. After the restart, capture frames new samples as the rest of the old symbol and adds them into the sums.
+     - serious
+     - The discard is made on the ``clk_dsp`` side on the synchronized ``pm_stop_req``. The writer drains the FIFO, drops the open symbol, counts its samples and waits for ``rx_sof``.
+     - ``acceptance``: stop in mid-symbol, dropped count checked
+   * - R3
+     - With the FIFO empty at pointer 5, ``rst_rx_n`` alone clears the write pointer and the read side delivers 11 stale samples. ``rst_dsp_n`` alone is the mirror case.
+     - serious
+     - Either reset clears both pointer pairs. The write side is reset directly and refuses samples until both sides are out of reset. The read side takes ``rst_rx_n`` through a synchronizer as a synchronous clear and the writer waits for ``rx_sof``.
+     - ``resets`` and ``acceptance``: each reset alone in mid-traffic, output bit-exact
+   * - R4
+     - After a completed stop handshake, ``rst_dsp_n`` alone resets the root gate's enable. The block either stops for good or runs while the radio is off.
+     - serious
+     - The power state is reset only by ``rst_dsp_n`` and ``rst_bus_n`` together.
+     - ``resets``: ``rst_dsp_n`` alone with the radio on and off, handshakes checked
+   * - R5
+     - A command written while the radio is off is held in ``clk_bus``. ``rst_bus_n`` alone clears it and it never takes effect.
+     - serious
+     - Held requests are cleared only by the acknowledge or by the joint reset.
+     - ``bus``: start written while off, ``rst_bus_n`` alone, then the wake and the block checked
+   * - R6
+     - A continuous half-subcarrier term turns each element by half a turn from one subframe to the next, so repetitions cancel.
+     - serious
+     - The half-subcarrier phase is a separate term that is zero at the first sample after each cyclic prefix. The accumulator carries the frequency word only.
+     - ``baseband``: stimulus from the standard's baseband formula, sums grow coherently with ``N_rep``
+   * - R7
+     - The first estimated symbol of a pass is differenced against a stale angle, and the filter takes up to 45 degrees as one step.
+     - serious
+     - The stored angle has a valid flag, cleared by a symbol without a reference and by a gap. The filter is not updated on the first estimated symbol.
+     - ``loop``: ``N_SF`` = 2, ``N_rep`` = 4, correction word checked
+   * - R8
+     - A base-word write lands in mid-burst, so part of a symbol is rotated at each frequency at a split no model can predict.
+     - serious
+     - The rotator loads base plus correction at each burst start. The block configuration is latched at block start.
+     - ``bus``: base-word writes during bursts, output bit-exact
+   * - R9
+     - Some ``addr1`` pins sit on the south edge of both macro types.
+     - minor
+     - The floorplan script takes pin sides from the LEF by query and turns each macro so that its used pins face the logic.
+     - floorplan check in CI, placement congestion map
+   * - R10
+     - The 10% derate on a typical-only SRAM view does not cover ss, where the read data arrive about 0.3 ns later.
+     - minor
+     - The constraints derate the SRAM views late by 2.0 and early by 0.6.
+     - placed timing at ss, paths through SRAM pins listed in the run record
+   * - R11
+     - A fallback FFT fed in bit-reversed order breaks the phase accumulator.
+     - minor
+     - None needed: the fallback is not taken, because the FFT's arithmetic latency fits the budget.
+     - ``workload``: ``loop_cycles`` figure
+   * - S1
+     - A symbol missed in a block's first repetition leaves an earlier block's sum in place, and later repetitions add to it.
+     - serious
+     - Each slot keeps a valid bit per symbol, cleared at block start. A symbol whose bit is clear is overwritten, gives no estimate and streams as zero if never received.
+     - ``acceptance``: stop in a first repetition over an earlier block's data
+   * - S2
+     - The accumulator advances only with burst samples, so after a long gap later repetitions arrive turned against the stored sums.
+     - serious
+     - Open. The block has no time base for the missed samples yet. It is listed as an open item.
+     - not covered
+   * - S3
+     - Capture writes a sample on the edge after it is taken, so the last sample before ``rx_clk`` stops is stranded, and a stranded ``rx_sof`` misframes the next subframe.
+     - serious
+     - The FIFO is written from the pins on the edge that takes the sample. The open symbol is dropped only after the FIFO has drained.
+     - ``acceptance``: stop right after a subframe's last sample
+   * - S4
+     - A reset of ``clk_bus`` alone between a start and the block's first ``rx_sof`` returns the configuration and the base word to their reset values.
+     - serious
+     - The configuration registers and ``BASE_WORD`` are cleared only by the joint reset.
+     - ``bus``: start while off, then ``rst_bus_n`` alone
+   * - S5
+     - A quadrant change in the QPSK decisions reads as a 90-degree phase step of the wrong sign.
+     - serious
+     - The phase step is taken modulo a quarter turn.
+     - ``loop``: channel phase near 45 degrees
+   * - S6
+     - One domain's asynchronous reset changes signals that a running domain samples without a synchronizer.
+     - serious
+     - ``rst_rx_n`` enters ``clk_dsp`` through a synchronizer and acts as a synchronous clear. Handshake bits between ``clk_bus`` and ``clk_dsp`` pass through two-stage synchronizers.
+     - ``resets``: a ``clk_dsp`` reset in every cycle of a start handshake

@@ -1,0 +1,458 @@
+Gaspeite-CRX specification
+==========================
+
+Gaspeite-CRX is the NB-IoT downlink symbol-combining receiver of the modem.
+It takes 12-bit I/Q samples from the digital front end at 1.92 Msps, removes
+the carrier frequency offset ahead of a 128-point FFT, keeps the 12 in-band
+subcarriers and combines up to 2,048 repetitions of each resource element
+before it streams the sums to the NPDSCH decoder.
+The block is one hardened level named ``crx`` in sky130hd with seven OpenRAM
+macros, signed off at 76.8 MHz at the ss corner (1.60 V, 100 C).
+
+This document is the specification that the reference model (``model/``), the
+RTL (``rtl/``) and the testbench (``tb/``) are written from.
+Ports and registers are specified in the interface document.
+
+Data flow
+---------
+
+Samples arrive on ``rx_clk`` and are written into an 8-entry asynchronous FIFO
+on the same edge that samples them.
+The FIFO is drained on ``clk_dsp`` into the sample buffer, which frames symbols
+from ``rx_sof`` and keeps two symbol slots.
+When a symbol is complete, the burst reader sends its 137 or 138 samples down the
+datapath at one sample per cycle.
+The rotator removes the frequency offset and the half-subcarrier shift, the FFT
+drops the cyclic prefix and transforms the last 128 samples, and the combiner
+adds the 12 kept bins into the stored sums of the current subframe slot.
+The estimator compares each new symbol with the stored sums and updates the
+correction word that the rotator loads at the start of the next burst.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - capture
+     - ``crx_capture``
+     - ``rx_clk``
+     - FIFO write control, write pointer, reset hold-off
+   * - FIFO
+     - ``crx_rx_fifo``
+     - ``rx_clk``, ``clk_dsp``
+     - 8 entries of {sof, I, Q} in flip-flops, Gray pointers, two-stage synchronizers
+   * - sample buffer
+     - ``crx_sample_buffer``
+     - ``clk_dsp`` (free-running)
+     - symbol framing, one 512x32 SRAM with two slots of 256 words, burst reader, dropped-sample count
+   * - rotator
+     - ``crx_rotator``
+     - ``clk_dsp`` (datapath gate)
+     - 32-bit phase accumulator, half-subcarrier phase, 16-iteration rotation CORDIC
+   * - FFT
+     - ``crx_fft``
+     - ``clk_dsp`` (datapath gate)
+     - 128-point radix-2 single-path delay feedback, decimation in frequency, delay lines of 64 and 32 words in two 256x32 SRAMs, kept-bin selector
+   * - combiner
+     - ``crx_combiner``
+     - ``clk_dsp`` (combiner gate)
+     - repetition schedule, read-modify-write of sums, symbol valid bits, block exponents, decoder stream, four 512x32 SRAMs
+   * - estimator
+     - ``crx_estimator``
+     - ``clk_dsp`` (datapath gate)
+     - QPSK decisions, correlation, vectoring CORDIC, PI loop filter, loop latency monitor
+   * - registers
+     - ``crx_regs``
+     - ``clk_bus``
+     - AXI4-Lite slave, held configuration and requests, status, interrupt
+   * - wake timer
+     - ``crx_wake_timer``
+     - ``clk_slp``
+     - 32-bit down counter, request and acknowledge with ``clk_bus``
+   * - clock and reset
+     - ``crx_clkrst``
+     - all
+     - root clock gate, unit clock gates, power-manager handshakes, reset synchronizers
+
+The SRAMs, clock gates and synchronizers sit behind wrappers
+(``crx_sram_512x32``, ``crx_sram_256x32``, ``crx_clock_gate``, ``crx_sync``,
+``crx_reset_sync``).
+``FFT_WIDTH`` (``W`` below) is the width of the rotator output and of the FFT
+datapath.
+It is 12 unless the sizing section says otherwise.
+
+Symbol framing
+--------------
+
+A subframe is 1,920 samples in 14 symbols.
+Symbols 0 and 7 are 138 samples long with a cyclic prefix of 10, the others are
+137 samples long with a cyclic prefix of 9.
+The front end sets ``rx_sof`` on the first sample of every subframe.
+
+The sample buffer's writer counts samples from each ``rx_sof``.
+A sample with ``rx_sof`` always starts a new subframe at symbol 0, and a symbol
+left open at that moment is dropped.
+After the last sample of symbol 13 the writer discards every sample until the
+next ``rx_sof``.
+The writer keeps a 16-bit count of the ``rx_sof`` marks it has written
+(``sf_count``), and each burst carries the count of its own subframe as its tag.
+
+Each complete symbol is handed to the burst reader, which reads it from SRAM
+port 1 while the writer fills the other slot through port 0.
+A dropped symbol is one whose samples were written but which was never handed to
+the reader.
+The writer adds the number of its written samples to the dropped-sample count.
+Samples discarded while waiting for ``rx_sof`` are added as well.
+
+The writer enters the waiting state (discarding every sample until the next
+``rx_sof``) in three cases: after reset, after a reset of ``rx_clk`` alone, and
+after a radio stop.
+On a synchronized ``pm_stop_req`` the writer first drains the FIFO and then drops
+the open symbol.
+A sample taken by an ``rx_clk`` edge before ``pm_stop_req`` rises is processed,
+so a symbol whose last sample was taken before the stop is complete.
+
+The writer needs one ``clk_dsp`` cycle per sample and the datapath needs about 360
+cycles per symbol, so ``rx_clk`` may run at up to a quarter of ``clk_dsp``
+(19.2 MHz).
+The testbench uses this rate to shorten its runs.
+
+The reader sends bursts in the order in which the writer completed them.
+
+Rotator
+-------
+
+At the first sample of each burst the rotator loads its frequency word ``F`` as
+the sum of the base word (``BASE_WORD`` register) and the estimator's correction
+word, modulo 2\ :sup:`32`.
+A write to ``BASE_WORD`` or a correction update therefore applies from the first
+burst that starts after it.
+
+For sample ``n`` of a burst (``n`` = 0 for the first sample, cyclic prefix length
+``C``) the rotator forms the phase
+
+``theta(n) = A + n*F + (n - C)*2^24   (mod 2^32)``
+
+where ``A`` is the accumulator value at the start of the burst.
+After the burst, ``A`` has advanced by ``L*F`` for a burst of ``L`` samples.
+The accumulator is cleared by reset only.
+The term ``(n - C)*2^24`` is the half-subcarrier shift of 7.5 kHz, which is zero at
+the first sample after the cyclic prefix of every symbol.
+
+The output is the input turned clockwise by ``theta``, that is
+``y = x * exp(-j*2*pi*theta/2^32)``, computed by a CORDIC in rotation mode on the
+angle ``z = (-theta) mod 2^32``:
+
+1. Input extension: ``x0 = I*4``, ``y0 = Q*4`` as 16-bit signed values.
+2. Quadrant: with ``q = z[31:30]``, rotate by ``q`` quarter turns counter-clockwise
+   (``q`` = 1 gives ``(-y, x)``, 2 gives ``(-x, -y)``, 3 gives ``(y, -x)``), and keep
+   ``r = z[29:0]`` as a non-negative residual angle.
+3. Iterations ``i`` = 0 to 15 on 16-bit signed ``x``, ``y`` and a 32-bit signed
+   residual ``r``: if ``r >= 0``, ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``,
+   ``r' = r - a(i)``; otherwise ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``,
+   ``r' = r + a(i)``.
+   ``a(i) = round(atan(2^-i) * 2^32 / (2*pi))``, rounded to the nearest integer.
+4. Output: ``x >>> (16 - W)`` and ``y >>> (16 - W)`` as ``W``-bit signed values.
+
+The CORDIC gain of 1.6468 and the factor of 4 give an output of 0.4117 times the
+input, so for ``W`` = 12 an output component never exceeds 1,193 in magnitude and
+the FFT below cannot overflow.
+
+FFT
+---
+
+The FFT takes the 128 samples after the cyclic prefix, ``x[m]`` for ``m`` = 0 to 127.
+It has seven radix-2 decimation-in-frequency stages ``s`` = 0 to 6 with spans
+``N(s) = 64 >> s``.
+In each block of ``2*N(s)`` values and for ``i`` = 0 to ``N(s) - 1``, with
+``a = x[i]`` and ``b = x[i + N(s)]``:
+
+``x[i] = half(a + b)``
+
+``x[i + N(s)] = twiddle(half(a - b), k)`` with ``k = i << s``
+
+where ``half(v) = (v + 1) >>> 1`` on each component, and ``twiddle(d, k)`` is the
+complex product of ``d`` with ``c(k) + j*s(k)``, ``c(k) = round(cos(2*pi*k/128) * 2^(W-2))``
+and ``s(k) = round(-sin(2*pi*k/128) * 2^(W-2))`` (nearest integer, half away from
+zero), each component rounded as ``(p + 2^(W-3)) >>> (W-2)``:
+
+``re = (dr*c - di*s + 2^(W-3)) >>> (W-2)``
+
+``im = (dr*s + di*c + 2^(W-3)) >>> (W-2)``
+
+All values are ``W``-bit signed and no result exceeds that range.
+After the seventh stage, position ``p`` holds bin ``bitreverse7(p)``, and the FFT
+delivers the positions in increasing order.
+Only bins 122 to 127 and 0 to 5 are kept.
+They leave at positions 0, 16, 31, 32, 47, 63, 64, 80, 95, 96, 111 and 127, and
+bin 127 is the last.
+The subcarrier index of a kept bin is ``sc = bin - 122`` for bins 122 to 127 and
+``sc = bin + 6`` for bins 0 to 5, so subcarrier 0 is the lowest frequency.
+
+Combining
+---------
+
+A transport block has ``N_SF`` subframes (1 to 10), each repeated ``N_rep`` times
+(1, 2, or a multiple of 4 up to 2,048).
+The transmitter sends each subframe ``M = min(max(N_rep/2, 1), 4)`` times in a
+row before it moves to the next, and cycles through the block until
+``N_SF * N_rep`` subframes have been sent.
+Received subframe ``j`` (counting from 0) therefore belongs to slot
+``(j / M) mod N_SF``.
+
+A block starts with the first ``rx_sof`` that the sample buffer writes after the
+start command is taken (see the interface document), and its configuration
+(``N_SF``, ``N_rep``, ``KP``, ``KI``, loop enable) is latched then.
+The block's subframe index ``j`` is the number of ``rx_sof`` marks written since
+that first one, taken from the burst tags, so a subframe that is lost as a whole
+still counts.
+At block start every symbol valid bit, every exponent and every overflow flag is
+cleared.
+
+Each slot keeps 168 sums (14 symbols of 12 subcarriers) of 16-bit I and Q, a
+4-bit exponent ``E``, an overflow flag, and one valid bit for each of its 14
+symbols.
+Slots 0 to 2 are held in bank 0, 3 to 5 in bank 1, 6 to 8 in bank 2 and 9 in
+bank 3, at word address ``(slot mod 3)*168 + symbol*12 + sc``, with I in bits
+31 to 16 and Q in bits 15 to 0.
+
+For each kept bin value ``e`` of a symbol of subframe ``j`` in the block, with
+``v = e >>> E`` sign-extended to 16 bits:
+
+* if the symbol's valid bit is set, the new sum is ``sat16(stored + v)`` on each
+  component;
+* otherwise the new sum is ``v``.
+
+After the 12th bin the symbol's valid bit is set.
+``sat16`` limits to -32,768 and 32,767.
+The overflow flag is set when a written component has a magnitude of 16,384 or
+more.
+
+A pass is the processing of one received subframe.
+It ends when its symbol 13 has been combined, or when a symbol of a later
+subframe reaches the combiner.
+At the end of every pass whose overflow flag is set, the slot's exponent is
+raised by one (not above 15), all 168 stored sums are halved by an arithmetic
+shift right of one bit, and the flag is cleared.
+
+The block's combining ends when the pass of subframe ``N_SF * N_rep - 1`` ends.
+The combiner then streams ``N_SF * 168`` words on the decoder stream, slot by slot
+and within a slot in address order.
+A word whose symbol valid bit is clear is sent as zero.
+``dec_exp`` carries the slot's exponent, and ``dec_last`` marks word 167 of each
+slot.
+Symbols that reach the combiner while it is idle, armed or streaming are not
+combined.
+
+Estimator
+---------
+
+The estimator works on every symbol that is combined.
+A symbol has a reference when its valid bit was set before this pass.
+For a symbol with a reference, each of its 12 bins gives a decision
+``d = (dI, dQ)``, with ``dI = +1`` when the stored I sum (after any halving) is zero
+or more and -1 otherwise, and ``dQ`` likewise.
+The correlation is
+
+``cI = sum(eI*dI + eQ*dQ)`` and ``cQ = sum(eQ*dI - eI*dQ)``
+
+over the 12 bins, exact in 24 bits.
+
+The angle of ``(cI, cQ)`` is measured by a vectoring CORDIC in 16-bit turn units
+(2\ :sup:`16` is one turn):
+
+1. If ``cI < 0``: ``x = -cI``, ``y = -cQ``, ``z = 32768``; otherwise ``x = cI``,
+   ``y = cQ``, ``z = 0``.
+2. Iterations ``i`` = 0 to 15 on 24-bit signed ``x``, ``y``: if ``y >= 0``,
+   ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``, ``z' = z + b(i)``; otherwise
+   ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``, ``z' = z - b(i)``, with ``z``
+   modulo 2\ :sup:`16` and ``b(i) = round(atan(2^-i) * 2^16 / (2*pi))``.
+
+The angle ``a`` is ``z``.
+The estimator keeps the previous angle and a valid flag.
+The flag is cleared at block start, by a symbol without a reference, and by a
+symbol that does not follow the previous estimated one
+(the same tag and the next symbol, or the next tag with symbol 0 after symbol 13).
+For a symbol with a reference that follows a valid angle, the phase step is
+
+``D = ((a - a_prev + 8192) mod 16384) - 8192``
+
+which takes the step modulo a quarter turn, because the QPSK decisions leave a
+quarter-turn ambiguity.
+With the loop enabled, the filter then updates
+
+``I = I + (D << KI)`` and ``C = I + (D << KP)``
+
+modulo 2\ :sup:`32` with ``D`` sign-extended to 32 bits.
+``C`` is the correction word.
+``I`` and ``C`` are cleared by reset only, so the correction carries over from one
+block to the next.
+In every case the angle is then stored and the flag set (cleared for a symbol
+without a reference).
+
+Loop latency
+------------
+
+The correction from a symbol must reach the rotator before the next burst starts.
+The bound is 360 cycles from the first buffer read of the burst.
+
+.. list-table:: Loop latency budget
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Cumulative
+   * - buffer read and register
+     - 2
+     - 2
+   * - rotator (16 iterations, two per stage)
+     - 10
+     - 12
+   * - longest cyclic prefix
+     - 10
+     - 22
+   * - FFT fill and bit-reversed output up to bin 127
+     - 254
+     - 276
+   * - FFT arithmetic pipeline
+     - 24 at most
+     - 300
+   * - combiner read of the stored sum and decision
+     - 3
+     - 303
+   * - correlation, vectoring CORDIC, PI filter, word register
+     - 30 at most
+     - 333
+   * - margin
+     - 27
+     - 360
+
+The estimator measures the cycles from each burst's first read to the correction
+word's update and keeps the largest value in ``LOOP_CYCLES``.
+The sample buffer keeps the longest burst in ``BURST_CYCLES``.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source and use
+   * - ``clk_dsp``
+     - 13.021 ns (76.8 MHz)
+     - modem PLL, gated at the root while the radio is off
+   * - ``clk_bus``
+     - 26.042 ns (38.4 MHz)
+     - same PLL, rising edges aligned with ``clk_dsp``, timed paths between them
+   * - ``rx_clk``
+     - 520.83 ns (1.92 MHz)
+     - front end, asynchronous, stops without notice
+   * - ``clk_slp``
+     - 30,517.6 ns (32.768 kHz)
+     - crystal, asynchronous, always on
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps.
+The modes are ``func`` and ``shift``.
+In ``shift``, every clock port carries the 20 MHz scan clock, ``test_mode`` and
+``scan_en`` are 1, every clock gate is open and every synchronized reset is
+bypassed to its port.
+
+The FIFO read side, the sample buffer's writer and the power-state logic run on
+the free-running ``clk_dsp``, because they must see a FIFO reset and drain the
+FIFO while the radio is off.
+Behind the root gate, the datapath gate opens from a burst's first read until the
+correction word is written, and the combiner gate while the combiner has work.
+
+Resets
+------
+
+Each domain has its own active-low reset port.
+Each asserts asynchronously and releases through a two-stage synchronizer on its
+own clock.
+Every reset must be held low for at least four periods of the slowest clock that
+it must clear, as listed below.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_dsp_n``
+     - 4 ``clk_dsp`` and 4 ``clk_bus`` periods
+     - ends any block (sums, valid bits, exponents, correction, accumulator and stream cleared), clears the FIFO, the buffer waits for ``rx_sof``. The power state and the bus registers are kept. A held start request is taken again after the release.
+   * - ``rst_bus_n``
+     - 4 ``clk_bus`` periods
+     - clears the AXI4-Lite state, the interrupt status and enables. The configuration registers, ``BASE_WORD`` and the held requests are kept, so a block in progress is not changed.
+   * - ``rst_rx_n``
+     - 4 ``rx_clk`` and 4 ``clk_dsp`` periods
+     - clears both FIFO pointers. The read side takes it through a synchronizer as a synchronous clear. The buffer drops the open symbol and waits for ``rx_sof``. Blocks, sums and the correction are kept.
+   * - ``rst_slp_n``
+     - 4 ``clk_slp`` periods
+     - stops the wake timer and drops ``pm_alarm``. The bus side sees the timer disarmed.
+   * - ``rst_dsp_n`` and ``rst_bus_n`` together
+     - 4 ``clk_bus`` periods of overlap
+     - also clear the power state (to running), the configuration registers and the held requests.
+
+The joint reset is formed from the two ports, so ``rst_dsp_n`` and ``rst_bus_n``
+must never change in opposite directions at the same time.
+
+Either ``rst_rx_n`` or ``rst_dsp_n`` clears the FIFO write side asynchronously,
+because no other ``rx_clk`` register samples it.
+On the ``clk_dsp`` side, ``rst_rx_n`` arrives through a two-stage synchronizer and
+acts as a synchronous clear, so the running sample buffer never sees a pointer
+change between clock edges.
+The write side refuses samples until both sides are out of reset.
+
+Every handshake bit between ``clk_bus`` and ``clk_dsp`` passes through a
+two-stage synchronizer, so that a reset of either domain alone, which changes
+its register outputs between clock edges, cannot make the other domain's
+registers metastable.
+Data that crosses with a handshake is held stable while its request is pending.
+The configuration registers and ``BASE_WORD`` change only on bus writes and on
+the joint reset, so the ``clk_dsp`` side reads them directly on timed paths.
+
+Radio stop and restart
+----------------------
+
+At radio power-down the front end stops ``rx_clk`` without notice and the power
+manager then raises ``pm_stop_req``.
+The FIFO still drains, because its read side runs on the free-running
+``clk_dsp``.
+On the synchronized ``pm_stop_req`` the buffer writer drains the FIFO, drops the
+open symbol and waits for ``rx_sof``.
+``pm_stop_ack`` rises once the datapath and the combiner are idle, the FIFO is
+empty and no word is offered on the decoder stream, and the root gate closes in
+the same cycle.
+The power manager then lowers ``pm_stop_req`` and the block lowers
+``pm_stop_ack``.
+At wake-up, ``pm_wake_req`` opens the root gate, ``pm_wake_ack`` follows, and both
+return low in the same way.
+The combiner, the estimator and the accumulator keep their state across the stop.
+
+The power state (the root gate's enable and both acknowledges) is held in
+free-running ``clk_dsp`` registers reset only by the joint reset, to the running
+state.
+
+Sizing
+------
+
+The sizes below are derived from the macros' LEF and the first synthesis.
+
+.. list-table:: Floorplan sizes
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - 512x32 macro
+     - 683.10 x 416.54 um, 0.2845 mm2, five instances
+   * - 256x32 macro
+     - 479.78 x 397.50 um, 0.1907 mm2, two instances
+   * - macro area
+     - 1.804 mm2
+   * - starting utilization
+     - 45% over the L-shaped core

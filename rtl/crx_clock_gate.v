@@ -1,0 +1,16 @@
+module crx_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gclk
+);
+
+  // latch-based gate, so no pulse is cut short
+  sky130_fd_sc_hd__sdlclkp_4 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

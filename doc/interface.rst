@@ -254,8 +254,9 @@ While the radio is off the request waits, and is taken after the wake.
 A second start written while one is pending is merged with it.
 After a reset of ``clk_dsp`` alone, a request still pending is taken again.
 
-The combiner latches ``BLOCK_CFG`` and ``LOOP_GAIN`` at block start, so later writes
-apply to the next block.
+The combiner latches ``BLOCK_CFG`` and ``LOOP_GAIN`` when the block's first symbol
+reaches it, so writes after that apply to the next block.
+The configuration should therefore be written before the start command.
 ``BASE_WORD`` applies from the first burst that starts after the write.
 
 A write to ``WAKE_COUNT`` or ``WAKE_CTRL`` starts a transfer to the ``clk_slp``

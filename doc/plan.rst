@@ -203,8 +203,10 @@ Received subframe ``j`` (counting from 0) therefore belongs to slot
 ``(j / M) mod N_SF``.
 
 A block starts with the first ``rx_sof`` that the sample buffer writes after the
-start command is taken (see the interface document), and its configuration
-(``N_SF``, ``N_rep``, ``KP``, ``KI``, loop enable) is latched then.
+start command is taken (see the interface document).
+Its configuration (``N_SF``, ``N_rep``, ``KP``, ``KI``, loop enable) is latched
+when the block's first symbol reaches the combiner, about one symbol after that
+``rx_sof``, because the combiner's clock is gated while it waits.
 The block's subframe index ``j`` is the number of ``rx_sof`` marks written since
 that first one, taken from the burst tags, so a subframe that is lost as a whole
 still counts.

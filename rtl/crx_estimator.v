@@ -1,0 +1,262 @@
+module crx_estimator #(
+  parameter W = 12
+) (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         burst_start,
+  input  wire         in_valid,
+  input  wire [W-1:0] in_i,
+  input  wire [W-1:0] in_q,
+  input  wire         in_dec_i,
+  input  wire         in_dec_q,
+  input  wire         in_has_ref,
+  input  wire         in_last,
+  input  wire [3:0]   in_symbol,
+  input  wire [15:0]  in_tag,
+  input  wire         block_start,
+  input  wire [4:0]   kp,
+  input  wire [4:0]   ki,
+  input  wire         loop_en,
+  output reg  [31:0]  corr_word,
+  output reg  [9:0]   loop_max,
+  output wire         busy
+);
+
+  function [15:0] arctan;
+    input [3:0] index;
+    begin
+      case (index)
+        4'd0:    arctan = 16'd8192;
+        4'd1:    arctan = 16'd4836;
+        4'd2:    arctan = 16'd2555;
+        4'd3:    arctan = 16'd1297;
+        4'd4:    arctan = 16'd651;
+        4'd5:    arctan = 16'd326;
+        4'd6:    arctan = 16'd163;
+        4'd7:    arctan = 16'd81;
+        4'd8:    arctan = 16'd41;
+        4'd9:    arctan = 16'd20;
+        4'd10:   arctan = 16'd10;
+        4'd11:   arctan = 16'd5;
+        4'd12:   arctan = 16'd3;
+        4'd13:   arctan = 16'd1;
+        4'd14:   arctan = 16'd1;
+        default: arctan = 16'd0;
+      endcase
+    end
+  endfunction
+
+  // qpsk decision and conjugate product
+  // a negation is an inversion plus a carry, so each term is one three-input add.
+  wire [W+1:0] wide_i    = {{2{in_i[W-1]}}, in_i};
+  wire [W+1:0] wide_q    = {{2{in_q[W-1]}}, in_q};
+  wire [W+1:0] invert_i  = {(W+2){in_dec_i}};
+  wire [W+1:0] invert_q  = {(W+2){in_dec_q}};
+  wire [1:0]   carry_re  = {1'b0, in_dec_i} + {1'b0, in_dec_q};
+  wire [1:0]   carry_im  = {1'b0, in_dec_i} + {1'b0, ~in_dec_q};
+  wire [W+1:0] product_i = (wide_i ^ invert_i) + (wide_q ^ invert_q) + {{W{1'b0}}, carry_re};
+  wire [W+1:0] product_q = (wide_q ^ invert_i) + (wide_i ^ ~invert_q) + {{W{1'b0}}, carry_im};
+
+  reg                 term_valid;
+  reg                 term_last;
+  reg  signed [W+1:0] term_i;
+  reg  signed [W+1:0] term_q;
+  reg                 sym_has_ref;
+  reg  [3:0]          sym_symbol;
+  reg  [15:0]         sym_tag;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid  <= 1'b0;
+      term_last   <= 1'b0;
+      term_i      <= {(W+2){1'b0}};
+      term_q      <= {(W+2){1'b0}};
+      sym_has_ref <= 1'b0;
+      sym_symbol  <= 4'd0;
+      sym_tag     <= 16'd0;
+    end else begin
+      term_valid <= in_valid;
+      if (in_valid) begin
+        term_last <= in_last;
+        term_i    <= product_i;
+        term_q    <= product_q;
+      end
+      if (in_valid && in_last) begin
+        sym_has_ref <= in_has_ref;
+        sym_symbol  <= in_symbol;
+        sym_tag     <= in_tag;
+      end
+    end
+  end
+
+  // correlation sums
+  reg                acc_fresh;
+  reg                acc_done;
+  reg  signed [23:0] acc_i;
+  reg  signed [23:0] acc_q;
+
+  wire signed [23:0] term_wide_i = {{(22-W){term_i[W+1]}}, term_i};
+  wire signed [23:0] term_wide_q = {{(22-W){term_q[W+1]}}, term_q};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_fresh <= 1'b1;
+      acc_done  <= 1'b0;
+      acc_i     <= 24'd0;
+      acc_q     <= 24'd0;
+    end else begin
+      acc_done <= term_valid & term_last;
+      if (term_valid) begin
+        acc_fresh <= term_last;
+        acc_i     <= (acc_fresh ? 24'sd0 : acc_i) + term_wide_i;
+        acc_q     <= (acc_fresh ? 24'sd0 : acc_q) + term_wide_q;
+      end
+    end
+  end
+
+  // vectoring cordic, one iteration per cycle
+  reg                cordic_run;
+  reg  [3:0]         cordic_step;
+  reg  signed [23:0] cordic_x;
+  reg  signed [23:0] cordic_y;
+  reg  [15:0]        cordic_z;
+  reg                angle_ready;
+
+  wire signed [23:0] shifted_x = cordic_x >>> cordic_step;
+  wire signed [23:0] shifted_y = cordic_y >>> cordic_step;
+  wire               rotate_down = ~cordic_y[23];
+  wire [15:0]        angle_step  = arctan(cordic_step);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_run  <= 1'b0;
+      cordic_step <= 4'd0;
+      cordic_x    <= 24'd0;
+      cordic_y    <= 24'd0;
+      cordic_z    <= 16'd0;
+      angle_ready <= 1'b0;
+    end else begin
+      angle_ready <= cordic_run & (cordic_step == 4'd15);
+      if (acc_done) begin
+        cordic_run  <= 1'b1;
+        cordic_step <= 4'd0;
+        if (acc_i[23]) begin
+          cordic_x <= -acc_i;
+          cordic_y <= -acc_q;
+          cordic_z <= 16'd32768;
+        end else begin
+          cordic_x <= acc_i;
+          cordic_y <= acc_q;
+          cordic_z <= 16'd0;
+        end
+      end else if (cordic_run) begin
+        cordic_step <= cordic_step + 4'd1;
+        if (cordic_step == 4'd15)
+          cordic_run <= 1'b0;
+        if (rotate_down) begin
+          cordic_x <= cordic_x + shifted_y;
+          cordic_y <= cordic_y - shifted_x;
+          cordic_z <= cordic_z + angle_step;
+        end else begin
+          cordic_x <= cordic_x - shifted_y;
+          cordic_y <= cordic_y + shifted_x;
+          cordic_z <= cordic_z - angle_step;
+        end
+      end
+    end
+  end
+
+  // phase step, modulo a quarter turn
+  reg         angle_valid;
+  reg  [13:0] angle_prev;
+  reg  [3:0]  prev_symbol;
+  reg  [15:0] prev_tag;
+
+  wire [13:0] angle_diff = cordic_z[13:0] - angle_prev;
+  wire        successor  = ((sym_tag == prev_tag) && (sym_symbol == prev_symbol + 4'd1)) ||
+                           ((sym_tag == prev_tag + 16'd1) && (sym_symbol == 4'd0) && (prev_symbol == 4'd13));
+  wire        step_ok    = sym_has_ref & angle_valid & successor & loop_en;
+
+  // pi filter, one shifter and one adder used on two cycles
+  reg         filter_first;
+  reg         filter_second;
+  reg         filter_take;
+  reg  [13:0] held_diff;
+  reg  [31:0] shifted_step;
+  reg  [31:0] integral;
+
+  wire [13:0] shift_source = filter_first ? held_diff : angle_diff;
+  wire [4:0]  shift_amount = filter_first ? kp : ki;
+  wire [31:0] shifter_out  = {{18{shift_source[13]}}, shift_source} << shift_amount;
+  wire [31:0] filter_sum   = integral + shifted_step;
+  wire        filter_run = filter_second;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_valid   <= 1'b0;
+      angle_prev    <= 14'd0;
+      prev_symbol   <= 4'd0;
+      prev_tag      <= 16'd0;
+      filter_first  <= 1'b0;
+      filter_second <= 1'b0;
+      filter_take   <= 1'b0;
+      held_diff     <= 14'd0;
+      shifted_step  <= 32'd0;
+      integral      <= 32'd0;
+      corr_word     <= 32'd0;
+    end else begin
+      filter_first  <= angle_ready;
+      filter_second <= filter_first;
+      if (angle_ready) begin
+        filter_take  <= step_ok;
+        held_diff    <= angle_diff;
+        shifted_step <= shifter_out;
+        angle_prev   <= cordic_z[13:0];
+        prev_symbol  <= sym_symbol;
+        prev_tag     <= sym_tag;
+      end
+      if (filter_first) begin
+        shifted_step <= shifter_out;
+        if (filter_take)
+          integral <= filter_sum;
+      end
+      if (filter_second && filter_take)
+        corr_word <= filter_sum;
+      if (block_start)
+        angle_valid <= 1'b0;
+      else if (angle_ready)
+        angle_valid <= sym_has_ref;
+    end
+  end
+
+  // loop latency
+  reg        counting;
+  reg  [9:0] loop_count;
+
+  wire [9:0] loop_figure = (loop_count == 10'd1023) ? 10'd1023 : loop_count + 10'd1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counting   <= 1'b0;
+      loop_count <= 10'd0;
+      loop_max   <= 10'd0;
+    end else begin
+      if (filter_run && counting && (loop_figure > loop_max))
+        loop_max <= loop_figure;
+      if (burst_start) begin
+        counting   <= 1'b1;
+        loop_count <= 10'd1;
+      end else if (filter_run) begin
+        counting <= 1'b0;
+      end else if (counting && (loop_count != 10'd1023)) begin
+        loop_count <= loop_count + 10'd1;
+      end
+    end
+  end
+
+  // busy is held for 512 cycles after a burst starts, so that the gated clock runs
+  // and counts the cycles between the last fft bin and the first estimator input.
+  assign busy = in_valid | term_valid | acc_done | cordic_run | angle_ready | filter_first | filter_second |
+                (counting & ~loop_count[9]);
+
+endmodule

@@ -159,16 +159,20 @@ module crx_clkrst (
     .gclk        (clk_root)
   );
 
+  // unit gates stay open during reset, so that the units' registers are clocked through it
+  wire dp_open  = dp_enable | ~rst_dsp_sync_n;
+  wire cmb_open = cmb_enable | ~rst_dsp_sync_n;
+
   crx_clock_gate u_gate_dp (
     .clk         (clk_root),
-    .enable      (dp_enable),
+    .enable      (dp_open),
     .test_enable (test_mode),
     .gclk        (clk_dp)
   );
 
   crx_clock_gate u_gate_cmb (
     .clk         (clk_root),
-    .enable      (cmb_enable),
+    .enable      (cmb_open),
     .test_enable (test_mode),
     .gclk        (clk_cmb)
   );

@@ -1,0 +1,127 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk_dsp -period 13.021 [get_ports clk_dsp]
+create_clock -name clk_bus -period 26.042 [get_ports clk_bus]
+create_clock -name rx_clk -period 520.83 [get_ports rx_clk]
+create_clock -name clk_slp -period 30517.6 [get_ports clk_slp]
+
+set_clock_uncertainty -setup 0.39 [get_clocks clk_dsp]
+set_clock_uncertainty -setup 0.781 [get_clocks clk_bus]
+set_clock_uncertainty -setup 15.62 [get_clocks rx_clk]
+set_clock_uncertainty -setup 915.5 [get_clocks clk_slp]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+# both are tied low in operation, which selects the functional input of every
+# scan flip-flop, leaves each clock gate to its enable and keeps every reset
+# behind its synchronizer
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set clock_ports [get_ports {clk_dsp clk_bus rx_clk clk_slp}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 -pin X $clock_ports
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAMs have a typical view only, so their delays are scaled by the ratios
+# of the kit's ss and ff flip-flops to typical (2.0 and 0.6), and their setup
+# checks by the slow ratio
+set sram_cells [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -early -cell_delay 0.6 $sram_cells
+set_timing_derate -late -cell_delay 2.0 $sram_cells
+set_timing_derate -late -cell_check 2.0 $sram_cells
+
+# electrical limits
+set_max_transition 0.75 [current_design]
+set_max_fanout 20 [current_design]
+
+# front end
+# sample budgets count from the rx_clk pin
+set rx_inputs [get_ports {rx_i[*] rx_q[*] rx_valid rx_sof}]
+set_input_delay -clock rx_clk -max 234.0 $rx_inputs
+set_input_delay -clock rx_clk -min 0.0 $rx_inputs
+
+# decoder stream
+set dsp_arrival [at_mean_arrival clk_dsp]
+set dec_outputs [get_ports {dec_data[*] dec_valid dec_last dec_exp[*]}]
+set_input_delay {*}$dsp_arrival -max 5.2 [get_ports dec_ready]
+set_input_delay {*}$dsp_arrival -min 0.0 [get_ports dec_ready]
+set_output_delay {*}$dsp_arrival -max 5.2 $dec_outputs
+set_output_delay {*}$dsp_arrival -min 0.0 $dec_outputs
+
+# host bus
+set bus_arrival [at_mean_arrival clk_bus]
+set bus_inputs [get_ports -filter "direction == input" s_axi_*]
+set bus_outputs [get_ports -filter "direction == output" {s_axi_* irq}]
+set_input_delay {*}$bus_arrival -max 13.0 $bus_inputs
+set_input_delay {*}$bus_arrival -min 0.0 $bus_inputs
+set_output_delay {*}$bus_arrival -max 13.0 $bus_outputs
+set_output_delay {*}$bus_arrival -min 0.0 $bus_outputs
+
+# scan ports
+# chains 0 to 4 run on clk_dsp, 5 on clk_bus, 6 on rx_clk and 7 on clk_slp.
+# the ports carry no data in operation and get the whole period of their chain
+set dsp_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set dsp_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_input_delay {*}$dsp_arrival 0.0 $dsp_scan
+set_output_delay {*}$dsp_arrival 0.0 $dsp_scan_out
+set_input_delay {*}$bus_arrival 0.0 [get_ports {scan_in[5]}]
+set_output_delay {*}$bus_arrival 0.0 [get_ports {scan_out[5]}]
+
+set rx_arrival [at_mean_arrival rx_clk]
+set_input_delay {*}$rx_arrival 0.0 [get_ports {scan_in[6]}]
+set_output_delay {*}$rx_arrival 0.0 [get_ports {scan_out[6]}]
+
+set slp_arrival [at_mean_arrival clk_slp]
+set_input_delay {*}$slp_arrival 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$slp_arrival 0.0 [get_ports {scan_out[7]}]
+
+# resets and power manager
+set_input_delay -clock clk_dsp 0.0 [get_ports {rst_dsp_n rst_rx_n pm_stop_req pm_wake_req}]
+set_input_delay -clock clk_bus 0.0 [get_ports rst_bus_n]
+set_input_delay -clock clk_slp 0.0 [get_ports rst_slp_n]
+set_output_delay -clock clk_dsp 0.0 [get_ports {pm_stop_ack pm_wake_ack}]
+set_output_delay -clock clk_slp 0.0 [get_ports pm_alarm]
+
+set async_inputs [get_ports {rst_dsp_n rst_bus_n rst_rx_n rst_slp_n pm_stop_req pm_wake_req}]
+set async_outputs [get_ports {pm_stop_ack pm_wake_ack pm_alarm}]
+
+# these ports have no clock. each input ends in a two-stage synchronizer and
+# each output is a four-phase handshake. the zero delays above only start the
+# paths, and a bound of one clk_dsp period replaces their setup check to keep
+# the wires short. hold has no meaning
+set_max_delay 13.021 -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+set_max_delay 13.021 -ignore_clock_latency -to $async_outputs
+set_false_path -hold -to $async_outputs
+
+# clock crossings
+# rx_clk is unrelated to clk_dsp, and every path between them ends in a
+# synchronizer or in a FIFO word that the synchronized pointer qualifies.
+# setup is bounded at one clk_dsp period, so that the Gray pointer bits arrive
+# within one read period. hold is not checked
+set_max_delay 13.021 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk_dsp]
+set_max_delay 13.021 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks rx_clk]
+
+# the wake timer on clk_slp exchanges a request, its acknowledge and held
+# settings with clk_bus. setup is bounded at one clk_bus period, so that the
+# settings are stable long before the request passes its synchronizer. hold is
+# not checked
+set_max_delay 26.042 -ignore_clock_latency -from [get_clocks clk_bus] -to [get_clocks clk_slp]
+set_max_delay 26.042 -ignore_clock_latency -from [get_clocks clk_slp] -to [get_clocks clk_bus]
+set_false_path -hold -from [get_clocks clk_bus] -to [get_clocks clk_slp]
+set_false_path -hold -from [get_clocks clk_slp] -to [get_clocks clk_bus]

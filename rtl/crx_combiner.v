@@ -480,6 +480,8 @@ module crx_combiner #(
       block_clear <= block_start;
   end
 
+  integer slot_index;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_bits <= 140'd0;
@@ -490,10 +492,12 @@ module crx_combiner #(
       exponents  <= 40'd0;
       overflow   <= 1'b0;
     end else begin
-      if (end_go)
-        valid_bits[pass_slot*14 + cur_symbol] <= 1'b1;
-      if (sweep_start)
-        exponents[pass_slot*4 +: 4] <= raised_exp;
+      for (slot_index = 0; slot_index < 10; slot_index = slot_index + 1) begin
+        if (sweep_start && pass_slot == slot_index)
+          exponents[slot_index*4 +: 4] <= raised_exp;
+        if (end_go && pass_slot == slot_index)
+          valid_bits[slot_index*14 +: 14] <= valid_bits[slot_index*14 +: 14] | symbol_bit;
+      end
       if (sweep_start)
         overflow <= 1'b0;
       else if (s4_rmw && write_large)

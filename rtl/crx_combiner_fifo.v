@@ -10,16 +10,27 @@ module crx_combiner_fifo #(
   output wire [WIDTH-1:0] head_data
 );
 
-  reg [4*WIDTH-1:0] entries;
-  reg [1:0]         write_ptr;
-  reg [1:0]         read_ptr;
-  reg [2:0]         count;
+  reg [WIDTH-1:0] entry0;
+  reg [WIDTH-1:0] entry1;
+  reg [WIDTH-1:0] entry2;
+  reg [WIDTH-1:0] entry3;
+  reg [1:0]       write_ptr;
+  reg [1:0]       read_ptr;
+  reg [2:0]       count;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entries <= {(4*WIDTH){1'b0}};
+      entry0 <= {WIDTH{1'b0}};
+      entry1 <= {WIDTH{1'b0}};
+      entry2 <= {WIDTH{1'b0}};
+      entry3 <= {WIDTH{1'b0}};
     end else if (push) begin
-      entries[write_ptr*WIDTH +: WIDTH] <= push_data;
+      case (write_ptr)
+        2'd0:    entry0 <= push_data;
+        2'd1:    entry1 <= push_data;
+        2'd2:    entry2 <= push_data;
+        default: entry3 <= push_data;
+      endcase
     end
   end
 
@@ -41,6 +52,9 @@ module crx_combiner_fifo #(
   end
 
   assign head_valid = (count != 3'd0);
-  assign head_data  = entries[read_ptr*WIDTH +: WIDTH];
+  assign head_data  = (read_ptr == 2'd0) ? entry0 :
+                      (read_ptr == 2'd1) ? entry1 :
+                      (read_ptr == 2'd2) ? entry2 :
+                      entry3;
 
 endmodule

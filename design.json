@@ -84,7 +84,8 @@
       "+test=loop",
       "+test=exponent",
       "+test=bus",
-      "+test=resets"
+      "+test=resets",
+      "+test=stops"
     ]
   },
   "spec": "doc/plan.rst",

@@ -25,6 +25,9 @@ FLAG_RANDOM_READY = 8
 FLAG_LONG_STALLS = 16
 CHECK_ALL = FLAG_DROP | FLAG_SF | FLAG_CORR
 
+# a radio stop that the bench expects to be acknowledged at once; the model sees a plain stop
+ACTION_STOP_IDLE = 0x0D
+
 SYMBOL_START = [sum(crx.symbol_length(s) for s in range(symbol)) for symbol in range(crx.SYMBOLS + 1)]
 
 
@@ -111,10 +114,14 @@ class Case:
 
     def event(self, action, value=0):
         index = len(self.stim) - 1 if self.stim else 0xFFFFFF
-        result = self.model.event(action, value)
+        if action == ACTION_STOP_IDLE:
+            self.check_idle_stop()
+            result = self.model.event(crx.ACTION_STOP, value)
+        else:
+            result = self.model.event(action, value)
         if action in (crx.ACTION_READ_CORR, crx.ACTION_READ_DROP, crx.ACTION_READ_SF):
             value = result
-        if action == crx.ACTION_STOP:
+        if action in (crx.ACTION_STOP, ACTION_STOP_IDLE):
             self.off_ns += value
         self.events.append((action, index, value & crx.MASK32))
 
@@ -127,13 +134,21 @@ class Case:
             for action, value in hooks.get(count, []):
                 self.event(action, value)
 
+    def check_idle_stop(self):
+        # the last burst must have updated the correction word, and no stream may be running
+        last = self.model.boundaries[-1] if self.model.boundaries else -10 ** 9
+        if (self.model.line - last) * self.cycles_per_sample < crx.LOOP_BOUND + 40:
+            raise crx.PlacementError("idle stop at line %d within the loop bound" % self.model.line)
+        if self.model.state == "streaming":
+            raise crx.PlacementError("idle stop at line %d during a stream" % self.model.line)
+
     def corr_read_count(self):
         """sample count within a symbol at which the correction word is settled"""
         return max(60, int(math.ceil((crx.LOOP_BOUND + 60) / self.cycles_per_sample)) + 4)
 
     def expected_cycles(self):
         words = len(self.model.words)
-        stops = sum(1 for e in self.events if e[0] == crx.ACTION_STOP)
+        stops = sum(1 for e in self.events if e[0] in (crx.ACTION_STOP, ACTION_STOP_IDLE))
         cycles = len(self.stim) * self.cycles_per_sample
         cycles += self.off_ns * 1000 / CLK_DSP_PS + stops * 100
         cycles += crx.LOOP_BOUND + 2 * 168 + 168 + 100
@@ -409,7 +424,35 @@ def resets():
     return case
 
 
-CASES = [workload, acceptance, baseband, loop, exponent, bus, resets]
+def stops():
+    case = Case("stops", 19.2, CHECK_ALL, seed=808)
+    tx = Transmitter(case.rng, amplitude=200, offset_hz=450.0, phase=0.9, noise=40)
+    read = case.corr_read_count()
+    idle_stop = ACTION_STOP_IDLE
+
+    case.event(crx.ACTION_BLOCK_CFG, block_cfg(1, 4, True))
+    case.event(crx.ACTION_LOOP_GAIN, loop_gain(6, 7))
+    case.event(crx.ACTION_BASE_WORD, frequency_word(400.0))
+
+    # more than 256 samples discarded ahead of the first rx_sof
+    lead_in(case, tx, 300, {10: [(crx.ACTION_START, 0)]})
+
+    # stops with the datapath idle in the middle of symbols 3 and 9
+    data = block_data(case, 1)[0]
+    case.send(tx.subframe(data)[:at(3, 105)], hooks={
+        at(3, 105): [(idle_stop, 2000)]})
+    case.send(tx.subframe(data)[:at(9, 105)], hooks={
+        at(4, read): [(crx.ACTION_READ_CORR, 0)],
+        at(9, 105): [(idle_stop, 1500)]})
+    case.send(tx.subframe(data), hooks={
+        at(2, 60): [(crx.ACTION_READ_DROP, 0)],
+        at(6, read): [(crx.ACTION_READ_CORR, 0)]})
+    case.send(tx.subframe(data), hooks={
+        at(12, read): [(crx.ACTION_READ_CORR, 0)]})
+    return case
+
+
+CASES = [workload, acceptance, baseband, loop, exponent, bus, resets, stops]
 
 
 def growth_ratio(words):

@@ -1,7 +1,9 @@
 SIGNOFF_CONFIG := signoff/crx.toml
-OUT := build
+SIGNOFF_OUT := build/signoff
 
-.PHONY: all model bench mutants early signoff ci
+include flow/Makefile.inc
+
+.PHONY: all model bench mutants coverage early check-floorplan signoff ci
 
 all: bench
 
@@ -12,7 +14,27 @@ model:
 
 # testbench on the RTL through the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(OUT)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(OUT)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/coverage
+
+# global placement, the stage that continuous integration reaches
+place-gp:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# constraints and taps on the placed database
+early:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
+
+check-floorplan:
+	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	$(MAKE) place-gp
+	$(MAKE) early
+	$(MAKE) check-floorplan

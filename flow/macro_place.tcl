@@ -1,0 +1,119 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+# inner corner of the L
+set points [[$block getCoreAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  if {[$point getX] != [$core xMin] && [$point getX] != [$core xMax]
+      && [$point getY] != [$core yMin] && [$point getY] != [$core yMax]} {
+    set corner_x [ord::dbu_to_microns [$point getX]]
+    set corner_y [ord::dbu_to_microns [$point getY]]
+  }
+}
+
+set channel 60.0
+set cross_channel 150.0
+set site_width 0.46
+set row_height 2.72
+
+proc macro_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+lassign [macro_size sky130_sram_2kbyte_1rw1r_32x512_8] large_width large_height
+lassign [macro_size sky130_sram_1kbyte_1rw1r_32x256_8] small_width small_height
+
+# every macro by master, so that an extra or renamed one stops the flow
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros [$inst getName]
+  }
+}
+
+# snap away from the edge or macro that the channel is measured from
+proc snap {value origin grid direction} {
+  set steps [expr {($value - $origin) / $grid}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$origin + $steps * $grid}]
+}
+
+# side of a pin in the R0 view, from the macro's LEF
+proc pin_side {mterm} {
+  set master [$mterm getMaster]
+  set box [$mterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list W $x E [expr {[$master getWidth] - $x}] S $y N [expr {[$master getHeight] - $y}]]
+  set best W
+  dict for {side distance} $distances {
+    if {$distance < [dict get $distances $best]} {
+      set best $side
+    }
+  }
+  return $best
+}
+
+# the orientation that puts most of each pin group on its wanted sides
+proc best_orientation {master_name goals} {
+  set flips {R0 {} MX {S N N S} MY {W E E W} R180 {S N N S W E E W}}
+  set best_score -1
+  foreach orientation {R0 MX MY R180} {
+    set score 0
+    foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+      set side [string map [dict get $flips $orientation] [pin_side $mterm]]
+      foreach {patterns wanted} $goals {
+        foreach pattern $patterns {
+          if {[string match $pattern [$mterm getName]] && $side in $wanted} {
+            incr score
+          }
+        }
+      }
+    }
+    if {$score > $best_score} {
+      set best_score $score
+      set best $orientation
+    }
+  }
+  return $best
+}
+
+proc put_macro {name x y goals} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 902 "macro $name not found"
+  }
+  set orientation [best_orientation [[$inst getMaster] getName] $goals]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+set port0 {din0* dout0* wmask0* addr0* clk0 csb0 web0}
+
+# sample buffer in the north-west corner, port 0 west and north towards the fifo, read port south and east
+set buffer_x [snap [expr {$core_left + $channel}] $core_left $site_width up]
+set buffer_y [snap [expr {$core_top - $channel - $large_height}] $core_bottom $row_height down]
+put_macro u_sample_buffer.u_ram.u_macro $buffer_x $buffer_y [list $port0 {W N} {dout1* clk1} {S E}]
+
+# fft delay lines south of it, read ports south towards the fft logic
+set delay_y [snap [expr {$buffer_y - $channel - $small_height}] $core_bottom $row_height down]
+set delay_x [snap [expr {$buffer_x + $small_width + $channel}] $core_left $site_width up]
+put_macro u_fft.u_delay64.u_macro $buffer_x $delay_y {{dout1* clk1} S}
+put_macro u_fft.u_delay32.u_macro $delay_x $delay_y {{dout1* clk1} S}
+
+# combiner banks around a cross channel centred below the inner corner, port 0 facing the channel
+set west_x [snap [expr {$corner_x - $cross_channel / 2 - $large_width}] $core_left $site_width down]
+set east_x [snap [expr {$corner_x + $cross_channel / 2}] $core_left $site_width up]
+set north_y [snap [expr {$corner_y - $channel - $large_height}] $core_bottom $row_height down]
+set south_y [snap [expr {$north_y - $cross_channel - $large_height}] $core_bottom $row_height down]
+put_macro u_combiner.u_bank0.u_macro $west_x $north_y [list $port0 {E S}]
+put_macro u_combiner.u_bank1.u_macro $east_x $north_y [list $port0 {W S}]
+put_macro u_combiner.u_bank2.u_macro $west_x $south_y [list $port0 {E N}]
+put_macro u_combiner.u_bank3.u_macro $east_x $south_y [list $port0 {W N}]
+
+if {[llength $macros] != 7} {
+  utl::error FLW 903 "expected seven macros, found [llength $macros]"
+}

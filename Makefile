@@ -34,7 +34,7 @@ check-floorplan:
 	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 	$(MAKE) place-gp
 	$(MAKE) early
 	$(MAKE) check-floorplan

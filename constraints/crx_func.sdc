@@ -72,21 +72,22 @@ set_output_delay {*}$bus_arrival -min 0.0 $bus_outputs
 
 # scan ports
 # chains 0 to 4 run on clk_dsp, 5 on clk_bus, 6 on rx_clk and 7 on clk_slp.
-# the ports carry no data in operation and get the whole period of their chain
+# the ports carry no data in operation and get a budget of 2 ns
 set dsp_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set dsp_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-set_input_delay {*}$dsp_arrival 0.0 $dsp_scan
-set_output_delay {*}$dsp_arrival 0.0 $dsp_scan_out
-set_input_delay {*}$bus_arrival 0.0 [get_ports {scan_in[5]}]
-set_output_delay {*}$bus_arrival 0.0 [get_ports {scan_out[5]}]
-
 set rx_arrival [at_mean_arrival rx_clk]
-set_input_delay {*}$rx_arrival 0.0 [get_ports {scan_in[6]}]
-set_output_delay {*}$rx_arrival 0.0 [get_ports {scan_out[6]}]
-
 set slp_arrival [at_mean_arrival clk_slp]
-set_input_delay {*}$slp_arrival 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$slp_arrival 0.0 [get_ports {scan_out[7]}]
+
+foreach {arrival scan_inputs scan_outputs} [list \
+    $dsp_arrival $dsp_scan $dsp_scan_out \
+    $bus_arrival [get_ports {scan_in[5]}] [get_ports {scan_out[5]}] \
+    $rx_arrival [get_ports {scan_in[6]}] [get_ports {scan_out[6]}] \
+    $slp_arrival [get_ports {scan_in[7]}] [get_ports {scan_out[7]}]] {
+  set_input_delay {*}$arrival -max 2.0 $scan_inputs
+  set_input_delay {*}$arrival -min 0.0 $scan_inputs
+  set_output_delay {*}$arrival -max 2.0 $scan_outputs
+  set_output_delay {*}$arrival -min 0.0 $scan_outputs
+}
 
 # resets and power manager
 set_input_delay -clock clk_dsp 0.0 [get_ports {rst_dsp_n rst_rx_n pm_stop_req pm_wake_req}]

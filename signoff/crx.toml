@@ -35,8 +35,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 

@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something.
+Placed timing is at the ss corner (1.60 V, 100 C) with ideal clocks and
+placement parasitics, and the SRAM views derated by 2.0 late and 0.6 early,
+so it is an estimate.
+Stage names follow the flow (``3_place`` is detailed placement).
+
+.. list-table:: Flow runs
+   :header-rows: 1
+
+   * - Run
+     - Variant
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+   * - 1
+     - ``w12``, stock adder mapping
+     - ``3_place``
+     - -9.97
+     - -2153
+     - not read
+     - not routed
+     - not routed
+     - 35,684 (synthesis in a scratch run)
+     - not read
+   * - 2
+     - ``w12f``, ``ABC_AREA`` and no full-adder map
+     - ``3_place``
+     - +1.32 func, +19.41 shift
+     - 0
+     - +0.14 func, +0.17 shift
+     - not routed
+     - not routed
+     - 49,139 at synthesis
+     - 312,720 at synthesis
+
+.. list-table:: FFT_WIDTH trial synthesis (flow recipe of run 2, cells include the seven macros)
+   :header-rows: 1
+
+   * - FFT_WIDTH
+     - Cells
+     - Area with macros (mm2)
+   * - 11
+     - 47,262
+     - 2.11
+   * - 12
+     - 49,139
+     - 2.12
+   * - 13
+     - 57,039
+     - 2.15
+   * - 14
+     - 54,903
+     - 2.15
+
+.. list-table:: Sign-off command runs on the RTL
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+   * - A
+     - lock, design, bench
+     - every run failed: the first symbol after power-up was not combined
+   * - B
+     - lock, design, bench, mutants
+     - bench passed, mutation baseline failed on the RTL as Yosys reads it
+   * - C
+     - lock, design, bench, mutants
+     - 25 of 30 caught overall (bar 26), control bar met
+   * - D
+     - lock, design, bench, mutants, coverage
+     - 27 of 30 and 18 of 20 caught, 99.48% of lines and 98.24% of branches

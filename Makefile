@@ -38,3 +38,8 @@ ci:
 	$(MAKE) place-gp
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# layout picture of the placed block, one colour a unit
+image:
+	IMAGE_DB=$(FLOW_RESULTS)/3_place.odb CELLS_OUT=$(FLOW_WORK)/cells.txt openroad -no_init -exit scripts/layout_cells.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_WORK)/cells.txt runs/crx_placed.png

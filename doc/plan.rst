@@ -304,32 +304,34 @@ The bound is 360 cycles from the first buffer read of the burst.
    :header-rows: 1
 
    * - Step
-     - Cycles
-     - Cumulative
+     - Budget (cycles)
+     - Design (cycles)
    * - buffer read and register
      - 2
      - 2
    * - rotator (16 iterations, two per stage)
      - 10
-     - 12
+     - 10
    * - longest cyclic prefix
      - 10
-     - 22
+     - 10
    * - FFT fill and bit-reversed output up to bin 127
      - 254
-     - 276
+     - 254
    * - FFT arithmetic pipeline
      - 24 at most
-     - 300
+     - 19
    * - combiner read of the stored sum and decision
      - 3
-     - 303
+     - 4
    * - correlation, vectoring CORDIC, PI filter, word register
      - 30 at most
-     - 333
+     - 22
    * - margin
      - 27
-     - 360
+     - 39
+
+The workload run measures 321 cycles.
 
 The estimator measures the cycles from each burst's first read to the correction
 word's update and keeps the largest value in ``LOOP_CYCLES``.
@@ -440,10 +442,88 @@ The power state (the root gate's enable and both acknowledges) is held in
 free-running ``clk_dsp`` registers reset only by the joint reset, to the running
 state.
 
+Floorplan
+---------
+
+The outline is an L: a square of side S whose north-east quarter is a notch
+that holds the decoder.
+The die and the core are drawn as six-vertex polygons, and rows are cut out of
+the notch.
+
+S follows from a starting utilization of 45%, taken as the synthesized
+standard-cell area plus the macro area over the L-shaped core.
+At ``FFT_WIDTH`` 12 the synthesized standard cells take 0.313 mm2 and the macros
+1.804 mm2, so the core needs 2.117 / 0.45 = 4.70 mm2.
+Three quarters of a square of side S gives S = 2.50 mm, which the flow rounds up
+to the row and site grid.
+With a 10 um margin on each side the die is a 2,534 um square less its
+1,267 um north-east quarter, 4.816 mm2, and the L-shaped core is 4.708 mm2.
+
+The datapath runs from the top of the west leg to the inner corner.
+The sample buffer sits in the north-west corner beside the front-end pins, its
+port 0 facing west and north towards the FIFO and its port 1 facing south and
+east towards the rotator.
+The two FFT delay lines sit side by side south of it, with their read ports
+facing south towards the FFT logic.
+The four combiner banks form a 2 x 2 cluster centred below the inner corner,
+each turned so that its port 0 pins face a 150 um cross channel that holds the
+combiner logic.
+The cluster's north channel opens at the inner corner, where the estimator, the
+clock and reset controller and the decoder pins meet.
+Macros keep 60 um channels between each other and to the core edge, because
+met1 to met4 are blocked over a macro and met5 carries power only.
+The macro script finds each macro by its master, takes every pin's side from the
+LEF and chooses the orientation that puts most of the used pins on the wanted
+sides.
+
+.. list-table:: Pin placement
+   :header-rows: 1
+
+   * - Group
+     - Edge
+   * - front end (``rx_*``, ``rst_rx_n``)
+     - west
+   * - decoder stream (``dec_*``)
+     - the notch's two inner edges, within 200 um of the inner corner
+   * - clocks and resets
+     - south, within 100 um of the inner corner's x position
+   * - power manager (``pm_*``)
+     - south, beside the clocks
+   * - host bus, ``irq``, test and scan
+     - south
+
+Signal pins are on met2 and met3.
+Signals route on met1 to met4.
+
+Power
+-----
+
+There is one supply pair, ``VDD`` and ``VSS``.
+Radio-off is handled by clock gating alone.
+The grid has met1 rails, met4 straps of 1.6 um at a 27.14 um pitch and met5
+straps of 1.6 um at a 27.2 um pitch that run to the die edge, where the chip's
+grid feeds the block.
+Each SRAM's met4 ring (``vccd1``, ``vssd1``) is joined from met5 by a macro grid.
+Static IR drop is limited to 3% per rail, with 4 mW counted for each of the
+seven SRAMs.
+
+Scan
+----
+
+Scan flip-flops replace the registers at the floorplan, and eight chains are
+stitched by location after global placement: five on ``clk_dsp`` (its gated
+branches included) and one each on ``clk_bus``, ``rx_clk`` and ``clk_slp``.
+No chain mixes clocks or ends on a synchronizer's first stage.
+In ``shift`` every clock gate is open through ``test_mode`` and every
+synchronized reset is bypassed to its port.
+
+The block is one level, so flat timing across a hierarchy does not apply.
+
 Sizing
 ------
 
-The sizes below are derived from the macros' LEF and the first synthesis.
+The sizes below are derived from the macros' LEF and the synthesis of the
+whole block.
 
 .. list-table:: Floorplan sizes
    :header-rows: 1
@@ -456,5 +536,11 @@ The sizes below are derived from the macros' LEF and the first synthesis.
      - 479.78 x 397.50 um, 0.1907 mm2, two instances
    * - macro area
      - 1.804 mm2
+   * - synthesized standard cells at ``FFT_WIDTH`` 12
+     - 49,132 cells, 0.313 mm2
    * - starting utilization
      - 45% over the L-shaped core
+   * - core
+     - L of side about 2,512 um less its north-east quarter, 4.708 mm2
+   * - die
+     - L of side 2,534 um less its north-east quarter, 4.816 mm2

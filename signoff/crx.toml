@@ -6,7 +6,7 @@ related_clocks = [["clk_dsp", "clk_bus"]]
 
 # the flow variant is named after FFT_WIDTH
 [vars]
-variant = "w12"
+variant = "base"
 
 [files]
 synth = "build/flow/results/sky130hd/crx/$variant/1_2_yosys.v"

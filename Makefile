@@ -3,7 +3,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/Makefile.inc
 
-.PHONY: all model bench mutants coverage early check-floorplan signoff ci
+.PHONY: all model bench mutants coverage placed early check-floorplan check-supply image ci
 
 all: bench
 
@@ -22,22 +22,27 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/coverage
 
-# global placement, the stage that continuous integration reaches
-place-gp:
-	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+# placement, the stage that continuous integration reaches
+placed:
+	$(ORFS) $(FLOW_RESULTS)/3_place.odb
 
 # constraints and taps on the placed database
 early:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 check-floorplan:
-	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# supply pins, grid and legal placement
+check-supply:
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_supply.tcl
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
-	$(MAKE) place-gp
+	$(MAKE) placed
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-supply
 
 # layout picture of the placed block, one colour a unit
 image:

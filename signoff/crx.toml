@@ -4,7 +4,7 @@ design = "design.json"
 # clk_bus comes from the same PLL as clk_dsp, with its rising edges aligned
 related_clocks = [["clk_dsp", "clk_bus"]]
 
-# the flow variant is named after FFT_WIDTH
+# flow variant, base unless make names another
 [vars]
 variant = "base"
 

@@ -77,7 +77,7 @@ The testbench runs are named by their ``+test`` argument.
      - A symbol missed in a block's first repetition leaves an earlier block's sum in place, and later repetitions add to it.
      - serious
      - Each slot keeps a valid bit per symbol, cleared at block start. A symbol whose bit is clear is overwritten, gives no estimate and streams as zero if never received.
-     - ``acceptance``: stop in a first repetition over an earlier block's data
+     - ``acceptance``: a block whose first repetition is cut by a stop, over two earlier blocks' sums
    * - S2
      - The accumulator advances only with burst samples, so after a long gap later repetitions arrive turned against the stored sums.
      - serious
@@ -87,7 +87,7 @@ The testbench runs are named by their ``+test`` argument.
      - Capture writes a sample on the edge after it is taken, so the last sample before ``rx_clk`` stops is stranded, and a stranded ``rx_sof`` misframes the next subframe.
      - serious
      - The FIFO is written from the pins on the edge that takes the sample. The open symbol is dropped only after the FIFO has drained.
-     - ``acceptance``: stop right after a subframe's last sample
+     - ``acceptance``: stop right after a symbol's last sample, that symbol combined
    * - S4
      - A reset of ``clk_bus`` alone between a start and the block's first ``rx_sof`` returns the configuration and the base word to their reset values.
      - serious

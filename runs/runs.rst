@@ -41,6 +41,16 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - not routed
      - 49,139 at synthesis
      - 312,720 at synthesis
+   * - 3
+     - ``base``, stock tree builder
+     - global route, failed
+     - -6.88 after the tree, before repair
+     - -221
+     - -0.522
+     - 23
+     - not routed
+     - 55,032 placed
+     - not read
 
 .. list-table:: FFT_WIDTH trial synthesis (flow recipe of run 2, cells include the seven macros)
    :header-rows: 1

@@ -20,7 +20,8 @@ Colours mark the units (red FFT, orange rotator, blue combiner, green estimator,
 yellow registers).
 
 **The block is not signed off.** It is placed on its floorplan at the real
-clock; the clock tree, routing and a whole sign-off run are still open.
+clock. A first pass with the stock tree builder failed global routing (run 3),
+so there is no routed layout, GDS or whole sign-off run yet.
 
 ## Targets and results
 
@@ -46,8 +47,9 @@ estimate.
 | Starting utilization | 45% | 46.3% of the L core at placement | `scripts/check_floorplan.tcl` |
 | Size | about 35,000 cells (ceiling 70,000) | 49,139 at `FFT_WIDTH` 12 | synthesis of run 2 |
 | Setup, hold, recovery, removal at ss and ff with OCV, both modes, extracted | 0 | not run (no routed layout) | |
-| Skew within each domain | 0.6 ns | not run (no clock tree) | |
-| Insertion delay, `clk_dsp` and `clk_bus` | 3.5 ns within 0.3 ns | not run (no clock tree) | |
+| Skew within each domain | 0.6 ns | 6.65 ns on `clk_dsp` with the stock tree (tree builder's report, not the project's script) | run 3 |
+| Insertion delay, `clk_dsp` and `clk_bus` | 3.5 ns within 0.3 ns | up to 9.28 ns on `clk_dsp` with the stock tree | run 3 |
+| Global route overflow | 0 | 23, all at the top edge of one combiner bank | run 3 |
 | Static IR drop per rail | 3% | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -58,16 +60,23 @@ The block stays at 12 in this revision; see the open items.
 
 ## Open items
 
-- Clock trees, routing, GDS and a whole `signoff run signoff/crx.toml` (power
-  sources on the met5 straps, skew, insertion delay, IR drop, DRC, LVS).
+- Clock trees to the plan: the stock tree builder balanced the free-running
+  `clk_dsp` registers against the gated branches at 9.3 ns and left -0.52 ns of
+  hold on a `clk_bus` to `clk_dp` path (runs/04-first-tree-and-global-route.rst).
+- Global routing: 23 overflows in the gcell row across the top edge of combiner
+  bank 0; then detailed routing, GDS and a whole `signoff run signoff/crx.toml`
+  (power sources on the met5 strap ends, IR drop, DRC, LVS).
 - `FFT_WIDTH` is 12, while 11 is nearer the planned cell count.
   Moving to 11 needs the exponent test lengthened, because it was sized for
   12-bit bins.
 - The rotator's accumulator advances only with received bursts, so after a long
   radio-off gap later repetitions can arrive turned against the stored sums
   (case S2 of the design review).
-- Continuous integration takes about 35 minutes, most of it in timing-driven
-  global placement, against an aim of 20.
+- Continuous integration took 38 minutes on a clean checkout through global
+  placement, and now runs through detailed placement (about 5 minutes more),
+  against an aim of 20. Most of it is timing-driven global placement (15
+  minutes) and a floorplan timing repair that cannot help before the reset
+  tree is buffered (about 7 minutes).
 - Five mutants survive; the reason for each is in runs/03-mutants.rst.
 - The project's own sign-off scripts (scan shift simulation through every chain,
   four-state reset simulation, skew and insertion delay from the final layout)

@@ -116,8 +116,9 @@ Front end
 
 A sample is taken on every rising ``rx_clk`` edge with ``rx_valid`` high.
 Samples are refused while either ``rst_rx_n`` or ``rst_dsp_n`` holds the write
-side in reset and for two ``rx_clk`` edges after both are released, and when the
-FIFO is full.
+side in reset, on the first four ``rx_clk`` edges after the later of the two
+releases (two in the reset synchronizer and two of hold-off), and when the FIFO
+is full.
 The buffer writer discards samples until the next ``rx_sof`` after reset, after
 a reset of the front end alone and after a radio stop.
 Refused samples never reach the buffer and are not counted.
@@ -183,7 +184,7 @@ first, so the read returns the written value.
    * - 0x014
      - ``STATUS``
      - R
-     - 
+     - 0x4
      - bits 1:0 block state (0 idle, 1 armed, 2 combining, 3 streaming), bit 2 radio running
    * - 0x018
      - ``CORR_WORD``

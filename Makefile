@@ -3,7 +3,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/Makefile.inc
 
-.PHONY: all model bench mutants coverage placed early check-floorplan check-supply image ci
+.PHONY: all model bench mutants coverage placed early check-floorplan check-supply image reset-x reset-x-fault ci
 
 all: bench
 
@@ -22,6 +22,13 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/coverage
 
+# four-state reset check, and the same check failing with the clk_dsp reset left out
+reset-x:
+	bash scripts/check_reset_x.sh
+
+reset-x-fault:
+	! bash scripts/check_reset_x.sh +skip_dsp_reset
+
 # placement, the stage that continuous integration reaches
 placed:
 	$(ORFS) $(FLOW_RESULTS)/3_place.odb
@@ -39,6 +46,8 @@ check-supply:
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
+	$(MAKE) reset-x
+	$(MAKE) reset-x-fault
 	$(MAKE) placed
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -44,6 +44,7 @@ estimate.
 | Hold at ff, `func`, placed | 0 | +0.14 ns | run 2, OpenSTA |
 | Setup and hold, `shift`, placed | 0 | +19.41 and +0.17 ns | run 2, OpenSTA |
 | Constraints and taps, placed | pass | PARTIAL, every judged check passes | `signoff --early` |
+| No control output unknown after reset | pass | pass | `make reset-x` |
 | Starting utilization | 45% | 46.3% of the L core at placement | `scripts/check_floorplan.tcl` |
 | Size | about 35,000 cells (ceiling 70,000) | 49,139 at `FFT_WIDTH` 12 | synthesis of run 2 |
 | Setup, hold, recovery, removal at ss and ff with OCV, both modes, extracted | 0 | not run (no routed layout) | |
@@ -78,9 +79,11 @@ The block stays at 12 in this revision; see the open items.
   minutes) and a floorplan timing repair that cannot help before the reset
   tree is buffered (about 7 minutes).
 - Five mutants survive; the reason for each is in runs/03-mutants.rst.
-- The project's own sign-off scripts (scan shift simulation through every chain,
-  four-state reset simulation, skew and insertion delay from the final layout)
-  are not written yet.
+- The project's own sign-off scripts for the scan shift simulation through every
+  chain and for skew and insertion delay from the final layout are not written
+  yet. The four-state reset check (`make reset-x`, Icarus with the kit's cell
+  models) passes, and fails as it should with the `clk_dsp` reset left out
+  (`make reset-x-fault`).
 
 ## Use
 
@@ -92,8 +95,9 @@ The test command, which continuous integration runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/crx.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement, `signoff run --early` on the placed database
-and `scripts/check_floorplan.tcl`.
+the four-state reset check and its fault, the flow through detailed placement,
+`signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
+`scripts/check_supply.tcl`.
 Other targets: `make model` (model self-checks and case files), `make bench`,
 `make mutants`, `make coverage`, `make synth floorplan place cts route finish`
 (ORFS stages, variant `FLOW_VARIANT`, default `base`), `make check-floorplan`,

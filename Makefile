@@ -3,7 +3,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/Makefile.inc
 
-.PHONY: all model bench mutants coverage placed early check-floorplan check-supply image reset-x reset-x-fault ci
+.PHONY: all model bench mutants coverage placed early check-floorplan check-supply image reset-x reset-x-fault scan scan-fault ci
 
 all: bench
 
@@ -29,6 +29,13 @@ reset-x:
 reset-x-fault:
 	! bash scripts/check_reset_x.sh +skip_dsp_reset
 
+# scan shift through every chain of the placed netlist, and the same check failing on lengths one off
+scan:
+	SCAN_DB=$(FLOW_RESULTS)/3_place.odb OUT=build/scan bash scripts/check_scan.sh
+
+scan-fault:
+	! SCAN_DB=$(FLOW_RESULTS)/3_place.odb OUT=build/scan_fault bash scripts/check_scan.sh +length_offset=1
+
 # placement, the stage that continuous integration reaches
 placed:
 	$(ORFS) $(FLOW_RESULTS)/3_place.odb
@@ -52,6 +59,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-supply
+	$(MAKE) scan
 
 # layout picture of the placed block, one colour a unit
 image:

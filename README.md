@@ -45,6 +45,7 @@ estimate.
 | Setup and hold, `shift`, placed | 0 | +19.41 and +0.17 ns | run 2, OpenSTA |
 | Constraints and taps, placed | pass | PARTIAL, every judged check passes | `signoff --early` |
 | No control output unknown after reset | pass | pass | `make reset-x` |
+| Scan shift through every chain | pass | pass, chains of 754 755 754 755 755 241 219 39 | `make scan` on `base` |
 | Starting utilization | 45% | 46.3% of the L core at placement | `scripts/check_floorplan.tcl` |
 | Size | about 35,000 cells (ceiling 70,000) | 49,139 at `FFT_WIDTH` 12 | synthesis of run 2 |
 | Setup, hold, recovery, removal at ss and ff with OCV, both modes, extracted | 0 | not run (no routed layout) | |
@@ -79,11 +80,10 @@ The block stays at 12 in this revision; see the open items.
   minutes) and a floorplan timing repair that cannot help before the reset
   tree is buffered (about 7 minutes).
 - Five mutants survive; the reason for each is in runs/03-mutants.rst.
-- The project's own sign-off scripts for the scan shift simulation through every
-  chain and for skew and insertion delay from the final layout are not written
-  yet. The four-state reset check (`make reset-x`, Icarus with the kit's cell
-  models) passes, and fails as it should with the `clk_dsp` reset left out
-  (`make reset-x-fault`).
+- The project's own script for skew and insertion delay from the final layout
+  is not written yet. The four-state reset check (`make reset-x`) and the scan
+  shift through all eight chains of the placed netlist (`make scan`) pass, and
+  each fails on its bad input (runs/05-own-checks.rst).
 
 ## Use
 
@@ -96,8 +96,8 @@ The test command, which continuous integration runs through `.ci/run`, is
 
 It runs `signoff run signoff/crx.toml --only lock,design,bench,mutants,coverage`,
 the four-state reset check and its fault, the flow through detailed placement,
-`signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
-`scripts/check_supply.tcl`.
+`signoff run --early` on the placed database, `scripts/check_floorplan.tcl`,
+`scripts/check_supply.tcl` and the scan shift check.
 Other targets: `make model` (model self-checks and case files), `make bench`,
 `make mutants`, `make coverage`, `make synth floorplan place cts route finish`
 (ORFS stages, variant `FLOW_VARIANT`, default `base`), `make check-floorplan`,

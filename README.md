@@ -57,14 +57,14 @@ estimate.
 
 The size is 40% over the planned 35,000 cells.
 `FFT_WIDTH` = 11 gives 47,262 cells, nearer the plan, 13 gives 57,039 and 14
-gives 54,903 (runs/runs.rst).
+gives 54,903 (Runs, FFT_WIDTH trial synthesis).
 The block stays at 12 in this revision; see the open items.
 
 ## Open items
 
 - Clock trees to the plan: the stock tree builder balanced the free-running
   `clk_dsp` registers against the gated branches at 9.3 ns and left -0.52 ns of
-  hold on a `clk_bus` to `clk_dp` path (runs/04-first-tree-and-global-route.rst).
+  hold on a `clk_bus` to `clk_dp` path (run record "Run 3: first clock tree and global route").
 - Global routing: 23 overflows in the gcell row across the top edge of combiner
   bank 0; then detailed routing, GDS and a whole `signoff run signoff/crx.toml`
   (power sources on the met5 strap ends, IR drop, DRC, LVS).
@@ -79,11 +79,11 @@ The block stays at 12 in this revision; see the open items.
   against an aim of 20. Most of it is timing-driven global placement (15
   minutes) and a floorplan timing repair that cannot help before the reset
   tree is buffered (about 7 minutes).
-- Five mutants survive; the reason for each is in runs/03-mutants.rst.
+- Five mutants survive; the reason for each is in the run record "Runs B to D: mutation baseline and survivors".
 - The project's own script for skew and insertion delay from the final layout
   is not written yet. The four-state reset check (`make reset-x`) and the scan
   shift through all eight chains of the placed netlist (`make scan`) pass, and
-  each fails on its bad input (runs/05-own-checks.rst).
+  each fails on its bad input (run record "Own checks: reset, scan and supplies").
 
 ## Use
 

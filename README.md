@@ -74,11 +74,12 @@ The block stays at 12 in this revision; see the open items.
 - The rotator's accumulator advances only with received bursts, so after a long
   radio-off gap later repetitions can arrive turned against the stored sums
   (case S2 of the design review).
-- Continuous integration took 38 minutes on a clean checkout through global
-  placement, and now runs through detailed placement (about 5 minutes more),
-  against an aim of 20. Most of it is timing-driven global placement (15
-  minutes) and a floorplan timing repair that cannot help before the reset
-  tree is buffered (about 7 minutes).
+- Continuous integration took 49 minutes on a clean checkout (commit `e948fa8`,
+  through detailed placement and the early, floorplan and supply checks), and
+  the reset and scan checks added since take about 3 minutes more, against an
+  aim of 20. Most of it is timing-driven global placement (15 minutes) and a
+  floorplan timing repair that cannot help before the reset tree is buffered
+  (about 7 minutes).
 - Five mutants survive; the reason for each is in the run record "Runs B to D: mutation baseline and survivors".
 - The project's own script for skew and insertion delay from the final layout
   is not written yet. The four-state reset check (`make reset-x`) and the scan

@@ -48,6 +48,8 @@ export CORE_AREA = 10.12 10.88 2523.56 10.88 2523.56 1256.64 1256.72 1256.64 125
 export FOOTPRINT_TCL = $(CRX_FLOW)/pin_place.tcl
 export POST_FLOORPLAN_TCL = $(CRX_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(CRX_FLOW)/macro_place.tcl
+# routing resource against a macro's offset from the gcell grid, made by scripts/gcell_sweep.sh
+export CRX_MACRO_GCELLS = $(CRX_FLOW)/macro_gcells.txt
 export PDN_TCL = $(CRX_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4

@@ -17,8 +17,11 @@ for {set i 0} {$i < [$points size]} {incr i} {
 
 set channel 60.0
 set cross_channel 150.0
-set site_width 0.46
-set row_height 2.72
+# the hook is sourced inside a procedure, so shared settings are global
+set ::site_width 0.46
+set ::row_height 2.72
+set site_width $::site_width
+set row_height $::row_height
 
 proc macro_size {name} {
   set master [[ord::get_db] findMaster $name]
@@ -82,13 +85,69 @@ proc best_orientation {master_name goals} {
   return $best
 }
 
-proc put_macro {name x y goals} {
+# global routing loses a whole gcell row or column of tracks beside a macro
+# whose obstruction edge falls just past a gcell line, and pins on that edge are
+# then unreachable. flow/macro_gcells.txt (made by scripts/gcell_sweep.sh) holds
+# the routing resource of one macro in an empty die against its offset from the
+# gcell grid, for each master, orientation and axis.
+set ::gcell 6.9
+set ::gcell_table {}
+set table_file [open $::env(CRX_MACRO_GCELLS)]
+foreach line [split [read $table_file] "\n"] {
+  if {[string match "#*" $line] || [llength $line] != 5} continue
+  lassign $line master orientation axis offset resource
+  dict lappend ::gcell_table "$master $orientation $axis" [list $offset $resource]
+}
+close $table_file
+
+proc gcell_fits {master orientation axis value} {
+  set entries [dict get $::gcell_table "$master $orientation $axis"]
+  set best_resource 0
+  foreach entry $entries {
+    set best_resource [expr {max($best_resource, [lindex $entry 1])}]
+  }
+  set offset [expr {fmod($value, $::gcell)}]
+  set nearest {}
+  foreach entry $entries {
+    set distance [expr {abs([lindex $entry 0] - $offset)}]
+    set distance [expr {min($distance, $::gcell - $distance)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $entry
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest_distance > 0.011 && $axis eq "y" || $nearest_distance > 0.231} {
+    utl::error FLW 940 "no gcell entry for $master $orientation $axis at offset $offset"
+  }
+  # a lost row or column costs over a thousand tracks, alignment noise a few hundred
+  return [expr {[lindex $nearest 1] >= $best_resource - 400}]
+}
+
+# step on the placement grid, away from the channel's reference, until no
+# gcell row or column is lost
+proc gcell_step {master orientation axis value grid direction} {
+  set step [expr {$direction eq "up" ? $grid : -$grid}]
+  for {set i 0} {$i < 60} {incr i} {
+    if {[gcell_fits $master $orientation $axis $value]} {
+      return $value
+    }
+    set value [expr {$value + $step}]
+  }
+  utl::error FLW 941 "no position for $master $orientation on $axis"
+}
+
+proc put_macro {name x y x_direction y_direction goals} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 902 "macro $name not found"
   }
-  set orientation [best_orientation [[$inst getMaster] getName] $goals]
+  set master [[$inst getMaster] getName]
+  set orientation [best_orientation $master $goals]
+  set x [gcell_step $master $orientation x $x $::site_width $x_direction]
+  set y [gcell_step $master $orientation y $y $::row_height $y_direction]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  utl::info FLW 942 [format "%s %s at %.2f %.2f" $name $orientation $x $y]
+  return [list $x $y]
 }
 
 set port0 {din0* dout0* wmask0* addr0* clk0 csb0 web0}
@@ -96,23 +155,23 @@ set port0 {din0* dout0* wmask0* addr0* clk0 csb0 web0}
 # sample buffer in the north-west corner, port 0 west and north towards the fifo, read port south and east
 set buffer_x [snap [expr {$core_left + $channel}] $core_left $site_width up]
 set buffer_y [snap [expr {$core_top - $channel - $large_height}] $core_bottom $row_height down]
-put_macro u_sample_buffer.u_ram.u_macro $buffer_x $buffer_y [list $port0 {W N} {dout1* clk1} {S E}]
+lassign [put_macro u_sample_buffer.u_ram.u_macro $buffer_x $buffer_y up down [list $port0 {W N} {dout1* clk1} {S E}]] buffer_x buffer_y
 
 # fft delay lines south of it, read ports south towards the fft logic
 set delay_y [snap [expr {$buffer_y - $channel - $small_height}] $core_bottom $row_height down]
-set delay_x [snap [expr {$buffer_x + $small_width + $channel}] $core_left $site_width up]
-put_macro u_fft.u_delay64.u_macro $buffer_x $delay_y {{dout1* clk1} S}
-put_macro u_fft.u_delay32.u_macro $delay_x $delay_y {{dout1* clk1} S}
+lassign [put_macro u_fft.u_delay64.u_macro $buffer_x $delay_y up down {{dout1* clk1} S}] delay64_x delay64_y
+set delay_x [snap [expr {$delay64_x + $small_width + $channel}] $core_left $site_width up]
+put_macro u_fft.u_delay32.u_macro $delay_x $delay_y up down {{dout1* clk1} S}
 
 # combiner banks around a cross channel centred below the inner corner, port 0 facing the channel
 set west_x [snap [expr {$corner_x - $cross_channel / 2 - $large_width}] $core_left $site_width down]
 set east_x [snap [expr {$corner_x + $cross_channel / 2}] $core_left $site_width up]
 set north_y [snap [expr {$corner_y - $channel - $large_height}] $core_bottom $row_height down]
-set south_y [snap [expr {$north_y - $cross_channel - $large_height}] $core_bottom $row_height down]
-put_macro u_combiner.u_bank0.u_macro $west_x $north_y [list $port0 {E S}]
-put_macro u_combiner.u_bank1.u_macro $east_x $north_y [list $port0 {W S}]
-put_macro u_combiner.u_bank2.u_macro $west_x $south_y [list $port0 {E N}]
-put_macro u_combiner.u_bank3.u_macro $east_x $south_y [list $port0 {W N}]
+lassign [put_macro u_combiner.u_bank0.u_macro $west_x $north_y down down [list $port0 {E S}]] bank0_x bank0_y
+lassign [put_macro u_combiner.u_bank1.u_macro $east_x $north_y up down [list $port0 {W S}]] bank1_x bank1_y
+set south_y [snap [expr {min($bank0_y, $bank1_y) - $cross_channel - $large_height}] $core_bottom $row_height down]
+put_macro u_combiner.u_bank2.u_macro $west_x $south_y down down [list $port0 {E N}]
+put_macro u_combiner.u_bank3.u_macro $east_x $south_y up down [list $port0 {W N}]
 
 if {[llength $macros] != 7} {
   utl::error FLW 903 "expected seven macros, found [llength $macros]"

@@ -68,8 +68,10 @@ export TNS_END_PERCENT = 100
 # and only inflated cells
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# clock tree
-export PRE_CTS_TCL = $(CRX_FLOW)/legalize_padding.tcl
+# clock tree: own hub and trees for clk_dsp and clk_bus (flow/clock_tree.tcl), the stock builder
+# for rx_clk and clk_slp alone, then own padding to one insertion delay (flow/clock_balance.tcl)
+export PRE_CTS_TCL = $(CRX_FLOW)/cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {rx_clk clk_slp}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CRX_FLOW)/post_cts.tcl
 
@@ -77,4 +79,7 @@ export POST_CTS_TCL = $(CRX_FLOW)/post_cts.tcl
 export CRX_FLOW_SDC = $(SDC_FILE)
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(CRX_FLOW)/legalize_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CRX_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CRX_FLOW)/grt_post.tcl
+# antennas are repaired in the hook above, with a ratio margin
+export MAX_REPAIR_ANTENNAS_ITER_GRT =

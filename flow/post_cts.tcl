@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # port budgets count from the built tree, so read the constraints again before repair
 set ::clock_tree_built 1
 read_sdc $::env(CRX_FLOW_SDC)

@@ -1,0 +1,5 @@
+# the SRAMs' inputs carry an antenna gate area from their run-time LEF, and
+# the margin leaves room for the difference between global and detailed wires
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect

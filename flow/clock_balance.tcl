@@ -2,8 +2,9 @@
 #
 # Every register and macro clock pin is traced up the tree to its branch root:
 # the datapath gate, the combiner gate or a clock port. The branches of clk_dsp
-# are padded at their roots with clock buffers to the insertion delay of the
-# slowest branch, and at least to the planned 3.5 ns at ss; then every leaf
+# are padded at their roots with clock buffers, each by what its latest sink
+# lacks to the latest sink of the domain (and at least to the planned 3.5 ns
+# at ss); then every leaf
 # buffer whose sinks are early is padded into a window below the latest leaf,
 # which bounds the skew. clk_bus is padded at its port to the mean of clk_dsp,
 # since its paths to and from clk_dsp are timed, and its leaves alike.
@@ -239,12 +240,11 @@ proc crx_mean {branch} {
 # pad one branch up to the target: the slow delay cell while more than its
 # delay is missing, then single buffers while more than half of one is
 proc crx_pad_branch {branch target padder} {
-  foreach master {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2} {
-    set step ""
+  # nominal delay of one pad at ss, until one is measured
+  foreach {master step} {sky130_fd_sc_hd__clkdlybuf4s50_2 0.9 sky130_fd_sc_hd__clkbuf_2 0.155} {
     for {set i 0} {$i < 20} {incr i} {
       set before [crx_mean $branch]
-      set missing [expr {$target - $before}]
-      if {$step ne "" && $missing < 0.5 * $step || $step eq "" && $missing < 0.05} {
+      if {$target - $before < 0.5 * $step} {
         break
       }
       {*}$padder $master
@@ -259,17 +259,17 @@ proc crx_pad_branch {branch target padder} {
   }
 }
 
-set latencies [crx_report "as built"]
-foreach branch [dict keys $latencies] {
-  if {![regexp {^(clk_dsp\.(free|dp|cmb)|clk_bus|rx_clk|clk_slp)$} $branch]} {
-    utl::error FLW 926 "clock tree: sinks on an unplanned branch $branch"
-  }
-}
-set target $::crx_target_ns
+# each branch is first padded at its root by what its latest sink lacks to the
+# latest sink of the domain, and at least to the planned insertion delay
+set latest $::crx_target_ns
 foreach branch {clk_dsp.free clk_dsp.dp clk_dsp.cmb} {
-  set target [expr {max($target, [lindex [crx_stats [dict get $latencies $branch]] 2])}]
+  set latest [expr {max($latest, [lindex [crx_stats [dict get $latencies $branch]] 3])}]
 }
-utl::info FLW 927 [format "clock tree: target insertion %.3f ns for clk_dsp and clk_bus" $target]
+foreach branch {clk_dsp.free clk_dsp.dp clk_dsp.cmb} {
+  lassign [crx_stats [dict get $latencies $branch]] count low mean high
+  set branch_target($branch) [expr {$mean + $latest - $high}]
+}
+utl::info FLW 927 [format "clock tree: latest clk_dsp sink %.3f ns" $latest]
 
 set free_root ""
 foreach inst [$::crx_block getInsts] {
@@ -284,7 +284,7 @@ set root_iterm(clk_dsp.free) [$free_root findITerm A]
 set root_iterm(clk_dsp.dp) [[$::crx_block findInst u_clkrst.u_gate_dp.u_gate] findITerm CLK]
 set root_iterm(clk_dsp.cmb) [[$::crx_block findInst u_clkrst.u_gate_cmb.u_gate] findITerm CLK]
 foreach branch {clk_dsp.free clk_dsp.dp clk_dsp.cmb} {
-  crx_pad_branch $branch $target [list crx_pad_pin $root_iterm($branch)]
+  crx_pad_branch $branch $branch_target($branch) [list crx_pad_pin $root_iterm($branch)]
 }
 crx_pad_leaves clk_dsp $::crx_leaf_window
 

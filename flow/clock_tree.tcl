@@ -31,6 +31,9 @@ set ::crx_ct_leaf_span [ord::microns_to_dbu 150.0]
 # near the leaves, long ones near the root
 set ::crx_ct_fanouts {10 6 4}
 set ::crx_ct_root_at_driver 1
+# longest star wire of a net above the leaves: a clkbuf_16 at ss gave a slew
+# of 0.42 ns into 0.27 pF and 0.75 ns into 0.49 pF, against a limit of 0.75
+set ::crx_ct_star [ord::microns_to_dbu 1800.0]
 
 proc crx_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -115,23 +118,44 @@ proc crx_ct_split {nodes count} {
     [crx_ct_split [lrange $sorted $cut end] [expr {$count - $low_count}]]]
 }
 
-# halve a group until its longer side is at most span
-proc crx_ct_narrow {group span} {
+# wire of a net estimated as a star from its driver, or from its centre
+proc crx_ct_star {group {at {}}} {
+  if {$at eq ""} {
+    set sx 0
+    set sy 0
+    foreach node $group {
+      incr sx [lindex $node 1]
+      incr sy [lindex $node 2]
+    }
+    set at [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+  }
+  lassign $at x y
+  set length 0
+  foreach node $group {
+    incr length [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+  }
+  return $length
+}
+
+# halve a group of three or more until its longer side is at most span and
+# its star at most star
+proc crx_ct_narrow {group span star} {
   set xs [lsort -integer [lmap node $group {lindex $node 1}]]
   set ys [lsort -integer [lmap node $group {lindex $node 2}]]
-  if {[llength $group] < 2 || max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) <= $span} {
+  if {[llength $group] < 3 || max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) <= $span
+      && [crx_ct_star $group] <= $star} {
     return [list $group]
   }
   set halves [crx_ct_split $group 2]
-  return [concat [crx_ct_narrow [lindex $halves 0] $span] [crx_ct_narrow [lindex $halves 1] $span]]
+  return [concat [crx_ct_narrow [lindex $halves 0] $span $star] [crx_ct_narrow [lindex $halves 1] $span $star]]
 }
 
 # drive each group from a new buffer at its centre; returns the buffers as nodes
-proc crx_ct_level {nodes fanout span prefix} {
+proc crx_ct_level {nodes fanout span star prefix} {
   set count [expr {([llength $nodes] + $fanout - 1) / $fanout}]
   set groups {}
   foreach group [crx_ct_split $nodes $count] {
-    lappend groups {*}[crx_ct_narrow $group $span]
+    lappend groups {*}[crx_ct_narrow $group $span $star]
   }
   set parents {}
   foreach group $groups {
@@ -167,15 +191,25 @@ proc crx_ct_tree {branch root_net sinks {at {}}} {
     lappend nodes [list $iterm $sx $sy]
   }
   set sink_count [llength $nodes]
-  set nodes [crx_ct_level $nodes $::crx_ct_leaf_fanout $::crx_ct_leaf_span crx_ct_${branch}_leaf]
+  set far [ord::microns_to_dbu 100000.0]
+  set nodes [crx_ct_level $nodes $::crx_ct_leaf_fanout $::crx_ct_leaf_span $far crx_ct_${branch}_leaf]
   set levels 1
   while {1} {
     set fanout [lindex $::crx_ct_fanouts [expr {min($levels - 1, [llength $::crx_ct_fanouts] - 1)}]]
-    if {[llength $nodes] <= $fanout} {
+    set root_at [expr {$at ne "" && $::crx_ct_root_at_driver ? $at : ""}]
+    if {[llength $nodes] <= $fanout && ([llength $nodes] == 1 || [crx_ct_star $nodes $root_at] <= $::crx_ct_star)} {
       break
     }
-    set nodes [crx_ct_level $nodes $fanout [ord::microns_to_dbu 100000.0] crx_ct_${branch}_mid$levels]
+    if {[llength $nodes] <= $fanout} {
+      # few nodes but long wires from the root: one more level of pairs
+      set fanout 2
+    }
+    set count [llength $nodes]
+    set nodes [crx_ct_level $nodes $fanout $far $::crx_ct_star crx_ct_${branch}_mid$levels]
     incr levels
+    if {[llength $nodes] >= $count} {
+      utl::error FLW 915 "clock tree: $branch does not converge at level $levels"
+    }
   }
   # the root at the given spot, or else at the centre of the top level
   set sx 0

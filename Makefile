@@ -3,7 +3,11 @@ SIGNOFF_OUT := build/signoff
 
 include flow/Makefile.inc
 
-.PHONY: all model bench mutants coverage placed early check-floorplan check-supply image reset-x reset-x-fault scan scan-fault ci
+# database that the scan, floorplan, supply and picture checks read
+STAGE_DB ?= 3_place.odb
+
+.PHONY: all model bench mutants coverage placed early check-floorplan check-supply image reset-x reset-x-fault scan scan-fault ci \
+  signoff signoff-run own-checks clock-report clock-report-fault
 
 all: bench
 
@@ -31,10 +35,10 @@ reset-x-fault:
 
 # scan shift through every chain of the placed netlist, and the same check failing on lengths one off
 scan:
-	SCAN_DB=$(FLOW_RESULTS)/3_place.odb OUT=build/scan bash scripts/check_scan.sh
+	SCAN_DB=$(FLOW_RESULTS)/$(STAGE_DB) OUT=build/scan bash scripts/check_scan.sh
 
 scan-fault:
-	! SCAN_DB=$(FLOW_RESULTS)/3_place.odb OUT=build/scan_fault bash scripts/check_scan.sh +length_offset=1
+	! SCAN_DB=$(FLOW_RESULTS)/$(STAGE_DB) OUT=build/scan_fault bash scripts/check_scan.sh +length_offset=1
 
 # placement, the stage that continuous integration reaches
 placed:
@@ -45,11 +49,11 @@ early:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 check-floorplan:
-	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_RESULTS)/$(STAGE_DB) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # supply pins, grid and legal placement
 check-supply:
-	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_supply.tcl
+	CHECK_DB=$(FLOW_RESULTS)/$(STAGE_DB) openroad -no_init -exit scripts/check_supply.tcl
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
@@ -63,5 +67,32 @@ ci:
 
 # layout picture of the placed block, one colour a unit
 image:
-	IMAGE_DB=$(FLOW_RESULTS)/3_place.odb CELLS_OUT=$(FLOW_WORK)/cells.txt openroad -no_init -exit scripts/layout_cells.tcl
+	IMAGE_DB=$(FLOW_RESULTS)/$(STAGE_DB) CELLS_OUT=$(FLOW_WORK)/cells.txt openroad -no_init -exit scripts/layout_cells.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_WORK)/cells.txt runs/crx_placed.png
+
+# clock insertion, skew and slew of the final layout, one session for each mode and corner
+FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+CLOCK_REPORT = CRX_VIEWS=$(FLOW_WORK)/views CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) openroad -no_init -exit scripts/clock_report.tcl
+clock-report:
+	mkdir -p $(SIGNOFF_OUT)/clock
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CLOCK_REPORT) > $(SIGNOFF_OUT)/clock/$$mode-$$corner.log 2>&1 || status=1; \
+	  grep -v '^\[' $(SIGNOFF_OUT)/clock/$$mode-$$corner.log | grep -v 'STA-\|OpenROAD\|Features\|license'; \
+	done; done; exit $$status
+
+# the same check must fail with a delay cell in front of one leaf buffer
+clock-report-fault:
+	! CLOCK_FAULT=leaf CLOCK_MODE=func CLOCK_CORNER=fast $(CLOCK_REPORT)
+
+# the whole block from RTL to GDS, then the sign-off command and the project's own checks
+signoff:
+	$(MAKE) finish
+	$(MAKE) -k signoff-run own-checks
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full
+
+own-checks:
+	$(MAKE) -k reset-x reset-x-fault clock-report clock-report-fault
+	$(MAKE) -k check-floorplan check-supply scan STAGE_DB=6_final.odb

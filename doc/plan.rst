@@ -519,6 +519,40 @@ synchronized reset is bypassed to its port.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
+Clock trees
+-----------
+
+The planned tree has a root gate on ``clk_dsp``, the datapath and combiner
+gates behind it, ``clk_bus`` balanced with ``clk_dsp`` because paths between
+them are timed, an insertion delay of 3.5 ns +/- 0.3 ns at ss for both, and at
+most 0.6 ns of skew within each clock domain, macro clock pins included.
+
+``flow/clock_tree.tcl`` builds it before the stock tree builder runs:
+
+- a clock buffer at the ``clk_dsp`` port drives a trunk to a hub 10 um west
+  and 30 um south of the inner corner, at the north mouth of the combiner's
+  cross channel, where the root gate and both unit gates stand;
+- each branch (the free-running ``clk_dsp`` registers with the sample
+  buffer's port 0, the datapath gate's registers and five macro pins, the
+  combiner gate's registers and eight macro pins, and ``clk_bus`` behind a
+  buffer at its port) gets a tree of its own, built bottom up by recursive
+  bisection: leaves of at most 20 sinks within 150 um, then levels of 10, 6
+  and 4 buffers, every net above the leaves kept under 1.8 mm of star wire so
+  that its slew stays under the constraints' 0.75 ns. Every sink of a branch
+  sits behind the same number of ``clkbuf_16`` levels;
+- the stock builder builds only ``rx_clk`` and ``clk_slp``.
+
+``flow/clock_balance.tcl`` then traces every register and macro clock pin to
+its branch, pads each ``clk_dsp`` branch at its root by what its latest sink
+lacks to the domain's latest sink, pads every early leaf into a 0.35 ns window
+below the latest leaf, and pads ``clk_bus`` at its port to the mean of
+``clk_dsp``. The constraints are read again after the tree, and timing is
+repaired against propagated clocks.
+
+``scripts/clock_report.tcl`` (``make clock-report``) measures insertion, skew
+and clock-network slew on the final layout for each mode and corner and fails
+on a miss.
+
 Sizing
 ------
 

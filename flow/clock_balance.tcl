@@ -240,11 +240,12 @@ proc crx_mean {branch} {
 # pad one branch up to the target: the slow delay cell while more than its
 # delay is missing, then single buffers while more than half of one is
 proc crx_pad_branch {branch target padder} {
-  # nominal delay of one pad at ss, until one is measured
-  foreach {master step} {sky130_fd_sc_hd__clkdlybuf4s50_2 0.9 sky130_fd_sc_hd__clkbuf_2 0.155} {
+  # nominal delay of one pad at ss, until one is measured; the slow cell only
+  # where its whole delay is missing, single buffers to the nearest step
+  foreach {master step share} {sky130_fd_sc_hd__clkdlybuf4s50_2 0.9 1.0 sky130_fd_sc_hd__clkbuf_2 0.155 0.5} {
     for {set i 0} {$i < 20} {incr i} {
       set before [crx_mean $branch]
-      if {$target - $before < 0.5 * $step} {
+      if {$target - $before < $share * $step} {
         break
       }
       {*}$padder $master
@@ -256,6 +257,13 @@ proc crx_pad_branch {branch target padder} {
         utl::error FLW 925 "clock tree: padding $branch did not add delay"
       }
     }
+  }
+}
+
+set latencies [crx_report "as built"]
+foreach branch [dict keys $latencies] {
+  if {![regexp {^(clk_dsp\.(free|dp|cmb)|clk_bus|rx_clk|clk_slp)$} $branch]} {
+    utl::error FLW 926 "clock tree: sinks on an unplanned branch $branch"
   }
 }
 

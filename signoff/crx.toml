@@ -109,6 +109,82 @@ reason = "timer settings are held in clk_bus while the request is pending and lo
 [power]
 mode = "func"
 workload = "test=workload"
-# feed points on the met5 straps at the outer edges of the L, filled in from the floorplan
-sources.VDD = []
-sources.VSS = []
+# feed points at the ends of the met5 straps on the outer edges of the L: the
+# west edge (x = 0, every strap) and the east edge of the south leg
+# (x = 2534, straps below y = 1267). Straps are 1.6 um wide at a 27.2 um pitch,
+# VDD from y = 38.08 um and VSS from y = 24.48 um, as the power grid script
+# draws them; the points sit 0.8 um inside the die edge.
+sources.VDD = [
+  ["met5", 0.8, 38.08], ["met5", 0.8, 65.28], ["met5", 0.8, 92.48], ["met5", 0.8, 119.68],
+  ["met5", 0.8, 146.88], ["met5", 0.8, 174.08], ["met5", 0.8, 201.28], ["met5", 0.8, 228.48],
+  ["met5", 0.8, 255.68], ["met5", 0.8, 282.88], ["met5", 0.8, 310.08], ["met5", 0.8, 337.28],
+  ["met5", 0.8, 364.48], ["met5", 0.8, 391.68], ["met5", 0.8, 418.88], ["met5", 0.8, 446.08],
+  ["met5", 0.8, 473.28], ["met5", 0.8, 500.48], ["met5", 0.8, 527.68], ["met5", 0.8, 554.88],
+  ["met5", 0.8, 582.08], ["met5", 0.8, 609.28], ["met5", 0.8, 636.48], ["met5", 0.8, 663.68],
+  ["met5", 0.8, 690.88], ["met5", 0.8, 718.08], ["met5", 0.8, 745.28], ["met5", 0.8, 772.48],
+  ["met5", 0.8, 799.68], ["met5", 0.8, 826.88], ["met5", 0.8, 854.08], ["met5", 0.8, 881.28],
+  ["met5", 0.8, 908.48], ["met5", 0.8, 935.68], ["met5", 0.8, 962.88], ["met5", 0.8, 990.08],
+  ["met5", 0.8, 1017.28], ["met5", 0.8, 1044.48], ["met5", 0.8, 1071.68], ["met5", 0.8, 1098.88],
+  ["met5", 0.8, 1126.08], ["met5", 0.8, 1153.28], ["met5", 0.8, 1180.48], ["met5", 0.8, 1207.68],
+  ["met5", 0.8, 1234.88], ["met5", 0.8, 1262.08], ["met5", 0.8, 1289.28], ["met5", 0.8, 1316.48],
+  ["met5", 0.8, 1343.68], ["met5", 0.8, 1370.88], ["met5", 0.8, 1398.08], ["met5", 0.8, 1425.28],
+  ["met5", 0.8, 1452.48], ["met5", 0.8, 1479.68], ["met5", 0.8, 1506.88], ["met5", 0.8, 1534.08],
+  ["met5", 0.8, 1561.28], ["met5", 0.8, 1588.48], ["met5", 0.8, 1615.68], ["met5", 0.8, 1642.88],
+  ["met5", 0.8, 1670.08], ["met5", 0.8, 1697.28], ["met5", 0.8, 1724.48], ["met5", 0.8, 1751.68],
+  ["met5", 0.8, 1778.88], ["met5", 0.8, 1806.08], ["met5", 0.8, 1833.28], ["met5", 0.8, 1860.48],
+  ["met5", 0.8, 1887.68], ["met5", 0.8, 1914.88], ["met5", 0.8, 1942.08], ["met5", 0.8, 1969.28],
+  ["met5", 0.8, 1996.48], ["met5", 0.8, 2023.68], ["met5", 0.8, 2050.88], ["met5", 0.8, 2078.08],
+  ["met5", 0.8, 2105.28], ["met5", 0.8, 2132.48], ["met5", 0.8, 2159.68], ["met5", 0.8, 2186.88],
+  ["met5", 0.8, 2214.08], ["met5", 0.8, 2241.28], ["met5", 0.8, 2268.48], ["met5", 0.8, 2295.68],
+  ["met5", 0.8, 2322.88], ["met5", 0.8, 2350.08], ["met5", 0.8, 2377.28], ["met5", 0.8, 2404.48],
+  ["met5", 0.8, 2431.68], ["met5", 0.8, 2458.88], ["met5", 0.8, 2486.08], ["met5", 0.8, 2513.28],
+  ["met5", 2533.2, 38.08], ["met5", 2533.2, 65.28], ["met5", 2533.2, 92.48], ["met5", 2533.2, 119.68],
+  ["met5", 2533.2, 146.88], ["met5", 2533.2, 174.08], ["met5", 2533.2, 201.28], ["met5", 2533.2, 228.48],
+  ["met5", 2533.2, 255.68], ["met5", 2533.2, 282.88], ["met5", 2533.2, 310.08], ["met5", 2533.2, 337.28],
+  ["met5", 2533.2, 364.48], ["met5", 2533.2, 391.68], ["met5", 2533.2, 418.88], ["met5", 2533.2, 446.08],
+  ["met5", 2533.2, 473.28], ["met5", 2533.2, 500.48], ["met5", 2533.2, 527.68], ["met5", 2533.2, 554.88],
+  ["met5", 2533.2, 582.08], ["met5", 2533.2, 609.28], ["met5", 2533.2, 636.48], ["met5", 2533.2, 663.68],
+  ["met5", 2533.2, 690.88], ["met5", 2533.2, 718.08], ["met5", 2533.2, 745.28], ["met5", 2533.2, 772.48],
+  ["met5", 2533.2, 799.68], ["met5", 2533.2, 826.88], ["met5", 2533.2, 854.08], ["met5", 2533.2, 881.28],
+  ["met5", 2533.2, 908.48], ["met5", 2533.2, 935.68], ["met5", 2533.2, 962.88], ["met5", 2533.2, 990.08],
+  ["met5", 2533.2, 1017.28], ["met5", 2533.2, 1044.48], ["met5", 2533.2, 1071.68], ["met5", 2533.2, 1098.88],
+  ["met5", 2533.2, 1126.08], ["met5", 2533.2, 1153.28], ["met5", 2533.2, 1180.48], ["met5", 2533.2, 1207.68],
+  ["met5", 2533.2, 1234.88], ["met5", 2533.2, 1262.08],
+]
+sources.VSS = [
+  ["met5", 0.8, 24.48], ["met5", 0.8, 51.68], ["met5", 0.8, 78.88], ["met5", 0.8, 106.08],
+  ["met5", 0.8, 133.28], ["met5", 0.8, 160.48], ["met5", 0.8, 187.68], ["met5", 0.8, 214.88],
+  ["met5", 0.8, 242.08], ["met5", 0.8, 269.28], ["met5", 0.8, 296.48], ["met5", 0.8, 323.68],
+  ["met5", 0.8, 350.88], ["met5", 0.8, 378.08], ["met5", 0.8, 405.28], ["met5", 0.8, 432.48],
+  ["met5", 0.8, 459.68], ["met5", 0.8, 486.88], ["met5", 0.8, 514.08], ["met5", 0.8, 541.28],
+  ["met5", 0.8, 568.48], ["met5", 0.8, 595.68], ["met5", 0.8, 622.88], ["met5", 0.8, 650.08],
+  ["met5", 0.8, 677.28], ["met5", 0.8, 704.48], ["met5", 0.8, 731.68], ["met5", 0.8, 758.88],
+  ["met5", 0.8, 786.08], ["met5", 0.8, 813.28], ["met5", 0.8, 840.48], ["met5", 0.8, 867.68],
+  ["met5", 0.8, 894.88], ["met5", 0.8, 922.08], ["met5", 0.8, 949.28], ["met5", 0.8, 976.48],
+  ["met5", 0.8, 1003.68], ["met5", 0.8, 1030.88], ["met5", 0.8, 1058.08], ["met5", 0.8, 1085.28],
+  ["met5", 0.8, 1112.48], ["met5", 0.8, 1139.68], ["met5", 0.8, 1166.88], ["met5", 0.8, 1194.08],
+  ["met5", 0.8, 1221.28], ["met5", 0.8, 1248.48], ["met5", 0.8, 1275.68], ["met5", 0.8, 1302.88],
+  ["met5", 0.8, 1330.08], ["met5", 0.8, 1357.28], ["met5", 0.8, 1384.48], ["met5", 0.8, 1411.68],
+  ["met5", 0.8, 1438.88], ["met5", 0.8, 1466.08], ["met5", 0.8, 1493.28], ["met5", 0.8, 1520.48],
+  ["met5", 0.8, 1547.68], ["met5", 0.8, 1574.88], ["met5", 0.8, 1602.08], ["met5", 0.8, 1629.28],
+  ["met5", 0.8, 1656.48], ["met5", 0.8, 1683.68], ["met5", 0.8, 1710.88], ["met5", 0.8, 1738.08],
+  ["met5", 0.8, 1765.28], ["met5", 0.8, 1792.48], ["met5", 0.8, 1819.68], ["met5", 0.8, 1846.88],
+  ["met5", 0.8, 1874.08], ["met5", 0.8, 1901.28], ["met5", 0.8, 1928.48], ["met5", 0.8, 1955.68],
+  ["met5", 0.8, 1982.88], ["met5", 0.8, 2010.08], ["met5", 0.8, 2037.28], ["met5", 0.8, 2064.48],
+  ["met5", 0.8, 2091.68], ["met5", 0.8, 2118.88], ["met5", 0.8, 2146.08], ["met5", 0.8, 2173.28],
+  ["met5", 0.8, 2200.48], ["met5", 0.8, 2227.68], ["met5", 0.8, 2254.88], ["met5", 0.8, 2282.08],
+  ["met5", 0.8, 2309.28], ["met5", 0.8, 2336.48], ["met5", 0.8, 2363.68], ["met5", 0.8, 2390.88],
+  ["met5", 0.8, 2418.08], ["met5", 0.8, 2445.28], ["met5", 0.8, 2472.48], ["met5", 0.8, 2499.68],
+  ["met5", 2533.2, 24.48], ["met5", 2533.2, 51.68], ["met5", 2533.2, 78.88], ["met5", 2533.2, 106.08],
+  ["met5", 2533.2, 133.28], ["met5", 2533.2, 160.48], ["met5", 2533.2, 187.68], ["met5", 2533.2, 214.88],
+  ["met5", 2533.2, 242.08], ["met5", 2533.2, 269.28], ["met5", 2533.2, 296.48], ["met5", 2533.2, 323.68],
+  ["met5", 2533.2, 350.88], ["met5", 2533.2, 378.08], ["met5", 2533.2, 405.28], ["met5", 2533.2, 432.48],
+  ["met5", 2533.2, 459.68], ["met5", 2533.2, 486.88], ["met5", 2533.2, 514.08], ["met5", 2533.2, 541.28],
+  ["met5", 2533.2, 568.48], ["met5", 2533.2, 595.68], ["met5", 2533.2, 622.88], ["met5", 2533.2, 650.08],
+  ["met5", 2533.2, 677.28], ["met5", 2533.2, 704.48], ["met5", 2533.2, 731.68], ["met5", 2533.2, 758.88],
+  ["met5", 2533.2, 786.08], ["met5", 2533.2, 813.28], ["met5", 2533.2, 840.48], ["met5", 2533.2, 867.68],
+  ["met5", 2533.2, 894.88], ["met5", 2533.2, 922.08], ["met5", 2533.2, 949.28], ["met5", 2533.2, 976.48],
+  ["met5", 2533.2, 1003.68], ["met5", 2533.2, 1030.88], ["met5", 2533.2, 1058.08], ["met5", 2533.2, 1085.28],
+  ["met5", 2533.2, 1112.48], ["met5", 2533.2, 1139.68], ["met5", 2533.2, 1166.88], ["met5", 2533.2, 1194.08],
+  ["met5", 2533.2, 1221.28], ["met5", 2533.2, 1248.48],
+]

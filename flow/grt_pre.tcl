@@ -1,8 +1,6 @@
 source [file join [file dirname [info script]] legalize_padding.tcl]
 
-# global routing reserves more of met1 and met2, where the cells' pins and
-# rails sit, so that detailed routing finds room; usage was 12% in run 3
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.35
-set_global_routing_layer_adjustment met4 0.1
+# the platform's layer adjustment of 0.2 stays. With 0.45/0.45/0.35/0.1 the
+# placed and clocked block overflowed 241 times in global routing (in the
+# channel between the combiner bank rows, and with zero capacity in the gcell
+# rows of bank pin edges); with 0.2 the same database routed with none.

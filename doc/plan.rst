@@ -578,3 +578,12 @@ whole block.
      - L of side about 2,512 um less its north-east quarter, 4.708 mm2
    * - die
      - L of side 2,534 um less its north-east quarter, 4.816 mm2
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cd4dc6c`` (the last change to ``rtl/``), the
+netlist that the layout runs from run 2 on were built from.
+The runs since then (clock trees, global routing) called for no RTL change.
+A later RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.

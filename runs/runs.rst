@@ -51,6 +51,17 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - not routed
      - 55,032 placed
      - not read
+   * - 4
+     - ``v4``, gcell-aware macros, own clock trees
+     - global route, passed at the platform's adjustment (failed with 241 at raised ones)
+     - +1.60 placed; after the tree, repair met setup
+     - 0 placed
+     - 117 hold buffers after the tree
+     - 0
+     - see below
+     - see below
+     - see below
+
 
 .. list-table:: FFT_WIDTH trial synthesis (flow recipe of run 2, cells include the seven macros)
    :header-rows: 1

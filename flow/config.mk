@@ -83,3 +83,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(CRX_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CRX_FLOW)/grt_post.tcl
 # antennas are repaired in the hook above, with a ratio margin
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# final report: keep the system obstructions of the L-shaped die
+export PRE_FINAL_REPORT_TCL = $(CRX_FLOW)/final_pre.tcl

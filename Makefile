@@ -7,7 +7,7 @@ include flow/Makefile.inc
 STAGE_DB ?= 3_place.odb
 
 .PHONY: all model bench mutants coverage placed early check-floorplan check-supply image reset-x reset-x-fault scan scan-fault ci \
-  signoff signoff-run own-checks clock-report clock-report-fault
+  signoff signoff-run own-checks clock-report clock-report-fault eco
 
 all: bench
 
@@ -85,10 +85,28 @@ clock-report:
 clock-report-fault:
 	! CLOCK_FAULT=leaf CLOCK_MODE=func CLOCK_CORNER=fast $(CLOCK_REPORT)
 
+# clock-skew ECO on the routed block (flow/eco_clock.tcl): from the flow's
+# 6_final of FLOW_VARIANT into variant FLOW_VARIANT-eco, then its final report and GDS
+ECO_VARIANT = $(FLOW_VARIANT)-eco
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/crx/$(ECO_VARIANT)
+eco:
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_REPORTS=$(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) CRX_VIEWS=$(FLOW_WORK)/views \
+	  ECO_LOG=$(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/eco_clock.log \
+	  CRX_FLOW_SDC=flow/flow.sdc CRX_FUNC_SDC=constraints/crx_func.sdc \
+	  openroad -no_init -threads 8 -exit flow/eco_clock.tcl > $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/eco_clock.log 2>&1
+	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	  FLOW_VARIANT=$(ECO_VARIANT) FFT_WIDTH=$(FFT_WIDTH) NUM_CORES=8 do-6_report do-gds
+
 # the whole block from RTL to GDS, then the sign-off command and the project's own checks
 signoff:
 	$(MAKE) finish
-	$(MAKE) -k signoff-run own-checks
+	$(MAKE) eco
+	$(MAKE) -k signoff-run own-checks FLOW_VARIANT=$(ECO_VARIANT)
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full

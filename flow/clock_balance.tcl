@@ -15,11 +15,22 @@ set ::crx_target_ns 3.5
 # leaves of a domain end within this window below its latest leaf, which with
 # the spread inside a leaf keeps the domain within the planned 0.6 ns of skew
 set ::crx_leaf_window 0.35
+if {![info exists ::crx_leaf_passes]} {
+  set ::crx_leaf_passes 4
+}
 set ::crx_block [ord::get_db_block]
 set ::crx_db [ord::get_db]
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# parasitics after each padding step: the placement estimate in the flow,
+# none in an ECO on the routed block, which keeps the extracted ones
+if {![info exists ::crx_reestimate]} {
+  set ::crx_reestimate 1
+}
+proc crx_update_parasitics {} {
+  if {$::crx_reestimate} {
+    estimate_parasitics -placement
+  }
+}
 
 # the free-running registers trace back to the clk_dsp port itself
 set ::crx_roots [dict create \
@@ -196,7 +207,7 @@ proc crx_leaves {} {
 # pad the early leaves of a domain, in front of their leaf buffer, into a
 # window below its latest leaf; delays of one pad cell as measured here at ss
 proc crx_pad_leaves {domain window} {
-  for {set pass 1} {$pass <= 4} {incr pass} {
+  for {set pass 1} {$pass <= $::crx_leaf_passes} {incr pass} {
     set leaves [crx_leaves]
     set latest 0.0
     dict for {leaf entry} $leaves {
@@ -228,7 +239,7 @@ proc crx_pad_leaves {domain window} {
     if {$padded == 0} {
       return
     }
-    estimate_parasitics -placement
+    crx_update_parasitics
   }
 }
 
@@ -249,7 +260,7 @@ proc crx_pad_branch {branch target padder} {
         break
       }
       {*}$padder $master
-      estimate_parasitics -placement
+      crx_update_parasitics
       set after [crx_mean $branch]
       set step [expr {$after - $before}]
       utl::info FLW 924 [format "clock tree: %s padded with %s, mean %.3f to %.3f ns" $branch $master $before $after]
@@ -260,6 +271,13 @@ proc crx_pad_branch {branch target padder} {
   }
 }
 
+# an ECO sources this file for its procedures alone
+if {[info exists ::crx_balance_procs_only] && $::crx_balance_procs_only} {
+  return
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set latencies [crx_report "as built"]
 foreach branch [dict keys $latencies] {
   if {![regexp {^(clk_dsp\.(free|dp|cmb)|clk_bus|rx_clk|clk_slp)$} $branch]} {

@@ -1,0 +1,171 @@
+# ECO on the routed block, from the extracted parasitics.
+#
+# After routing, clk_dsp's sinks spread further than the placement estimate
+# showed (skew 1.07 ns at ss against 0.38), a few SRAM inputs kept antenna
+# violations, and long nets broke the slew and capacitance limits. This stage
+# reads the final database with its SPEF at the slow corner, pads every early
+# leaf buffer of clk_dsp and clk_bus into the flow's window below the latest
+# leaf (one pass, delays of the pad cells as measured in the flow), buffers
+# each SRAM input that check_antennas flags right at the pin, legalizes only
+# the new cells, and routes incrementally.
+# Environment: ECO_DB (6_final.odb), ECO_SPEF, ECO_OUT (6_1_fill.odb of a new
+# variant), ECO_REPORTS, ECO_LOG (this session's log), CRX_VIEWS, CRX_FLOW_SDC.
+
+set flow_dir [file dirname [info script]]
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+read_db $::env(ECO_DB)
+read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(CRX_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+read_liberty $::env(CRX_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+set ::clock_tree_built 1
+read_sdc $::env(CRX_FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+read_spef $::env(ECO_SPEF)
+
+set ::crx_balance_procs_only 1
+set ::crx_reestimate 0
+set ::crx_leaf_passes 1
+source $flow_dir/clock_balance.tcl
+set ::crx_pad_count 90000
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+crx_report "routed"
+remove_fillers
+set_routing_layers -signal met1-met4
+set_routing_layers -clock met3-met4
+set_global_routing_layer_adjustment met1-met4 0.2
+global_route -start_incremental
+
+crx_pad_leaves clk_dsp $::crx_leaf_window
+crx_pad_leaves clk_bus $::crx_leaf_window
+
+# antennas that the flow's repair left (it adds no second diode to a net):
+# a buffer right at the macro input cuts the long wire into it
+check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas_before.log
+set report [open $::env(ECO_REPORTS)/eco_antennas_before.log]
+set net_name ""
+set buffered 0
+while {[gets $report line] >= 0} {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} {
+    continue
+  }
+  if {$net_name ne "" && [regexp {^\s+Pin:\s+(\S+)/(\S+) \((\S+)\)} $line -> inst_name pin_name master]} {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+      set iterm [$inst findITerm $pin_name]
+      lassign [$iterm getAvgXY] ok px py
+      set box [$inst getBBox]
+      set margin [ord::microns_to_dbu 4.0]
+      set moves [list [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $margin}] $py] \
+        [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $margin}] $py] \
+        [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $margin}]] \
+        [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $margin}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance bx by
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins [string map {[ \\[ ] \\]} $inst_name/$pin_name]] \
+        -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] \
+        -buffer_name crx_eco_antenna_$buffered -net_name crx_eco_antenna_net_$buffered
+      incr buffered
+    }
+    set net_name ""
+  }
+}
+close $report
+utl::info FLW 951 "eco: $buffered macro inputs buffered against antenna violations"
+
+# repair_design is left out: with it (60 buffers, 16 resized cells, mostly on
+# reset nets) detailed routing stopped five times on a pin without access
+# point (DRT-1231), a reset pin of a neighbouring flip-flop each time
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# only new and resized cells move
+set new_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict exists $masters $name]
+      && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend new_insts $inst
+  } elseif {[dict exists $before $name]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend new_insts $inst
+  }
+}
+source $flow_dir/legalize_padding.tcl
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $new_insts {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+utl::info FLW 950 "eco: [llength $new_insts] cells added or resized"
+
+# nets whose pins changed lose their old wires
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+global_route -end_incremental
+
+# the router can stop on a pin of an untouched net that lost its access point
+# (DRT-1231): that net's wires go too, and the router runs again
+proc crx_eco_route {} {
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt} message]} {
+      return
+    }
+    set log_text [read [open $::env(ECO_LOG)]]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text]
+    set destroyed 0
+    foreach {match pin} $pins {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+        utl::info FLW 952 "eco: wires of [$net getName] removed for $pin"
+      }
+    }
+    if {$destroyed == 0} {
+      utl::error FLW 953 "eco: detailed routing failed: $message"
+    }
+  }
+  utl::error FLW 954 "eco: detailed routing did not finish in 10 attempts"
+}
+crx_eco_route
+if {[check_antennas]} {
+  repair_antennas
+  crx_eco_route
+}
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement -verbose
+write_db $::env(ECO_OUT)

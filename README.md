@@ -11,80 +11,92 @@ symbol's first buffered sample.
 The target is 76.8 MHz at ss (1.60 V, 100 C) on an L-shaped outline, with four
 clocks and two modes (`func` and scan `shift`).
 
-![placed block](runs/crx_placed.png)
+![routed block](runs/crx_routed.png)
 
-The picture shows the placed block (flow variant `w12f`): the sample buffer at
-the north-west corner, the two FFT delay lines below it, and the four combiner
-banks around their cross channel south of the inner corner.
-Colours mark the units (red FFT, orange rotator, blue combiner, green estimator,
-yellow registers).
+The picture shows met1 to met4 of the routed block's GDS (flow variant `v4`,
+drawn by `scripts/gds_image.py`): the sample buffer at the north-west corner,
+the two FFT delay lines below it, the four combiner banks around their cross
+channel south of the inner corner, and the signal wiring of the datapath
+between them; the met1 rails fill the rest of the L.
 
-**The block is not signed off.** It is placed on its floorplan at the real
-clock. A first pass with the stock tree builder failed global routing (run 3),
-so there is no routed layout, GDS or whole sign-off run yet.
+**The block is not signed off.** The whole block is routed to GDS and
+`signoff run signoff/crx.toml` ran over it once in full (run 5): 25 checks
+pass, among them setup and hold in both modes at every corner, DRC, LVS,
+routing, IR drop and the function checks on the final netlist. Four fail:
+structure, antenna, clocks and electrical (below, and `signoff/pending`).
 
 ## Targets and results
 
-Figures come from the RTL and testbench of commit `f7f93f3` (function checks)
-and from flow variant `w12f`, whose netlist is the RTL of commit `cd4dc6c` with
-the flow settings of commit `c67cae0` (layout figures).
-Placed timing uses ideal clocks and placement parasitics, and the SRAM timing
-rests on the kit's typical-only view derated by 2.0 and 0.6, so it is an
-estimate.
+Figures come from the RTL and testbench of commit `f7f93f3` (function checks),
+the RTL of commit `cd4dc6c` (frozen, doc/plan.rst, RTL freeze), and flow
+variant `v4` built with the flow files of commit `f88820a` (layout figures,
+run 5, `signoff run signoff/crx.toml -D variant=v4`). The SRAM timing rests on
+the kit's typical-only view, which sign-off derates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Bit-exact output against the model | every run | 8 of 8 runs pass | `signoff --only bench` |
+| Bit-exact output against the model | every run | 8 of 8 runs pass, on the RTL and on the synthesized and final netlists | signoff bench, gatesim |
 | Loop latency (`bench_loop_cycles`) | 360 cycles | 321 | workload run |
 | Burst length (`bench_burst_cycles`) | 138 cycles | 138 | workload run |
-| Mutants, all modules | 26 of 30 | 27 of 30 | `signoff --only mutants` |
-| Mutants, control logic | 14 of 20 | 18 of 20 | `signoff --only mutants` |
-| Line and branch coverage | 90% each | 99.48% and 98.24% | `signoff --only coverage` |
-| Setup at ss, `func`, placed | WNS no worse than -0.65 ns | +1.32 ns | run 2, OpenSTA |
-| Hold at ff, `func`, placed | 0 | +0.14 ns | run 2, OpenSTA |
-| Setup and hold, `shift`, placed | 0 | +19.41 and +0.17 ns | run 2, OpenSTA |
-| Constraints and taps, placed | pass | PARTIAL, every judged check passes | `signoff --early` |
+| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | signoff mutants |
+| Line and branch coverage | 90% each | 99.48% and 98.24% | signoff coverage |
+| Setup at 76.8 MHz, every mode and corner, extracted | 0 | +0.728 ns | run 5, signoff slack |
+| Hold, every mode and corner, extracted | 0 | +0.036 ns | run 5, signoff slack |
+| DRC, LVS, routing | clean | pass, pass, pass (0 router markers) | run 5 |
+| Antennas | none | 4 nets into SRAM inputs | run 5, listed in `signoff/pending` |
+| Static IR drop per rail | 3% | pass | run 5, signoff ir |
+| Power on the workload | reported | 36.3 mW | run 5 |
+| Slew and capacitance | Liberty and SDC limits | 415 pins over the slew limit at ss (worst 1.39 ns against 0.75), 8 SRAM outputs over their capacitance | run 5, listed |
+| Clock-pin slew at typical | 150 ps | 286.6 ps, 8 of 4,272 pins over | run 5, listed |
+| Skew within each domain, ss | 0.6 ns | `clk_dsp` 1.07 ns, `clk_bus` 0.06 ns | `make clock-report` on `v4` |
+| Insertion delay, `clk_dsp` and `clk_bus`, ss | 3.5 ns within 0.3 ns | `clk_dsp` 4.39 to 5.46 ns, `clk_bus` 4.83 to 4.89 ns | `make clock-report` on `v4` |
+| Clock-network slew, ss | 0.75 ns (SDC) | 0.80 ns | `make clock-report` on `v4` |
+| Global route overflow | 0 | 0 | run 4 |
 | No control output unknown after reset | pass | pass | `make reset-x` |
-| Scan shift through every chain | pass | pass, chains of 754 755 754 755 755 241 219 39 | `make scan` on `base` |
+| Scan shift through every chain | pass | pass, chains of 754 755 754 755 755 241 219 39 | `make scan` |
 | Starting utilization | 45% | 46.3% of the L core at placement | `scripts/check_floorplan.tcl` |
-| Size | about 35,000 cells (ceiling 70,000) | 49,139 at `FFT_WIDTH` 12 | synthesis of run 2 |
-| Setup, hold, recovery, removal at ss and ff with OCV, both modes, extracted | 0 | not run (no routed layout) | |
-| Skew within each domain | 0.6 ns | 6.65 ns on `clk_dsp` with the stock tree (tree builder's report, not the project's script) | run 3 |
-| Insertion delay, `clk_dsp` and `clk_bus` | 3.5 ns within 0.3 ns | up to 9.28 ns on `clk_dsp` with the stock tree | run 3 |
-| Global route overflow | 0 | 23, all at the top edge of one combiner bank | run 3 |
-| Static IR drop per rail | 3% | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Size | about 35,000 cells (ceiling 70,000) | 49,132 synthesized at `FFT_WIDTH` 12 | run 5, signoff size |
 
+The outline is an L: a 2,534 um square less its 1,267 um north-east quarter.
+Its die is 4.816 mm2 and its core 4.708 mm2, sized at 45% starting
+utilization; sign-off's `die_area_um2` and `core_area_um2` (6.42 and 6.31 mm2)
+are the bounding boxes.
 The size is 40% over the planned 35,000 cells.
 `FFT_WIDTH` = 11 gives 47,262 cells, nearer the plan, 13 gives 57,039 and 14
 gives 54,903 (Runs, FFT_WIDTH trial synthesis).
-The block stays at 12 in this revision; see the open items.
 
 ## Open items
 
-- Clock trees to the plan: the stock tree builder balanced the free-running
-  `clk_dsp` registers against the gated branches at 9.3 ns and left -0.52 ns of
-  hold on a `clk_bus` to `clk_dp` path (run record "Run 3: first clock tree and global route").
-- Global routing: 23 overflows in the gcell row across the top edge of combiner
-  bank 0; then detailed routing, GDS and a whole `signoff run signoff/crx.toml`
-  (power sources on the met5 strap ends, IR drop, DRC, LVS).
+- Sign-off fails on structure, antenna, clocks and electrical (run 5). The
+  structure items (constant AXI responses and unread low address bits and
+  strobes, which the interface specifies) are now listed under `[[allow]]`;
+  the others stand in `signoff/pending` with their figures.
+- Clock insertion delay misses the planned 3.5 +/- 0.3 ns at ss by 0.9 to
+  1.7 ns, and after routing `clk_dsp`'s skew (1.07 ns) and one clock net's slew
+  (0.80 ns) miss too; the placement estimate had 0.38 ns of skew. The datapath
+  branch needs 1.3 ns before its own tree (port buffer and trunk, two gates)
+  and six clock-buffer levels to registers spread over 1.2 by 1.4 mm (run
+  record "Run 4"). `make eco` pads the early leaves from the extracted
+  parasitics and buffers the antenna nets; its result is not signed off yet.
+- Slew at ss on long nets into the SRAMs: the flow's repair works on a lighter
+  extraction than sign-off's. A repair in the ECO stopped detailed routing on
+  pins without access points, so it is left out.
+- The `clk_dsp` reset tree is buffered by the flow from wherever the
+  synchronizer is placed, not built from the inner corner; recovery and
+  removal pass at every corner.
+- `make signoff` from a clean checkout was started once and stopped in
+  detailed routing to free the cores; the layout of run 5 was built stage by
+  stage in the working tree with the committed flow files.
 - `FFT_WIDTH` is 12, while 11 is nearer the planned cell count.
   Moving to 11 needs the exponent test lengthened, because it was sized for
   12-bit bins.
 - The rotator's accumulator advances only with received bursts, so after a long
   radio-off gap later repetitions can arrive turned against the stored sums
   (case S2 of the design review).
-- Continuous integration took 49 minutes on a clean checkout (commit `e948fa8`,
-  through detailed placement and the early, floorplan and supply checks), and
-  the reset and scan checks added since take about 3 minutes more, against an
-  aim of 20. Most of it is timing-driven global placement (15 minutes) and a
-  floorplan timing repair that cannot help before the reset tree is buffered
-  (about 7 minutes).
+- Continuous integration took 49 minutes on a clean checkout (commit `e948fa8`)
+  against an aim of 20; most of it is global placement and a floorplan timing
+  repair that cannot help before the reset tree is buffered.
 - Five mutants survive; the reason for each is in the run record "Runs B to D: mutation baseline and survivors".
-- The project's own script for skew and insertion delay from the final layout
-  is not written yet. The four-state reset check (`make reset-x`) and the scan
-  shift through all eight chains of the placed netlist (`make scan`) pass, and
-  each fails on its bad input (run record "Own checks: reset, scan and supplies").
 
 ## Use
 
@@ -101,8 +113,12 @@ the four-state reset check and its fault, the flow through detailed placement,
 `scripts/check_supply.tcl` and the scan shift check.
 Other targets: `make model` (model self-checks and case files), `make bench`,
 `make mutants`, `make coverage`, `make synth floorplan place cts route finish`
-(ORFS stages, variant `FLOW_VARIANT`, default `base`), `make check-floorplan`,
-`make early` and `make image`.
+(ORFS stages, variant `FLOW_VARIANT`, default `base`), `make eco` (the ECO on
+the routed block, into variant `FLOW_VARIANT-eco`), `make check-floorplan`,
+`make early`, `make image`, `make clock-report` (insertion, skew and clock
+slew of the final layout at both modes and corners) and `make signoff`
+(everything to GDS, the ECO, `signoff run signoff/crx.toml` and the project's
+own checks).
 
 ## Contents
 
@@ -114,7 +130,7 @@ Other targets: `make model` (model self-checks and case files), `make bench`,
 | `tests/` | case generator and the generated cases |
 | `constraints/` | one SDC per mode |
 | `flow/` | ORFS configuration and hook scripts |
-| `scripts/` | floorplan check and layout picture |
+| `scripts/` | own checks (floorplan, supply, reset, scan, clock report), gcell sweep, layout pictures |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and the layout picture |

@@ -53,15 +53,24 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - not read
    * - 4
      - ``v4``, gcell-aware macros, own clock trees
-     - global route, passed at the platform's adjustment (failed with 241 at raised ones)
-     - +1.60 placed; after the tree, repair met setup
-     - 0 placed
-     - 117 hold buffers after the tree
+     - global route (failed with 241 overflows at raised layer adjustments, 0 at the platform's 0.2)
+     - +1.60 placed; +0.81 at global route
      - 0
-     - see below
-     - see below
-     - see below
-
+     - 117 hold buffers after the tree, 52 after global route
+     - 0
+     - routed in run 5
+     - 55,032 placed (run 3 netlist)
+     - not read
+   * - 5
+     - ``v4`` routed, finished and signed off (``signoff run``)
+     - GDS; sign-off FAIL on structure, antenna, clocks, electrical
+     - +0.728 (sign-off, all modes and corners)
+     - 0
+     - +0.036 (ff)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 49,132 synthesized
+     - 401,859 (sign-off cell area)
 
 .. list-table:: FFT_WIDTH trial synthesis (flow recipe of run 2, cells include the seven macros)
    :header-rows: 1

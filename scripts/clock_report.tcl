@@ -6,7 +6,7 @@
 #   CLOCK_SPEF    its extracted parasitics
 #   CLOCK_MODE    func or shift (constraints/crx_MODE.sdc)
 #   CLOCK_CORNER  slow or fast
-#   CLOCK_FAULT   optional: "leaf" puts a delay cell in front of one leaf
+#   CLOCK_FAULT   optional: "leaf" puts four delay cells in front of one leaf
 #                 buffer of clk_dsp before measuring, a bad input that must fail
 #
 # Every register and macro clock pin is traced up through buffers, inverters
@@ -64,23 +64,23 @@ if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) eq "leaf"} {
   foreach inst [$block getInsts] {
     if {[string match crx_ct_clk_dsp_dp_leaf_* [$inst getName]]} {
       set input [$inst findITerm A]
-      set net [$input getNet]
-      set pad [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_2] clock_report_fault]
-      set pad_net [odb::dbNet_create $block clock_report_fault_net]
       lassign [$inst getLocation] x y
-      $pad setLocation $x $y
-      $pad setPlacementStatus PLACED
-      $input disconnect
-      [$pad findITerm A] connect $net
-      [$pad findITerm X] connect $pad_net
-      $input connect $pad_net
-      puts "fault: delay cell in front of [$inst getName]"
+      # four delay cells in series, over a nanosecond even at the fast corner
+      for {set i 0} {$i < 4} {incr i} {
+        set net [$input getNet]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_2] clock_report_fault_$i]
+        set pad_net [odb::dbNet_create $block clock_report_fault_net_$i]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        $input disconnect
+        [$pad findITerm A] connect $net
+        [$pad findITerm X] connect $pad_net
+        $input connect $pad_net
+      }
+      puts "fault: four delay cells in front of [$inst getName]"
       break
     }
   }
-  # the two new nets have no parasitics; the estimate covers them
-  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-  estimate_parasitics -placement
 }
 
 # the input pin through which a cell passes the clock, or "" for a sink or other logic

@@ -2,10 +2,11 @@ read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 write_verilog $::env(SCAN_NETLIST)
 
-# the next scan data pin or the scan output, searched through buffer trees on the net
+# the next scan data pin or the scan output, searched through buffer trees and
+# the delay cells of hold repair on the net
 proc chain_step {start index} {
   set nets [list $start]
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
     set next_nets {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
@@ -18,7 +19,7 @@ proc chain_step {start index} {
           return [list flop [[[$iterm getInst] findITerm Q] getNet]]
         }
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [regexp {buf} [$master getName]]} {
+        if {[$iterm isInputSignal] && [regexp {buf|dlygate|dlymetal} [$master getName]]} {
           lappend next_nets [[[$iterm getInst] findITerm X] getNet]
         }
       }

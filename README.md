@@ -53,8 +53,8 @@ the kit's typical-only view, which sign-off derates.
 | Clock-network slew, ss | 0.75 ns (SDC) | 0.80 ns | `make clock-report` on `v4` |
 | Global route overflow | 0 | 0 | run 4 |
 | No control output unknown after reset | pass | pass | `make reset-x` |
-| Scan shift through every chain | pass | pass, chains of 754 755 754 755 755 241 219 39 | `make scan` |
-| Starting utilization | 45% | 46.3% of the L core at placement | `scripts/check_floorplan.tcl` |
+| Scan shift through every chain | pass | pass on the final netlist, chains of 754 755 754 755 755 241 219 39 | `make scan STAGE_DB=6_final.odb` on `v4` |
+| Starting utilization | 45% | 46.3% of the L core at placement, 46.9% routed | `scripts/check_floorplan.tcl` |
 | Size | about 35,000 cells (ceiling 70,000) | 49,132 synthesized at `FFT_WIDTH` 12 | run 5, signoff size |
 
 The outline is an L: a 2,534 um square less its 1,267 um north-east quarter.

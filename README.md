@@ -65,6 +65,19 @@ The size is 40% over the planned 35,000 cells.
 `FFT_WIDTH` = 11 gives 47,262 cells, nearer the plan, 13 gives 57,039 and 14
 gives 54,903 (Runs, FFT_WIDTH trial synthesis).
 
+## Closed
+
+- Layout to GDS on the designed L floorplan at the real clock: placement,
+  own clock trees, global routing with no overflow, detailed routing with no
+  marker, antenna repair, fill, GDS (runs 4 and 5).
+- A whole sign-off run: DRC, LVS, routing, slack in both modes at every
+  corner, IR drop, power, grid, macros, placement, equivalence, crossings and
+  the function checks pass (run 5).
+- Own checks on the final layout: scan shift through all chains, floorplan,
+  utilization and supplies pass; the clock report runs at both modes and
+  corners and fails at ss (open items). The four-state reset check passes.
+- RTL freeze at commit `cd4dc6c` (doc/plan.rst, RTL freeze).
+
 ## Open items
 
 - Sign-off fails on structure, antenna, clocks and electrical (run 5). The

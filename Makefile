@@ -85,8 +85,9 @@ clock-report:
 clock-report-fault:
 	! CLOCK_FAULT=leaf CLOCK_MODE=func CLOCK_CORNER=fast $(CLOCK_REPORT)
 
-# clock-skew ECO on the routed block (flow/eco_clock.tcl): from the flow's
-# 6_final of FLOW_VARIANT into variant FLOW_VARIANT-eco, then its final report and GDS
+# clock-skew and antenna ECO on the routed block (flow/eco_clock.tcl): from the
+# flow's 6_final of FLOW_VARIANT into variant FLOW_VARIANT-eco, then its final
+# report and GDS. Its detailed routing stalled at 572 markers (run 6).
 ECO_VARIANT = $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/crx/$(ECO_VARIANT)
 eco:
@@ -102,11 +103,11 @@ eco:
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	  FLOW_VARIANT=$(ECO_VARIANT) FFT_WIDTH=$(FFT_WIDTH) NUM_CORES=8 do-6_report do-gds
 
-# the whole block from RTL to GDS, then the sign-off command and the project's own checks
+# the whole block from RTL to GDS, then the sign-off command and the project's own checks.
+# The ECO above is not part of it: its detailed routing did not converge (run 6).
 signoff:
 	$(MAKE) finish
-	$(MAKE) eco
-	$(MAKE) -k signoff-run own-checks FLOW_VARIANT=$(ECO_VARIANT)
+	$(MAKE) -k signoff-run own-checks
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full

@@ -101,3 +101,22 @@ session)::
 It fails at the slow corner in both modes (skew 1.07 ns, insertion, clock
 slew) and passes at the fast one. After routing the datapath's sinks spread
 0.8 ns further than the placement estimate showed.
+
+Run 6: ECO on the routed block (stopped)
+----------------------------------------
+
+``flow/eco_clock.tcl`` read ``v4``'s final database with the flow's SPEF and
+found the same spread as the clock report (clk_dsp 4.385 to 5.455 ns at ss).
+It padded 228 early leaves with 487 cells and buffered 3 of the 4 SRAM inputs
+with antenna violations.
+
+- With ``repair_design`` added (60 buffers, 16 resized cells, 34 slew and 10
+  capacitance misses by the flow's own extraction), detailed routing stopped
+  five times on a reset pin of a neighbouring flip-flop without an access
+  point (``DRT-1231``); removing that net's wires let the next attempt reach
+  the next such pin. ``repair_design`` was taken out.
+- Without it, the fifth attempt got past pin access, but detailed routing
+  stayed at 572 markers from its 15th to its 64th iteration (435 shorts, 255
+  of them on met1, between the pad nets and the clock nets above the padded
+  leaves, in clusters of up to five pads beside one leaf buffer). The run was
+  stopped; ``make signoff`` does not use the ECO.

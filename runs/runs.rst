@@ -71,6 +71,17 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - 0 router markers; DRC and LVS pass
      - 49,132 synthesized
      - 401,859 (sign-off cell area)
+   * - 6
+     - ``v4-eco``, clock pads and antenna buffers on the routed block
+     - detailed route, stopped (572 markers from iteration 15 to 64)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 572
+     - 487 pads and 3 buffers added
+     - not read
+
 
 .. list-table:: FFT_WIDTH trial synthesis (flow recipe of run 2, cells include the seven macros)
    :header-rows: 1

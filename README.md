@@ -82,15 +82,18 @@ gives 54,903 (Runs, FFT_WIDTH trial synthesis).
 
 - Sign-off fails on structure, antenna, clocks and electrical (run 5). The
   structure items (constant AXI responses and unread low address bits and
-  strobes, which the interface specifies) are now listed under `[[allow]]`;
-  the others stand in `signoff/pending` with their figures.
+  strobes, which the interface specifies) are now listed under `[[allow]]`,
+  and `--only structure` passes with them; antenna, clocks and electrical
+  stand in `signoff/pending` with their figures.
 - Clock insertion delay misses the planned 3.5 +/- 0.3 ns at ss by 0.9 to
   1.7 ns, and after routing `clk_dsp`'s skew (1.07 ns) and one clock net's slew
-  (0.80 ns) miss too; the placement estimate had 0.38 ns of skew. The datapath
-  branch needs 1.3 ns before its own tree (port buffer and trunk, two gates)
-  and six clock-buffer levels to registers spread over 1.2 by 1.4 mm (run
-  record "Run 4"). `make eco` pads the early leaves from the extracted
-  parasitics and buffers the antenna nets; its result is not signed off yet.
+  (0.80 ns) miss too; the placement estimate had 0.38 ns of skew. At ff every
+  domain is within 0.6 ns. The datapath branch needs 1.3 ns before its own
+  tree (port buffer and trunk, two gates) and six clock-buffer levels to
+  registers spread over 1.2 by 1.4 mm (run record "Run 4"). An ECO that pads
+  the early leaves from the extracted parasitics (`make eco`) did not
+  converge in detailed routing (572 markers, run record "Run 5", section
+  "Run 6"), so the layout of run 5 has none.
 - Slew at ss on long nets into the SRAMs: the flow's repair works on a lighter
   extraction than sign-off's. A repair in the ECO stopped detailed routing on
   pins without access points, so it is left out.
@@ -127,11 +130,11 @@ the four-state reset check and its fault, the flow through detailed placement,
 Other targets: `make model` (model self-checks and case files), `make bench`,
 `make mutants`, `make coverage`, `make synth floorplan place cts route finish`
 (ORFS stages, variant `FLOW_VARIANT`, default `base`), `make eco` (the ECO on
-the routed block, into variant `FLOW_VARIANT-eco`), `make check-floorplan`,
+the routed block, into variant `FLOW_VARIANT-eco`; it did not converge), `make check-floorplan`,
 `make early`, `make image`, `make clock-report` (insertion, skew and clock
 slew of the final layout at both modes and corners) and `make signoff`
-(everything to GDS, the ECO, `signoff run signoff/crx.toml` and the project's
-own checks).
+(everything to GDS, `signoff run signoff/crx.toml` and the project's own
+checks).
 
 ## Contents
 

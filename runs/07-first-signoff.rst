@@ -120,3 +120,12 @@ with antenna violations.
   of them on met1, between the pad nets and the clock nets above the padded
   leaves, in clusters of up to five pads beside one leaf buffer). The run was
   stopped; ``make signoff`` does not use the ECO.
+
+With the committed configuration
+--------------------------------
+
+After the ``[[allow]]`` entries, the SRAMs' run-time LEFs under ``[[macro]]``
+and ``signoff/pending``, the same layout was judged again by group:
+``--only structure,antenna`` gave structure PASS (7 of 7) and antenna OPEN,
+and ``--only clocks,electrical`` gave both OPEN with the figures above.
+The whole command was not run again.

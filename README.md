@@ -22,8 +22,10 @@ between them; the met1 rails fill the rest of the L.
 **The block is not signed off.** The whole block is routed to GDS and
 `signoff run signoff/crx.toml` ran over it once in full (run 5): 25 checks
 pass, among them setup and hold in both modes at every corner, DRC, LVS,
-routing, IR drop and the function checks on the final netlist. Four fail:
-structure, antenna, clocks and electrical (below, and `signoff/pending`).
+routing, IR drop and the function checks on the final netlist. Four failed:
+structure, antenna, clocks and electrical. With the committed configuration,
+structure passes and the other three are open items of `signoff/pending`
+(checked by group, `--only`; the whole command was not run again).
 
 ## Targets and results
 

@@ -111,9 +111,10 @@ gives 54,903 (Runs, FFT_WIDTH trial synthesis).
 - The rotator's accumulator advances only with received bursts, so after a long
   radio-off gap later repetitions can arrive turned against the stored sums
   (case S2 of the design review).
-- Continuous integration took 49 minutes on a clean checkout (commit `e948fa8`)
-  against an aim of 20; most of it is global placement and a floorplan timing
-  repair that cannot help before the reset tree is buffered.
+- Continuous integration took 42 minutes on a clean clone of commit
+  `3ef1bb4` (empty HOME, `bash .ci/run`, passed) against an aim of 20; most
+  of it is global placement and a floorplan timing repair that cannot help
+  before the reset tree is buffered.
 - Five mutants survive; the reason for each is in the run record "Runs B to D: mutation baseline and survivors".
 
 ## Use

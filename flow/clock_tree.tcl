@@ -1,23 +1,29 @@
 # Clock tree, step 1 of 2, before the stock tree builder.
 #
-# The plan: a clock buffer at the clk_dsp port drives a trunk to a hub at the
-# inner corner of the L, at the north mouth of the combiner's cross channel.
-# At the hub stand the root clock gate, both unit gates right behind it, and
-# the root buffer of the free-running clk_dsp registers. Each branch then gets
-# a tree of its own from this script:
+# The plan: a clock buffer at the clk_dsp port drives a trunk north to a hub
+# in the west channel of the combiner banks, at the mouth of the channel
+# between the west bank rows. The clock ports stand on the south edge straight
+# below it. At the hub stand the root clock gate, both unit gates right behind
+# it, and the root buffer of the free-running clk_dsp registers. Run 5 had the
+# hub at the inner corner of the L, 1.25 mm from the ports and far from the
+# datapath's registers west of bank 0, which cost 1.3 ns ahead of the
+# datapath's own tree. Each branch then gets a tree of its own from this script:
 #   clk_dsp.free  free root buffer at the hub: free-running registers and the sample buffer's port 0
 #   clk_dsp.dp    datapath gate: its registers and five macro clock pins
 #   clk_dsp.cmb   combiner gate: its registers and the four banks
 #   clk_bus       port buffer: its registers
 # A tree is built bottom up: the sinks are cut by recursive bisection along
 # the longer side into groups of at most 20 and at most 150 um across, each
-# driven by a clkbuf_16 at the group's centre; those buffers are grouped by 6
-# in the same way, and so on, until one root buffer drives the top level. Light
-# loads keep each level near its intrinsic delay (a root driving 12 buffers
-# across the datapath took 1.2 ns at ss, against about 0.45 ns with 4). Every sink of a branch therefore
-# sits behind the same number of buffers. The stock builder, which builds
-# binary trees of seven levels here and balances gated against free branches
-# with delay chains, builds only rx_clk and clk_slp (CTS_ARGS -clk_nets).
+# driven by a clkbuf_16 at the group's centre; a group whose centre falls on a
+# macro is cut again, since its buffer would be pushed off the macro (run 5
+# had one leaf 430 um from its sinks, 286 ps of slew at typical). Those
+# buffers are grouped by 6 in the same way, and so on, until one root buffer
+# drives the top level. Light loads keep each level near its intrinsic delay
+# (a root driving 12 buffers across the datapath took 1.2 ns at ss, against
+# about 0.45 ns with 4). Every sink of a branch therefore sits behind the same
+# number of buffers. The stock builder, which builds binary trees of seven
+# levels here and balances gated against free branches with delay chains,
+# builds only rx_clk and clk_slp (CTS_ARGS -clk_nets).
 # Step 2 (flow/clock_balance.tcl) pads the faster branches at their roots to
 # one insertion delay.
 
@@ -32,7 +38,9 @@ set ::crx_ct_leaf_span [ord::microns_to_dbu 150.0]
 set ::crx_ct_fanouts {10 6 4}
 set ::crx_ct_root_at_driver 1
 # longest star wire of a net above the leaves: a clkbuf_16 at ss gave a slew
-# of 0.42 ns into 0.27 pF and 0.75 ns into 0.49 pF, against a limit of 0.75
+# of 0.42 ns into 0.27 pF and 0.75 ns into 0.49 pF, against a limit of 0.75.
+# A limit of 1.2 mm added two levels of pairs to the datapath and made its
+# latest sink 0.45 ns later (run 8)
 set ::crx_ct_star [ord::microns_to_dbu 1800.0]
 
 proc crx_inst {name} {
@@ -43,17 +51,7 @@ proc crx_inst {name} {
   return $inst
 }
 
-# inner corner of the core
-set points [[$block getCoreAreaPolygon] getPoints]
 set core [$block getCoreArea]
-for {set i 0} {$i < [$points size]} {incr i} {
-  set point [$points get $i]
-  if {[$point getX] != [$core xMin] && [$point getX] != [$core xMax]
-      && [$point getY] != [$core yMin] && [$point getY] != [$core yMax]} {
-    set corner_x [$point getX]
-    set corner_y [$point getY]
-  }
-}
 set site [[lindex [$block getRows] 0] getSite]
 set ::crx_ct_site_w [$site getWidth]
 set ::crx_ct_row_h [$site getHeight]
@@ -139,11 +137,32 @@ proc crx_ct_star {group {at {}}} {
 
 # halve a group of three or more until its longer side is at most span and
 # its star at most star
+proc crx_ct_on_macro {group} {
+  set sx 0
+  set sy 0
+  foreach node $group {
+    incr sx [lindex $node 1]
+    incr sy [lindex $node 2]
+  }
+  set x [expr {$sx / [llength $group]}]
+  set y [expr {$sy / [llength $group]}]
+  foreach box $::crx_ct_macros {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc crx_ct_narrow {group span star} {
   set xs [lsort -integer [lmap node $group {lindex $node 1}]]
   set ys [lsort -integer [lmap node $group {lindex $node 2}]]
-  if {[llength $group] < 3 || max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) <= $span
-      && [crx_ct_star $group] <= $star} {
+  # only leaves are kept off the macros, a level above may sit at an edge
+  set on_macro [expr {$::crx_ct_leaves && [llength $group] > 1 && [crx_ct_on_macro $group]}]
+  if {[llength $group] < 3 && !$on_macro
+      || max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) <= $span
+      && [crx_ct_star $group] <= $star && !$on_macro} {
     return [list $group]
   }
   set halves [crx_ct_split $group 2]
@@ -192,7 +211,9 @@ proc crx_ct_tree {branch root_net sinks {at {}}} {
   }
   set sink_count [llength $nodes]
   set far [ord::microns_to_dbu 100000.0]
+  set ::crx_ct_leaves 1
   set nodes [crx_ct_level $nodes $::crx_ct_leaf_fanout $::crx_ct_leaf_span $far crx_ct_${branch}_leaf]
+  set ::crx_ct_leaves 0
   set levels 1
   while {1} {
     set fanout [lindex $::crx_ct_fanouts [expr {min($levels - 1, [llength $::crx_ct_fanouts] - 1)}]]
@@ -245,10 +266,11 @@ proc crx_ct_loads {net {except ""}} {
   return $loads
 }
 
-# hub 10 um west and 30 um south of the inner corner, inside the channel
-# between the north combiner banks and the west leg
-set hub_x [expr {$corner_x - [ord::microns_to_dbu 10.0]}]
-set hub_y [expr {$corner_y - [ord::microns_to_dbu 30.0]}]
+# hub 20 um west of the west bank column, halfway between its two banks
+set north_bank [[crx_inst u_combiner.u_bank0.u_macro] getBBox]
+set south_bank [[crx_inst u_combiner.u_bank2.u_macro] getBBox]
+set hub_x [expr {min([$north_bank xMin], [$south_bank xMin]) - [ord::microns_to_dbu 20.0]}]
+set hub_y [expr {([$south_bank yMax] + [$north_bank yMin]) / 2}]
 set gate_root [crx_inst u_clkrst.u_gate_root.u_gate]
 set gate_dp [crx_inst u_clkrst.u_gate_dp.u_gate]
 set gate_cmb [crx_inst u_clkrst.u_gate_cmb.u_gate]

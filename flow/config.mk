@@ -6,7 +6,7 @@ CRX_FLOW := $(CRX_ROOT)/flow
 export WORK_HOME ?= $(CRX_ROOT)/build/flow
 
 # design
-FFT_WIDTH ?= 12
+FFT_WIDTH ?= 11
 export VERILOG_FILES = $(sort $(wildcard $(CRX_ROOT)/rtl/*.v))
 export VERILOG_TOP_PARAMS = FFT_WIDTH $(FFT_WIDTH)
 
@@ -42,6 +42,7 @@ export SYNTH_ARGS = -noabc
 
 # floorplan
 # L outline: a 2534 um square less its north-east quarter, sized for 45% utilization at FFT_WIDTH 12
+# (44.7% at FFT_WIDTH 11)
 # core edges lie on the site and row grid
 export DIE_AREA = 0 0 2534 0 2534 1267 1267 1267 1267 2534 0 2534
 export CORE_AREA = 10.12 10.88 2523.56 10.88 2523.56 1256.64 1256.72 1256.64 1256.72 2521.44 10.12 2521.44
@@ -62,6 +63,12 @@ export POST_DETAIL_PLACE_TCL = $(CRX_FLOW)/post_place.tcl
 export PLACE_DENSITY = 0.5
 export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
+
+# repair_design aims this far inside the slew and capacitance limits, at
+# placement and global route: sign-off's extraction read up to 8% more slew
+# than the flow's own on run 5's final layout, and detailed routing adds more
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 export TNS_END_PERCENT = 100
 
 # the routability mode found a third of its bins overflowing at every pass, with cells on 11% of the free area,

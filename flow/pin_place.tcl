@@ -62,17 +62,23 @@ set decoder [port_names {dec_valid dec_ready dec_last dec_exp* dec_data*}]
 place_edge [lrange $decoder 0 19] met2 [expr {$corner_x + 15.0}] $corner_y 9.2 0 0 -1
 place_edge [lrange $decoder 20 end] met3 $corner_x [expr {$corner_y + 15.0}] 0 9.52 -1 0
 
-# clocks and resets below the inner corner, power manager beside them
+# clocks and resets on the south edge below the west channel of the combiner
+# banks, where the clock hub stands (flow/clock_tree.tcl): the channel runs
+# north between the datapath's west column and the banks, which puts the hub
+# nearer the datapath than the inner corner, whose trunk cost 1.3 ns (run 5)
+set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8] getWidth]]
+set channel_x [expr {$corner_x - 75.0 - $bank_width - 25.0}]
 set clocks [port_names {clk_dsp clk_bus clk_slp rst_dsp_n rst_bus_n rst_slp_n}]
-place_edge $clocks met2 [expr {$corner_x - 23.0}] $die_bottom 9.2 0 0 1
-set power_manager [port_names {pm_*}]
-place_edge $power_manager met2 [expr {$corner_x + 40.0}] $die_bottom 9.2 0 0 1
+place_edge $clocks met2 [expr {$channel_x - 23.0}] $die_bottom 9.2 0 0 1
 
-# test east of them, host bus west of them
-set test [port_names {test_mode scan_en scan_in* scan_out*}]
-place_edge $test met2 [expr {$corner_x + 100.0}] $die_bottom 9.2 0 0 1
+# host bus east of them, under the bus registers, then power manager and test
 set host [port_names {irq s_axi_*}]
-place_edge $host met2 [expr {$corner_x - 60.0 - 9.2 * [llength $host]}] $die_bottom 9.2 0 0 1
+place_edge $host met2 [expr {$channel_x + 60.0}] $die_bottom 9.2 0 0 1
+set host_end [expr {$channel_x + 60.0 + 9.2 * [llength $host]}]
+set power_manager [port_names {pm_*}]
+place_edge $power_manager met2 [expr {$host_end + 20.0}] $die_bottom 9.2 0 0 1
+set test [port_names {test_mode scan_en scan_in* scan_out*}]
+place_edge $test met2 [expr {$host_end + 40.0 + 9.2 * [llength $power_manager]}] $die_bottom 9.2 0 0 1
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

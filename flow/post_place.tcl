@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] sram_buffers.tcl]
+
 # setup repair at both corners before the tree, hold waits for real clocks
 log_cmd repair_timing_helper -setup
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -204,9 +204,12 @@ module crx_pulse_tb;
   real           high_min [0:1][0:7];
   real           low_min [0:1][0:7];
   integer        stop_count [0:1][0:7];
+  integer        open_run [0:7];
+  integer        open_longest [0:1][0:7];
   integer        enable_high [0:7];
   integer        enable_low [0:7];
   reg            armed = 1'b0;
+  reg            trace;
   integer        failures = 0;
   integer        index;
   integer        mode;
@@ -241,6 +244,9 @@ module crx_pulse_tb;
           fail(message);
         end
         if (watch_level[which]) begin
+          open_run[which] = open_run[which] + 1;
+          if (open_run[which] > open_longest[mode][which])
+            open_longest[mode][which] = open_run[which];
           high_count[mode][which] = high_count[mode][which] + 1;
           if (width < high_min[mode][which])
             high_min[mode][which] = width;
@@ -248,8 +254,12 @@ module crx_pulse_tb;
           low_count[mode][which] = low_count[mode][which] + 1;
           if (width < low_min[mode][which])
             low_min[mode][which] = width;
-          if (width > 1.5 * period)
+          if (width > 1.5 * period) begin
+            if (trace)
+              $display("PULSE trace %0.3f ns: %0s stopped for %0.3f ns", $realtime, watch_net[which], width);
             stop_count[mode][which] = stop_count[mode][which] + 1;
+            open_run[which] = 0;
+          end
         end
       end
       watch_level[which] = value;
@@ -271,16 +281,19 @@ module crx_pulse_tb;
   `include "pulse_probes.vh"
 
   initial begin
+    trace = $test$plusargs("trace");
     for (index = 0; index < 8; index = index + 1) begin
       watch_level[index] = 1'bx;
       watch_time[index] = 0.0;
       watch_period[index] = DSP_PERIOD;
       enable_high[index] = 0;
       enable_low[index] = 0;
+      open_run[index] = 0;
       for (mode = 0; mode < 2; mode = mode + 1) begin
         high_count[mode][index] = 0;
         low_count[mode][index] = 0;
         stop_count[mode][index] = 0;
+        open_longest[mode][index] = 0;
         high_min[mode][index] = 1.0e9;
         low_min[mode][index] = 1.0e9;
       end
@@ -478,9 +491,13 @@ module crx_pulse_tb;
     dsp_cycles(10);
     radio_stop;
 
-    // test_mode while the root gate is closed
+    // test_mode while the root gate is closed. each pulse starts from a new
+    // stop, because in the netlists a rise of test_mode can return the power
+    // state to running through the reset synchronizers' bypass
     $display("STEP test_mode with the radio off at %0.1f ns", $realtime);
     for (step = 0; step < 6; step = step + 1) begin
+      if (step > 0)
+        radio_stop;
       at_phase(offsets[step]);
       test_mode = 1'b1;
       dsp_cycles(3);
@@ -568,9 +585,10 @@ module crx_pulse_tb;
       for (index = 0; index < WATCHED; index = index + 1) begin
         $display("PULSE %0s (%0s)", watch_net[index], watch_cell[index]);
         for (mode = 0; mode < 2; mode = mode + 1)
-          $display("PULSE   %0s: %0d high, shortest %0.3f ns, %0d low, shortest %0.3f ns, %0d stops",
+          $display("PULSE   %0s: %0d high, shortest %0.3f ns, %0d low, shortest %0.3f ns, %0d stops, longest run %0d",
                    mode ? "shift" : "func ", high_count[mode][index], high_min[mode][index],
-                   low_count[mode][index], low_min[mode][index], stop_count[mode][index]);
+                   low_count[mode][index], low_min[mode][index], stop_count[mode][index],
+                   open_longest[mode][index]);
         $display("PULSE   enable changes: %0d with the clock high, %0d with it low", enable_high[index],
                  enable_low[index]);
         if (high_count[0][index] == 0 || high_count[1][index] == 0)

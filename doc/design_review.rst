@@ -103,3 +103,8 @@ The testbench runs are named by their ``+test`` argument.
      - serious
      - ``rst_rx_n`` enters ``clk_dsp`` through a synchronizer and acts as a synchronous clear. Handshake bits between ``clk_bus`` and ``clk_dsp`` pass through two-stage synchronizers.
      - ``resets``: a ``clk_dsp`` reset in every cycle of a start handshake
+   * - F3
+     - The acceptance test measures pulse widths only at the four clock ports, which the testbench drives. A pulse cut short where the block stops and restarts ``clk_dsp``, at the root gate, a unit gate or a gate's test enable, is never measured.
+     - serious
+     - No RTL change. A check of the project's own traces the clock ports of the RTL, the synthesized and the final netlist to the cells that gate them, and fails on any high or low pulse at their outputs under 45% of the clock's period. It fails as it should on a gate model without its latch.
+     - ``make pulse`` on the three levels: stop and wake handshakes, symbol processing, resets in both clock phases, shift with ``test_mode`` and ``scan_en`` toggled, and ``make pulse-fault`` with the latch-free model

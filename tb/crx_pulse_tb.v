@@ -282,6 +282,10 @@ module crx_pulse_tb;
 
   initial begin
     trace = $test$plusargs("trace");
+    if (WATCHED > 8) begin
+      $display("PULSE FAIL %0d watched clocks, the testbench holds 8", WATCHED);
+      $finish;
+    end
     for (index = 0; index < 8; index = index + 1) begin
       watch_level[index] = 1'bx;
       watch_time[index] = 0.0;

@@ -7,7 +7,7 @@ include flow/Makefile.inc
 STAGE_DB ?= 3_place.odb
 
 .PHONY: all model bench mutants coverage placed early check-floorplan check-supply image reset-x reset-x-fault scan scan-fault ci \
-  signoff signoff-run own-checks clock-report clock-report-fault crossing-report eco
+  signoff signoff-run own-checks clock-report clock-report-fault interface-report eco
 
 all: bench
 
@@ -85,15 +85,15 @@ clock-report:
 clock-report-fault:
 	! CLOCK_FAULT=leaf CLOCK_MODE=func CLOCK_CORNER=fast $(CLOCK_REPORT)
 
-# worst setup and hold between clk_dsp and clk_bus on the final layout, at both corners
-CROSSING_REPORT = CRX_VIEWS=$(FLOW_WORK)/views CROSSING_DB=$(FINAL_DB) CROSSING_SPEF=$(FINAL_SPEF) \
-  openroad -no_init -threads 4 -exit scripts/crossing_report.tcl
-crossing-report:
-	mkdir -p $(SIGNOFF_OUT)/crossing
-	for corner in slow fast; do \
-	  CROSSING_CORNER=$$corner $(CROSSING_REPORT) > $(SIGNOFF_OUT)/crossing/$$corner.log 2>&1 || exit 1; \
-	  grep -v '^\[' $(SIGNOFF_OUT)/crossing/$$corner.log | grep -v 'STA-\|OpenROAD\|Features\|license'; \
-	done
+# worst slack at each port group, and between clk_dsp and clk_bus, on the final layout
+INTERFACE_REPORT = CRX_VIEWS=$(FLOW_WORK)/views INTERFACE_DB=$(FINAL_DB) INTERFACE_SPEF=$(FINAL_SPEF) \
+  openroad -no_init -threads 4 -exit scripts/interface_report.tcl
+interface-report:
+	mkdir -p $(SIGNOFF_OUT)/interface
+	for mode in func shift; do for corner in slow fast; do \
+	  INTERFACE_MODE=$$mode INTERFACE_CORNER=$$corner $(INTERFACE_REPORT) > $(SIGNOFF_OUT)/interface/$$mode-$$corner.log 2>&1 || exit 1; \
+	  grep -v '^\[' $(SIGNOFF_OUT)/interface/$$mode-$$corner.log | grep -v 'STA-\|OpenROAD\|Features\|license'; \
+	done; done
 
 # clock-skew and antenna ECO on the routed block (flow/eco_clock.tcl): from the
 # flow's 6_final of FLOW_VARIANT into variant FLOW_VARIANT-eco, then its final

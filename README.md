@@ -135,7 +135,9 @@ Other targets: `make model` (model self-checks and case files), `make bench`,
 (ORFS stages, variant `FLOW_VARIANT`, default `base`), `make eco` (the ECO on
 the routed block, into variant `FLOW_VARIANT-eco`; it did not converge), `make check-floorplan`,
 `make early`, `make image`, `make clock-report` (insertion, skew and clock
-slew of the final layout at both modes and corners) and `make signoff`
+slew of the final layout at both modes and corners), `make interface-report`
+(worst slack at each port group, and between `clk_dsp` and `clk_bus`, on the
+final layout at both modes and corners) and `make signoff`
 (everything to GDS, `signoff run signoff/crx.toml` and the project's own
 checks).
 
@@ -149,7 +151,7 @@ checks).
 | `tests/` | case generator and the generated cases |
 | `constraints/` | one SDC per mode |
 | `flow/` | ORFS configuration and hook scripts |
-| `scripts/` | own checks (floorplan, supply, reset, scan, clock report), gcell sweep, layout pictures |
+| `scripts/` | own checks (floorplan, supply, reset, scan, clock report), interface report, gcell sweep, layout pictures |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes for the modem |
 | `runs/` | run table, run records and the layout picture |

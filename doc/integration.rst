@@ -679,8 +679,10 @@ Liberty view only.
 Both SDCs therefore derate the SRAMs' cell delays by 2.0 late and 0.6 early and
 their setup checks by 2.0, the ratios of the kit's ss and ff flip-flops to
 typical.
+The flow reads the functional constraints too, so placement and timing repair
+work against the same derate.
 A 10% derate, which sign-off asks for as the least, would not cover the slow
-corner (Gaspeite-CRX design review, finding R10).
+corner (Design review, finding R10).
 The SRAM address and mask pins are held to the SDC's 0.75 ns slew limit in
 place of the 0.04 ns of their own view, which no kit cell meets at ss.
 
@@ -824,7 +826,7 @@ Limitations and open items
      - about 35,000 planned, 70,000 at most
      - run 5, sign-off ``size``
    * - rotator after a long radio-off gap
-     - later repetitions can arrive turned against the stored sums (Gaspeite-CRX design review, case S2)
+     - later repetitions can arrive turned against the stored sums (Design review, case S2)
      - none
      - not covered by any run
    * - capture cycle

@@ -2,6 +2,7 @@ SIGNOFF_CONFIG := signoff/crx.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/Makefile.inc
+include scripts/pulse.mk
 
 # database that the scan, floorplan, supply and picture checks read
 STAGE_DB ?= 3_place.odb
@@ -123,5 +124,5 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full
 
 own-checks:
-	$(MAKE) -k reset-x reset-x-fault clock-report clock-report-fault
+	$(MAKE) -k reset-x reset-x-fault clock-report clock-report-fault pulse pulse-fault
 	$(MAKE) -k check-floorplan check-supply scan STAGE_DB=6_final.odb

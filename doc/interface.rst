@@ -124,6 +124,14 @@ a reset of the front end alone and after a radio stop.
 Refused samples never reach the buffer and are not counted.
 Discarded samples are counted in ``DROP_COUNT``.
 
+Across a radio stop and a reset of ``rst_rx_n`` alone, the front end must keep
+its subframe timing, so that the first ``rx_sof`` afterwards marks a subframe a
+whole number of subframes after the last one, and its oscillator must keep its
+phase.
+The block then brings the rotator's phase forward over the missed subframes, as
+the Rotator section of the specification (Phase over a gap) describes.
+A phase jump of the front end's oscillator across the gap is not corrected.
+
 Power manager
 ~~~~~~~~~~~~~
 
@@ -135,6 +143,9 @@ burst, no combining, an empty FIFO and no word offered), and falls after
 opened, and falls after ``pm_wake_req`` falls.
 A stop request while stopped and a wake request while running are acknowledged
 without a change of state.
+``clk_dsp`` and ``clk_bus`` must keep running while the radio is off, because
+the handshakes are taken on ``clk_dsp`` and the length of the gap is measured on
+it.
 
 Registers
 ---------

@@ -81,7 +81,8 @@ The SRAMs, clock gates and synchronizers sit behind wrappers
 ``crx_reset_sync``).
 ``FFT_WIDTH`` (``W`` below) is the width of the rotator output and of the FFT
 datapath.
-It is 12 unless the sizing section says otherwise.
+It is 11, the width within 11 to 14 that comes nearest the planned 35,000 cells.
+Trial synthesis of the whole block gave 47,262 cells at 11 and 49,132 at 12.
 
 Symbol framing
 --------------
@@ -137,7 +138,7 @@ For sample ``n`` of a burst (``n`` = 0 for the first sample, cyclic prefix lengt
 
 where ``A`` is the accumulator value at the start of the burst.
 After the burst, ``A`` has advanced by ``L*F`` for a burst of ``L`` samples.
-The accumulator is cleared by reset only.
+The accumulator is cleared by ``rst_dsp_n`` only.
 The term ``(n - C)*2^24`` is the half-subcarrier shift of 7.5 kHz, which is zero at
 the first sample after the cyclic prefix of every symbol.
 
@@ -159,6 +160,65 @@ angle ``z = (-theta) mod 2^32``:
 The CORDIC gain of 1.6468 and the factor of 4 give an output of 0.4117 times the
 input, so for ``W`` = 12 an output component never exceeds 1,193 in magnitude and
 the FFT below cannot overflow.
+
+Phase over a gap
+~~~~~~~~~~~~~~~~
+
+Over an unbroken run of subframes the accumulator advances by 1,920 samples'
+worth of phase per subframe, as the carrier offset turns the received signal.
+Samples that never reach the rotator must still be accounted for, otherwise the
+repetitions received after the gap are turned against the stored sums and can
+cancel them.
+A gap is a radio stop or a reset of ``rst_rx_n`` alone.
+
+The time base is the free-running ``clk_dsp``, which keeps running while the
+radio is off.
+The sample buffer's writer measures the subframe period ``P`` as the number of
+``clk_dsp`` cycles between two ``rx_sof`` marks that it writes, whenever it has
+completed all 14 symbols of the earlier subframe with no gap in between.
+``P`` is 76,800 after ``rst_dsp_n`` (1,920 samples at 1.92 Msps) and otherwise
+keeps the last measured value.
+
+The anchor is the latest burst of a symbol 0.
+``A0`` is the accumulator value at its first sample, and its ``rx_sof`` is the
+mark at the first sample of its subframe.
+When a symbol 0 is burst, the accumulator continues as above when the previous
+burst was symbol 13 and no gap has started since the anchor's symbol 0 was
+written.
+Otherwise, and provided that an anchor exists, the burst starts from
+
+``A = A0 + k*1920*F   (mod 2^32)``
+
+where ``F`` is the word loaded for this burst and ``k`` is the time from the
+anchor's ``rx_sof`` to this burst's ``rx_sof`` in periods ``P``, rounded to the
+nearest whole number.
+Both marks are timed when the writer takes them from the FIFO, and a time within
+a few cycles of an odd multiple of ``P/2`` can round either way.
+The sum is exact modulo 2\ :sup:`32` for any ``k``.
+After ``rst_dsp_n`` there is no anchor until the first symbol 0 is burst, so that
+burst starts from the cleared accumulator.
+
+The rule covers every way in which a subframe is cut short: a stop, a reset of
+``rst_rx_n`` alone and an ``rx_sof`` that arrives before symbol 13 is complete.
+A symbol 0 that is dropped leaves the anchor where it was, so ``k`` is then
+counted from the older mark.
+Before such a burst the reader waits while ``k*1920*F`` is formed, one bit of
+``k`` per cycle, so the burst starts up to 30 ``clk_dsp`` cycles after the symbol
+is complete.
+For such a burst ``F`` is taken when the symbol is complete rather than at its
+first sample, so a ``BASE_WORD`` write in those 30 cycles applies from the next
+burst.
+
+The rule relies on the front end in two ways.
+Its subframe timing must run on through the gap, so that the first ``rx_sof``
+afterwards falls a whole number of subframes after the last one.
+Its local oscillator must also keep its phase through the gap, so that the only
+rotation over the gap is the residual offset that ``F`` describes.
+A phase jump of the oscillator across the gap (a synthesizer that relocks at the
+wake, for example), or a change of the offset while the radio is off, is not
+corrected and turns every later repetition of the block by the same angle.
+The error of ``F`` itself is multiplied by the length of the gap.
+These are limitations of the block.
 
 FFT
 ---
@@ -388,13 +448,13 @@ it must clear, as listed below.
      - Effect of this reset alone
    * - ``rst_dsp_n``
      - 4 ``clk_dsp`` and 4 ``clk_bus`` periods
-     - ends any block (sums, valid bits, exponents, correction, accumulator and stream cleared), clears the FIFO, the buffer waits for ``rx_sof``. The power state and the bus registers are kept. A held start request is taken again after the release.
+     - ends any block (sums, valid bits, exponents, correction, accumulator, anchor, subframe period and stream cleared), clears the FIFO, the buffer waits for ``rx_sof``. The power state and the bus registers are kept. A held start request is taken again after the release.
    * - ``rst_bus_n``
      - 4 ``clk_bus`` periods
      - clears the AXI4-Lite state, the interrupt status and enables. The configuration registers, ``BASE_WORD`` and the held requests are kept, so a block in progress is not changed.
    * - ``rst_rx_n``
      - 4 ``rx_clk`` and 4 ``clk_dsp`` periods
-     - clears both FIFO pointers. The read side takes it through a synchronizer as a synchronous clear. The buffer drops the open symbol and waits for ``rx_sof``. Blocks, sums and the correction are kept.
+     - clears both FIFO pointers. The read side takes it through a synchronizer as a synchronous clear. The buffer drops the open symbol and waits for ``rx_sof``. Blocks, sums and the correction are kept, and the accumulator is brought forward over the gap.
    * - ``rst_slp_n``
      - 4 ``clk_slp`` periods
      - stops the wake timer and drops ``pm_alarm``. The bus side sees the timer disarmed.
@@ -436,7 +496,9 @@ The power manager then lowers ``pm_stop_req`` and the block lowers
 ``pm_stop_ack``.
 At wake-up, ``pm_wake_req`` opens the root gate, ``pm_wake_ack`` follows, and both
 return low in the same way.
-The combiner, the estimator and the accumulator keep their state across the stop.
+The combiner and the estimator keep their state across the stop, and the
+accumulator is brought forward over the gap as the rotator section describes.
+``clk_dsp`` and ``clk_bus`` must keep running at the ports while the radio is off.
 
 The power state (the root gate's enable and both acknowledges) is held in
 free-running ``clk_dsp`` registers reset only by the joint reset, to the running
@@ -572,6 +634,8 @@ whole block.
      - 1.804 mm2
    * - synthesized standard cells at ``FFT_WIDTH`` 12
      - 49,132 cells, 0.313 mm2
+   * - synthesized standard cells at ``FFT_WIDTH`` 11
+     - 47,262 cells in trial synthesis, area not yet taken into the floorplan
    * - starting utilization
      - 45% over the L-shaped core
    * - core

@@ -91,7 +91,7 @@ def twiddles(width):
 _rotate_cache = {}
 
 
-def rotate(i, q, theta, width=12):
+def rotate(i, q, theta, width=11):
     key = (i, q, theta, width)
     cached = _rotate_cache.get(key)
     if cached is not None:
@@ -131,7 +131,7 @@ def rotate(i, q, theta, width=12):
     return result
 
 
-def rotate_burst(samples, cp, accumulator, word, width=12):
+def rotate_burst(samples, cp, accumulator, word, width=11):
     useful = []
     for n in range(cp, len(samples)):
         theta = (accumulator + n * word + ((n - cp) << 24)) & MASK32
@@ -142,7 +142,7 @@ def rotate_burst(samples, cp, accumulator, word, width=12):
 
 # fft
 
-def fft(values, width=12):
+def fft(values, width=11):
     x = list(values)
     table = twiddles(width)
     shift = width - 2
@@ -206,7 +206,7 @@ def repeat_run(n_rep):
 
 
 class Crx:
-    def __init__(self, cycles_per_sample=40, stream_cycles_per_word=1, width=12):
+    def __init__(self, cycles_per_sample=40, stream_cycles_per_word=1, width=11):
         self.cycles_per_sample = cycles_per_sample
         self.stream_cycles_per_word = stream_cycles_per_word
         self.width = width
@@ -528,7 +528,7 @@ class Crx:
 
 # self-checks
 
-def _tone_check(width=12):
+def _tone_check(width=11):
     for fft_bin in KEPT_BINS:
         values = []
         for m in range(FFT_SIZE):
@@ -555,7 +555,7 @@ def _order_check():
     return True, "bins in delivery order %s, subcarriers %s" % (bins, subcarriers)
 
 
-def _rotator_check(width=12):
+def _rotator_check(width=11):
     worst = 0.0
     for i, q, theta in [(2047, 0, 0), (0, 2047, 1 << 30), (-2047, 2047, 0x12345678),
                         (2047, 2047, 0xC0000001), (-2048, -2048, 0x7FFFFFFF)]:

@@ -1,5 +1,5 @@
 module crx #(
-  parameter FFT_WIDTH = 12
+  parameter FFT_WIDTH = 11
 ) (
   // front end
   input  wire        rx_clk,

@@ -12,6 +12,7 @@
     "rtl/crx_fft_delay.v",
     "rtl/crx_fft_stage.v",
     "rtl/crx_fft_twiddle.v",
+    "rtl/crx_gap_timer.v",
     "rtl/crx_regs.v",
     "rtl/crx_reset_sync.v",
     "rtl/crx_rotator.v",

@@ -30,6 +30,17 @@ LOOP_BOUND = 360
 STREAM_START_MIN = 250
 STREAM_START_MAX = 800
 
+# subframe timing on clk_dsp
+SUBFRAME = 1920
+NOMINAL_PERIOD = 76800
+PERIOD_LIMIT = (1 << 17) - 1
+CLK_DSP_MHZ = 76.8
+
+# the most time that the bench spends on an event, beyond a stop's off time, as
+# clk_dsp cycles and sample periods: a bus access, a stop and wake handshake, a
+# front-end reset with its refused samples
+EVENT_TIME = {"bus": (200, 2), "stop": (600, 4), "reset": (300, 10)}
+
 
 class PlacementError(Exception):
     pass
@@ -201,6 +212,10 @@ def sat16(value):
     return max(-32768, min(32767, value))
 
 
+def periods_rounded(cycles, period):
+    return int(math.floor(cycles / period + 0.5))
+
+
 def repeat_run(n_rep):
     return min(max(n_rep // 2, 1), 4)
 
@@ -217,6 +232,10 @@ class Crx:
         self.loop_gain = 0
         self.base_word = 0
         self.start_pending = False
+
+        # time spent on events, as the fewest and the most clk_dsp cycles
+        self.event_time = (0.0, 0.0)
+        self.gaps = []
 
         # reset of everything on clk_dsp
         self.reset_dsp()
@@ -237,6 +256,14 @@ class Crx:
         self.drop_count = 0
 
         self.accumulator = 0
+        self.period = (NOMINAL_PERIOD, NOMINAL_PERIOD)
+        self.sof_time = None
+        self.whole = False
+        self.anchor = None
+        self.anchor_time = None
+        self.broken = False
+        self.after_last = False
+        self.sof_elapsed = 0
         self.integrator = 0
         self.corr_word = 0
         self.angle = 0
@@ -255,6 +282,52 @@ class Crx:
 
     def now(self):
         return (self.line + 1) * self.cycles_per_sample
+
+    def time_range(self):
+        """time in clk_dsp cycles with the fewest and the most spent on events so far"""
+        t = self.now()
+        return (t + self.event_time[0], t + self.event_time[1])
+
+    def event_length(self, kind):
+        cycles, samples = EVENT_TIME[kind]
+        return cycles + samples * self.cycles_per_sample
+
+    def spend(self, fewest, most):
+        self.event_time = (self.event_time[0] + fewest, self.event_time[1] + most)
+
+    # subframe timing
+
+    def subframe_mark(self):
+        """the writer takes an rx_sof: measure the period and count periods from the anchor"""
+        now = self.time_range()
+        self.sof_elapsed = 0
+        if self.anchor_time is not None and (self.broken or not self.after_last):
+            shortest = now[0] - self.anchor_time[0]
+            longest = now[1] - self.anchor_time[1]
+            fewest = periods_rounded(shortest, self.period[1])
+            most = periods_rounded(longest, self.period[0])
+            if fewest != most:
+                raise PlacementError("rx_sof at line %d is %.2f to %.2f subframe periods after the anchor" % (
+                    self.line, shortest / self.period[1], longest / self.period[0]))
+            self.sof_elapsed = most
+        if self.whole and self.sof_time is not None:
+            self.period = (min(now[0] - self.sof_time[0], PERIOD_LIMIT),
+                           min(now[1] - self.sof_time[1], PERIOD_LIMIT))
+        self.whole = False
+        self.sof_time = now
+
+    def subframe_break(self):
+        self.broken = True
+        self.whole = False
+
+    def gap_start(self, word):
+        """accumulator at the first sample of a symbol 0 burst"""
+        if self.anchor is not None and (self.broken or not self.after_last):
+            self.accumulator = (self.anchor + self.sof_elapsed * SUBFRAME * word) & MASK32
+            self.gaps.append((self.line, self.sof_elapsed))
+        self.anchor = self.accumulator
+        self.anchor_time = self.sof_time
+        self.broken = False
 
     # combiner state
 
@@ -392,6 +465,11 @@ class Crx:
     def burst(self, samples, symbol, tag):
         cp = prefix_length(symbol)
         word = (self.base_word + self.corr_word) & MASK32
+        if symbol == 0:
+            self.gap_start(word)
+        self.after_last = symbol == SYMBOLS - 1
+        if self.after_last:
+            self.whole = True
         useful = rotate_burst(samples, cp, self.accumulator, word, self.width)
         self.accumulator = (self.accumulator + len(samples) * word) & MASK32
         bins = kept_bins(fft(useful, self.width))
@@ -419,6 +497,7 @@ class Crx:
             self.settle()
             self.sf_count = (self.sf_count + 1) & 0xFFFF
             self.sof_lines.append(self.line)
+            self.subframe_mark()
             self.framing = True
             self.symbol = 0
             if self.state == "armed":
@@ -457,9 +536,15 @@ class Crx:
 
     def event(self, action, value=0):
         self.settle()
+        if action not in (ACTION_STOP, ACTION_RST_RX):
+            self.spend(0, self.event_length("bus"))
         if action == ACTION_STOP:
             self.check_disturbance(action)
             self.drop_open_symbol()
+            self.subframe_break()
+            # the bench picks an off time of 2 to 10 us when the event gives none
+            fewest, most = (value, value) if value else (2000, 10000)
+            self.spend(fewest * CLK_DSP_MHZ / 1000.0, most * CLK_DSP_MHZ / 1000.0 + self.event_length("stop"))
             # the stop is acknowledged only once no word is offered, so a stream has ended by the wake
             if self.state == "streaming":
                 self.state = "idle"
@@ -467,6 +552,8 @@ class Crx:
         elif action == ACTION_RST_RX:
             self.check_disturbance(action)
             self.drop_open_symbol()
+            self.subframe_break()
+            self.spend(0, self.event_length("reset"))
         elif action == ACTION_RST_DSP:
             self.check_disturbance(action)
             if self.state == "streaming":

@@ -95,6 +95,15 @@ module crx #(
   wire        dp_request;
   wire        buffer_busy;
   wire        writer_idle;
+  wire        burst_gap;
+  wire        sof_write;
+  wire        symbol_done;
+  wire [3:0]  done_symbol;
+  wire        frame_break;
+  wire        gap_resync;
+  wire        gap_busy;
+  wire [31:0] gap_word;
+  wire [24:0] gap_product;
 
   wire         rot_valid;
   wire         rot_first;
@@ -218,6 +227,8 @@ module crx #(
     .stop_req     (stop_req_dsp),
     .fifo_empty   (fifo_empty),
     .fifo_data    (fifo_rd_data),
+    .gap_resync   (gap_resync),
+    .gap_busy     (gap_busy),
     .fifo_rd_en   (fifo_rd_en),
     .burst_valid  (burst_valid),
     .burst_first  (burst_first),
@@ -227,12 +238,32 @@ module crx #(
     .burst_cp     (burst_cp),
     .burst_symbol (burst_symbol),
     .burst_tag    (burst_tag),
+    .burst_gap    (burst_gap),
     .sf_count     (sf_count),
     .drop_count   (drop_count),
     .burst_max    (burst_max),
     .dp_request   (dp_request),
     .busy         (buffer_busy),
-    .writer_idle  (writer_idle)
+    .writer_idle  (writer_idle),
+    .sof_write    (sof_write),
+    .symbol_done  (symbol_done),
+    .done_symbol  (done_symbol),
+    .frame_break  (frame_break)
+  );
+
+  crx_gap_timer u_gap_timer (
+    .clk         (clk_dsp),
+    .rst_n       (rst_dsp_sync_n),
+    .sof_write   (sof_write),
+    .symbol_done (symbol_done),
+    .symbol      (done_symbol),
+    .frame_break (frame_break),
+    .base_word   (base_word),
+    .corr_word   (corr_word),
+    .resync      (gap_resync),
+    .busy        (gap_busy),
+    .gap_word    (gap_word),
+    .gap_product (gap_product)
   );
 
   crx_rotator #(.W(W)) u_rotator (
@@ -245,8 +276,11 @@ module crx #(
     .burst_cp     (burst_cp),
     .burst_symbol (burst_symbol),
     .burst_tag    (burst_tag),
+    .burst_gap    (burst_gap),
     .base_word    (base_word),
     .corr_word    (corr_word),
+    .gap_word     (gap_word),
+    .gap_product  (gap_product),
     .rot_valid    (rot_valid),
     .rot_first    (rot_first),
     .rot_i        (rot_i),

@@ -10,8 +10,11 @@ module crx_rotator #(
   input  wire [3:0]   burst_cp,
   input  wire [3:0]   burst_symbol,
   input  wire [15:0]  burst_tag,
+  input  wire         burst_gap,
   input  wire [31:0]  base_word,
   input  wire [31:0]  corr_word,
+  input  wire [31:0]  gap_word,
+  input  wire [24:0]  gap_product,
   output wire         rot_valid,
   output wire         rot_first,
   output wire [W-1:0] rot_i,
@@ -77,7 +80,7 @@ module crx_rotator #(
         in_q <= burst_q;
       end
       if (burst_valid & burst_first) begin
-        word   <= base_word + corr_word;
+        word   <= burst_gap ? gap_word : base_word + corr_word;
         cp     <= burst_cp;
         symbol <= burst_symbol;
         tag    <= burst_tag;
@@ -89,10 +92,18 @@ module crx_rotator #(
   // The accumulator is kept as -A, so the CORDIC angle -theta needs only an
   // 8-bit add for the half-subcarrier term (C - n) * 2^24.
   reg  [31:0] phase_neg;
+  reg  [31:0] anchor_neg;
   reg  [7:0]  shift_count;
 
   wire [7:0]  shift_now = in_first ? {4'd0, cp} : shift_count;
   wire [31:0] angle_now = {phase_neg[31:24] + shift_now, phase_neg[23:0]};
+
+  // phase over a gap
+  // A symbol 0 burst sets the anchor. After a gap it starts from the anchor
+  // brought forward by 1,920 * k * F, one cycle before its first sample.
+  wire        anchor_load = burst_valid & burst_first & (burst_symbol == 4'd0);
+  wire [31:0] resync_neg  = anchor_neg - {gap_product, 7'd0};
+  wire [31:0] start_neg   = burst_gap ? resync_neg : phase_neg;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,7 +112,16 @@ module crx_rotator #(
     end else if (in_valid) begin
       phase_neg   <= phase_neg - word;
       shift_count <= shift_now - 8'd1;
+    end else if (anchor_load) begin
+      phase_neg <= start_neg;
     end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      anchor_neg <= 32'd0;
+    else if (anchor_load)
+      anchor_neg <= start_neg;
   end
 
   // quadrant

@@ -6,6 +6,8 @@ module crx_sample_buffer (
   input  wire        stop_req,
   input  wire        fifo_empty,
   input  wire [24:0] fifo_data,
+  input  wire        gap_resync,
+  input  wire        gap_busy,
   output wire        fifo_rd_en,
   output reg         burst_valid,
   output reg         burst_first,
@@ -15,12 +17,17 @@ module crx_sample_buffer (
   output wire [3:0]  burst_cp,
   output wire [3:0]  burst_symbol,
   output wire [15:0] burst_tag,
+  output wire        burst_gap,
   output reg  [15:0] sf_count,
   output reg  [15:0] drop_count,
   output reg  [8:0]  burst_max,
   output wire        dp_request,
   output wire        busy,
-  output wire        writer_idle
+  output wire        writer_idle,
+  output wire        sof_write,
+  output wire        symbol_done,
+  output wire [3:0]  done_symbol,
+  output wire        frame_break
 );
 
   // fifo pop into the input register
@@ -67,6 +74,8 @@ module crx_sample_buffer (
   reg [3:0]  slot1_symbol;
   reg [15:0] slot0_tag;
   reg [15:0] slot1_tag;
+  reg        slot0_gap;
+  reg        slot1_gap;
   reg [1:0]  read_seq;
 
   wire write_slot  = done_seq[0];
@@ -83,6 +92,10 @@ module crx_sample_buffer (
   wire discard     = (in_valid & rx_reset) | (take_sample & ~in_sof & waiting);
 
   assign dp_request  = (done_seq != read_seq);
+  assign sof_write   = start_sf;
+  assign symbol_done = complete;
+  assign done_symbol = symbol;
+  assign frame_break = rx_reset | drained;
   assign writer_idle = ~in_valid & ~open & ~dp_request & ~(stop_req & ~stop_settled);
 
   always @(posedge clk_free or negedge rst_n) begin
@@ -117,12 +130,16 @@ module crx_sample_buffer (
       slot1_symbol <= 4'd0;
       slot0_tag    <= 16'd0;
       slot1_tag    <= 16'd0;
+      slot0_gap    <= 1'b0;
+      slot1_gap    <= 1'b0;
     end else if (complete && !write_slot) begin
       slot0_symbol <= symbol;
       slot0_tag    <= sf_count;
+      slot0_gap    <= gap_resync;
     end else if (complete) begin
       slot1_symbol <= symbol;
       slot1_tag    <= sf_count;
+      slot1_gap    <= gap_resync;
     end
   end
 
@@ -192,10 +209,11 @@ module crx_sample_buffer (
   assign busy         = reading | read_valid | burst_valid;
   assign burst_symbol = read_slot ? slot1_symbol : slot0_symbol;
   assign burst_tag    = read_slot ? slot1_tag : slot0_tag;
+  assign burst_gap    = read_slot ? slot1_gap : slot0_gap;
   assign burst_cp     = ((burst_symbol == 4'd0) | (burst_symbol == 4'd7)) ? 4'd10 : 4'd9;
 
   wire [7:0] read_last_index = (burst_cp == 4'd10) ? 8'd137 : 8'd136;
-  wire       launch          = dp_request & ~busy;
+  wire       launch          = dp_request & ~busy & ~gap_busy;
   wire       read_end        = reading & (read_index == read_last_index);
 
   // the writer needs at least 137 samples to refill a slot, so a slot is

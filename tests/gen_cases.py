@@ -353,7 +353,7 @@ def bus():
         at(6, 60): [(crx.ACTION_BLOCK_CFG, block_cfg(1, 2, True)),
                     (crx.ACTION_START, 0),
                     (crx.ACTION_RST_BUS, 0),
-                    (crx.ACTION_STOP, 3000)]})
+                    (crx.ACTION_STOP, 20000)]})
     lead_in(case, tx, 30)
     case.send(tx.subframe(second[1]), hooks={
         at(8, read): [(crx.ACTION_READ_CORR, 0)]})

@@ -1,0 +1,127 @@
+module crx_gap_timer (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        sof_write,
+  input  wire        symbol_done,
+  input  wire [3:0]  symbol,
+  input  wire        frame_break,
+  input  wire [31:0] base_word,
+  input  wire [31:0] corr_word,
+  output wire        resync,
+  output wire        busy,
+  output reg  [31:0] gap_word,
+  output reg  [24:0] gap_product
+);
+
+  // 1,920 samples at 1.92 Msps
+  localparam [16:0] NOMINAL_PERIOD = 17'd76800;
+
+  wire first_done = symbol_done & (symbol == 4'd0);
+  wire last_done  = symbol_done & (symbol == 4'd13);
+
+  // subframe period, from marks around a whole subframe
+  reg  [16:0] since_sof;
+  reg  [16:0] period;
+  reg         whole;
+
+  wire [16:0] since_next = (&since_sof) ? since_sof : since_sof + 17'd1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      since_sof <= 17'd0;
+    else if (sof_write)
+      since_sof <= 17'd1;
+    else
+      since_sof <= since_next;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period <= NOMINAL_PERIOD;
+      whole  <= 1'b0;
+    end else begin
+      if (sof_write && whole)
+        period <= since_sof;
+      if (sof_write || frame_break)
+        whole <= 1'b0;
+      else if (last_done)
+        whole <= 1'b1;
+    end
+  end
+
+  // periods since the anchor, rounded by a tick at each half period
+  // The count is kept as 15 * k modulo 2^25, because 1,920 * k * F modulo 2^32
+  // is that count times F modulo 2^25, shifted left by seven.
+  reg  [16:0] phase;
+  reg  [24:0] elapsed;
+  reg  [24:0] sof_elapsed;
+
+  wire [16:0] half = {1'b0, period[16:1]};
+  wire        tick = (phase == half);
+  wire        wrap = (phase >= period);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase   <= 17'd0;
+      elapsed <= 25'd0;
+    end else if (first_done) begin
+      phase   <= since_next;
+      elapsed <= 25'd0;
+    end else begin
+      phase <= wrap ? 17'd1 : phase + 17'd1;
+      if (tick)
+        elapsed <= elapsed + 25'd15;
+    end
+  end
+
+  // anchor and gap state
+  reg anchored;
+  reg broken;
+  reg after_last;
+
+  assign resync = first_done & anchored & (broken | ~after_last);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      anchored   <= 1'b0;
+      broken     <= 1'b0;
+      after_last <= 1'b0;
+    end else begin
+      if (first_done)
+        anchored <= 1'b1;
+      if (frame_break)
+        broken <= 1'b1;
+      else if (first_done)
+        broken <= 1'b0;
+      if (symbol_done)
+        after_last <= (symbol == 4'd13);
+    end
+  end
+
+  // serial multiply, most significant bit of the count first
+  // A mark written during the multiply is not latched. The count has been
+  // shifted out to zero by then, which is also the count of so early a mark.
+  reg [4:0] steps;
+
+  assign busy = (steps != 5'd0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steps       <= 5'd0;
+      sof_elapsed <= 25'd0;
+      gap_word    <= 32'd0;
+      gap_product <= 25'd0;
+    end else if (resync) begin
+      steps       <= 5'd25;
+      gap_word    <= base_word + corr_word;
+      gap_product <= 25'd0;
+    end else if (busy) begin
+      steps       <= steps - 5'd1;
+      sof_elapsed <= {sof_elapsed[23:0], 1'b0};
+      gap_product <= {gap_product[23:0], 1'b0} + (sof_elapsed[24] ? gap_word[24:0] : 25'd0);
+    end else if (sof_write) begin
+      sof_elapsed <= elapsed;
+    end
+  end
+
+endmodule

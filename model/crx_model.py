@@ -33,7 +33,6 @@ STREAM_START_MAX = 800
 # subframe timing on clk_dsp
 SUBFRAME = 1920
 NOMINAL_PERIOD = 76800
-PERIOD_LIMIT = (1 << 17) - 1
 CLK_DSP_MHZ = 76.8
 
 # the most time that the bench spends on an event, beyond a stop's off time, as
@@ -311,8 +310,7 @@ class Crx:
                     self.line, shortest / self.period[1], longest / self.period[0]))
             self.sof_elapsed = most
         if self.whole and self.sof_time is not None:
-            self.period = (min(now[0] - self.sof_time[0], PERIOD_LIMIT),
-                           min(now[1] - self.sof_time[1], PERIOD_LIMIT))
+            self.period = (now[0] - self.sof_time[0], now[1] - self.sof_time[1])
         self.whole = False
         self.sof_time = now
 

@@ -24,7 +24,7 @@ module crx_gap_timer (
   reg  [16:0] period;
   reg         whole;
 
-  wire [16:0] since_next = (&since_sof) ? since_sof : since_sof + 17'd1;
+  wire [16:0] since_next = since_sof + 17'd1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -50,7 +50,11 @@ correction word that the rotator loads at the start of the next burst.
    * - rotator
      - ``crx_rotator``
      - ``clk_dsp`` (datapath gate)
-     - 32-bit phase accumulator, half-subcarrier phase, 16-iteration rotation CORDIC
+     - 32-bit phase accumulator and its anchor, half-subcarrier phase, 16-iteration rotation CORDIC
+   * - gap timer
+     - ``crx_gap_timer``
+     - ``clk_dsp`` (free-running)
+     - subframe period, periods since the anchor, serial product ``k*1920*F``
    * - FFT
      - ``crx_fft``
      - ``clk_dsp`` (datapath gate)
@@ -169,15 +173,19 @@ worth of phase per subframe, as the carrier offset turns the received signal.
 Samples that never reach the rotator must still be accounted for, otherwise the
 repetitions received after the gap are turned against the stored sums and can
 cancel them.
-A gap is a radio stop or a reset of ``rst_rx_n`` alone.
+A gap is a radio stop, from the synchronized ``pm_stop_req``, or a reset of
+``rst_rx_n`` alone.
 
 The time base is the free-running ``clk_dsp``, which keeps running while the
 radio is off.
-The sample buffer's writer measures the subframe period ``P`` as the number of
-``clk_dsp`` cycles between two ``rx_sof`` marks that it writes, whenever it has
-completed all 14 symbols of the earlier subframe with no gap in between.
+The gap timer measures the subframe period ``P`` as the number of ``clk_dsp``
+cycles between two ``rx_sof`` marks that the writer takes, whenever the writer
+has completed all 14 symbols of the earlier subframe with no gap in between.
 ``P`` is 76,800 after ``rst_dsp_n`` (1,920 samples at 1.92 Msps) and otherwise
 keeps the last measured value.
+At another sample rate, a gap before the first whole subframe is therefore
+counted in periods of 76,800 cycles.
+The count is 17 bits wide, so a subframe must be shorter than 131,072 cycles.
 
 The anchor is the latest burst of a symbol 0.
 ``A0`` is the accumulator value at its first sample, and its ``rx_sof`` is the
@@ -428,6 +436,8 @@ bypassed to its port.
 The FIFO read side, the sample buffer's writer and the power-state logic run on
 the free-running ``clk_dsp``, because they must see a FIFO reset and drain the
 FIFO while the radio is off.
+The gap timer runs there as well, because it measures the time that the radio is
+off.
 Behind the root gate, the datapath gate opens from a burst's first read until the
 correction word is written, and the combiner gate while the combiner has work.
 

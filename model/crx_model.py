@@ -234,7 +234,6 @@ class Crx:
 
         # time spent on events, as the fewest and the most clk_dsp cycles
         self.event_time = (0.0, 0.0)
-        self.gaps = []
 
         # reset of everything on clk_dsp
         self.reset_dsp()
@@ -322,7 +321,7 @@ class Crx:
         """accumulator at the first sample of a symbol 0 burst"""
         if self.anchor is not None and (self.broken or not self.after_last):
             self.accumulator = (self.anchor + self.sof_elapsed * SUBFRAME * word) & MASK32
-            self.gaps.append((self.line, self.sof_elapsed))
+            self.log.append("symbol 0 at line %d brought forward by %d subframes" % (self.line, self.sof_elapsed))
         self.anchor = self.accumulator
         self.anchor_time = self.sof_time
         self.broken = False

@@ -159,6 +159,9 @@ module crx #(
   wire        wake_ack;
   wire        wake_armed;
 
+  // one sum serves the rotator and the gap timer
+  wire [31:0] frequency_word = base_word + corr_word;
+
   wire dp_enable  = dp_request | buffer_busy | rot_busy | fft_busy | est_busy;
   wire cmb_enable = cmb_busy | fft_busy | start_req;
   wire dsp_idle   = writer_idle & fifo_empty & ~dp_enable & ~cmb_busy & ~dec_valid;
@@ -252,43 +255,41 @@ module crx #(
   );
 
   crx_gap_timer u_gap_timer (
-    .clk         (clk_dsp),
-    .rst_n       (rst_dsp_sync_n),
-    .sof_write   (sof_write),
-    .symbol_done (symbol_done),
-    .symbol      (done_symbol),
-    .frame_break (frame_break),
-    .base_word   (base_word),
-    .corr_word   (corr_word),
-    .resync      (gap_resync),
-    .busy        (gap_busy),
-    .gap_word    (gap_word),
-    .gap_product (gap_product)
+    .clk            (clk_dsp),
+    .rst_n          (rst_dsp_sync_n),
+    .sof_write      (sof_write),
+    .symbol_done    (symbol_done),
+    .symbol         (done_symbol),
+    .frame_break    (frame_break),
+    .frequency_word (frequency_word),
+    .resync         (gap_resync),
+    .busy           (gap_busy),
+    .gap_word       (gap_word),
+    .gap_product    (gap_product)
   );
 
   crx_rotator #(.W(W)) u_rotator (
-    .clk          (clk_dp),
-    .rst_n        (rst_dsp_sync_n),
-    .burst_valid  (burst_valid),
-    .burst_first  (burst_first),
-    .burst_i      (burst_i),
-    .burst_q      (burst_q),
-    .burst_cp     (burst_cp),
-    .burst_symbol (burst_symbol),
-    .burst_tag    (burst_tag),
-    .burst_gap    (burst_gap),
-    .base_word    (base_word),
-    .corr_word    (corr_word),
-    .gap_word     (gap_word),
-    .gap_product  (gap_product),
-    .rot_valid    (rot_valid),
-    .rot_first    (rot_first),
-    .rot_i        (rot_i),
-    .rot_q        (rot_q),
-    .rot_cp       (rot_cp),
-    .rot_symbol   (rot_symbol),
-    .rot_tag      (rot_tag),
-    .busy         (rot_busy)
+    .clk            (clk_dp),
+    .rst_n          (rst_dsp_sync_n),
+    .burst_valid    (burst_valid),
+    .burst_first    (burst_first),
+    .burst_i        (burst_i),
+    .burst_q        (burst_q),
+    .burst_cp       (burst_cp),
+    .burst_symbol   (burst_symbol),
+    .burst_tag      (burst_tag),
+    .burst_gap      (burst_gap),
+    .frequency_word (frequency_word),
+    .gap_word       (gap_word),
+    .gap_product    (gap_product),
+    .rot_valid      (rot_valid),
+    .rot_first      (rot_first),
+    .rot_i          (rot_i),
+    .rot_q          (rot_q),
+    .rot_cp         (rot_cp),
+    .rot_symbol     (rot_symbol),
+    .rot_tag        (rot_tag),
+    .busy           (rot_busy)
   );
 
   crx_fft #(.W(W)) u_fft (

@@ -5,8 +5,7 @@ module crx_gap_timer (
   input  wire        symbol_done,
   input  wire [3:0]  symbol,
   input  wire        frame_break,
-  input  wire [31:0] base_word,
-  input  wire [31:0] corr_word,
+  input  wire [31:0] frequency_word,
   output wire        resync,
   output wire        busy,
   output reg  [31:0] gap_word,
@@ -113,7 +112,7 @@ module crx_gap_timer (
       gap_product <= 25'd0;
     end else if (resync) begin
       steps       <= 5'd25;
-      gap_word    <= base_word + corr_word;
+      gap_word    <= frequency_word;
       gap_product <= 25'd0;
     end else if (busy) begin
       steps       <= steps - 5'd1;

@@ -11,8 +11,7 @@ module crx_rotator #(
   input  wire [3:0]   burst_symbol,
   input  wire [15:0]  burst_tag,
   input  wire         burst_gap,
-  input  wire [31:0]  base_word,
-  input  wire [31:0]  corr_word,
+  input  wire [31:0]  frequency_word,
   input  wire [31:0]  gap_word,
   input  wire [24:0]  gap_product,
   output wire         rot_valid,
@@ -80,7 +79,7 @@ module crx_rotator #(
         in_q <= burst_q;
       end
       if (burst_valid & burst_first) begin
-        word   <= burst_gap ? gap_word : base_word + corr_word;
+        word   <= burst_gap ? gap_word : frequency_word;
         cp     <= burst_cp;
         symbol <= burst_symbol;
         tag    <= burst_tag;

@@ -143,9 +143,8 @@ burst, no combining, an empty FIFO and no word offered), and falls after
 opened, and falls after ``pm_wake_req`` falls.
 A stop request while stopped and a wake request while running are acknowledged
 without a change of state.
-``clk_dsp`` and ``clk_bus`` must keep running while the radio is off, because
-the handshakes are taken on ``clk_dsp`` and the length of the gap is measured on
-it.
+``clk_dsp`` must keep running while the radio is off, because the handshakes
+are taken on it and the length of the gap is measured on it.
 
 Registers
 ---------

@@ -508,7 +508,7 @@ At wake-up, ``pm_wake_req`` opens the root gate, ``pm_wake_ack`` follows, and bo
 return low in the same way.
 The combiner and the estimator keep their state across the stop, and the
 accumulator is brought forward over the gap as the rotator section describes.
-``clk_dsp`` and ``clk_bus`` must keep running at the ports while the radio is off.
+``clk_dsp`` must keep running at its port while the radio is off.
 
 The power state (the root gate's enable and both acknowledges) is held in
 free-running ``clk_dsp`` registers reset only by the joint reset, to the running

@@ -30,6 +30,16 @@ LOOP_BOUND = 360
 STREAM_START_MIN = 250
 STREAM_START_MAX = 800
 
+# subframe timing on clk_dsp
+SUBFRAME = 1920
+NOMINAL_PERIOD = 76800
+CLK_DSP_MHZ = 76.8
+
+# the most time that the bench spends on an event, beyond a stop's off time, as
+# clk_dsp cycles and sample periods: a bus access, a stop and wake handshake, a
+# front-end reset with its refused samples
+EVENT_TIME = {"bus": (200, 2), "stop": (600, 4), "reset": (300, 10)}
+
 
 class PlacementError(Exception):
     pass
@@ -91,7 +101,7 @@ def twiddles(width):
 _rotate_cache = {}
 
 
-def rotate(i, q, theta, width=12):
+def rotate(i, q, theta, width=11):
     key = (i, q, theta, width)
     cached = _rotate_cache.get(key)
     if cached is not None:
@@ -131,7 +141,7 @@ def rotate(i, q, theta, width=12):
     return result
 
 
-def rotate_burst(samples, cp, accumulator, word, width=12):
+def rotate_burst(samples, cp, accumulator, word, width=11):
     useful = []
     for n in range(cp, len(samples)):
         theta = (accumulator + n * word + ((n - cp) << 24)) & MASK32
@@ -142,7 +152,7 @@ def rotate_burst(samples, cp, accumulator, word, width=12):
 
 # fft
 
-def fft(values, width=12):
+def fft(values, width=11):
     x = list(values)
     table = twiddles(width)
     shift = width - 2
@@ -201,12 +211,16 @@ def sat16(value):
     return max(-32768, min(32767, value))
 
 
+def periods_rounded(cycles, period):
+    return int(math.floor(cycles / period + 0.5))
+
+
 def repeat_run(n_rep):
     return min(max(n_rep // 2, 1), 4)
 
 
 class Crx:
-    def __init__(self, cycles_per_sample=40, stream_cycles_per_word=1, width=12):
+    def __init__(self, cycles_per_sample=40, stream_cycles_per_word=1, width=11):
         self.cycles_per_sample = cycles_per_sample
         self.stream_cycles_per_word = stream_cycles_per_word
         self.width = width
@@ -217,6 +231,9 @@ class Crx:
         self.loop_gain = 0
         self.base_word = 0
         self.start_pending = False
+
+        # time spent on events, as the fewest and the most clk_dsp cycles
+        self.event_time = (0.0, 0.0)
 
         # reset of everything on clk_dsp
         self.reset_dsp()
@@ -237,6 +254,14 @@ class Crx:
         self.drop_count = 0
 
         self.accumulator = 0
+        self.period = (NOMINAL_PERIOD, NOMINAL_PERIOD)
+        self.sof_time = None
+        self.whole = False
+        self.anchor = None
+        self.anchor_time = None
+        self.broken = False
+        self.after_last = False
+        self.sof_elapsed = 0
         self.integrator = 0
         self.corr_word = 0
         self.angle = 0
@@ -255,6 +280,51 @@ class Crx:
 
     def now(self):
         return (self.line + 1) * self.cycles_per_sample
+
+    def time_range(self):
+        """time in clk_dsp cycles with the fewest and the most spent on events so far"""
+        t = self.now()
+        return (t + self.event_time[0], t + self.event_time[1])
+
+    def event_length(self, kind):
+        cycles, samples = EVENT_TIME[kind]
+        return cycles + samples * self.cycles_per_sample
+
+    def spend(self, fewest, most):
+        self.event_time = (self.event_time[0] + fewest, self.event_time[1] + most)
+
+    # subframe timing
+
+    def subframe_mark(self):
+        """the writer takes an rx_sof: measure the period and count periods from the anchor"""
+        now = self.time_range()
+        self.sof_elapsed = 0
+        if self.anchor_time is not None and (self.broken or not self.after_last):
+            shortest = now[0] - self.anchor_time[0]
+            longest = now[1] - self.anchor_time[1]
+            fewest = periods_rounded(shortest, self.period[1])
+            most = periods_rounded(longest, self.period[0])
+            if fewest != most:
+                raise PlacementError("rx_sof at line %d is %.2f to %.2f subframe periods after the anchor" % (
+                    self.line, shortest / self.period[1], longest / self.period[0]))
+            self.sof_elapsed = most
+        if self.whole and self.sof_time is not None:
+            self.period = (now[0] - self.sof_time[0], now[1] - self.sof_time[1])
+        self.whole = False
+        self.sof_time = now
+
+    def subframe_break(self):
+        self.broken = True
+        self.whole = False
+
+    def gap_start(self, word):
+        """accumulator at the first sample of a symbol 0 burst"""
+        if self.anchor is not None and (self.broken or not self.after_last):
+            self.accumulator = (self.anchor + self.sof_elapsed * SUBFRAME * word) & MASK32
+            self.log.append("symbol 0 at line %d brought forward by %d subframes" % (self.line, self.sof_elapsed))
+        self.anchor = self.accumulator
+        self.anchor_time = self.sof_time
+        self.broken = False
 
     # combiner state
 
@@ -392,6 +462,11 @@ class Crx:
     def burst(self, samples, symbol, tag):
         cp = prefix_length(symbol)
         word = (self.base_word + self.corr_word) & MASK32
+        if symbol == 0:
+            self.gap_start(word)
+        self.after_last = symbol == SYMBOLS - 1
+        if self.after_last:
+            self.whole = True
         useful = rotate_burst(samples, cp, self.accumulator, word, self.width)
         self.accumulator = (self.accumulator + len(samples) * word) & MASK32
         bins = kept_bins(fft(useful, self.width))
@@ -419,6 +494,7 @@ class Crx:
             self.settle()
             self.sf_count = (self.sf_count + 1) & 0xFFFF
             self.sof_lines.append(self.line)
+            self.subframe_mark()
             self.framing = True
             self.symbol = 0
             if self.state == "armed":
@@ -457,9 +533,15 @@ class Crx:
 
     def event(self, action, value=0):
         self.settle()
+        if action not in (ACTION_STOP, ACTION_RST_RX):
+            self.spend(0, self.event_length("bus"))
         if action == ACTION_STOP:
             self.check_disturbance(action)
             self.drop_open_symbol()
+            self.subframe_break()
+            # the bench picks an off time of 2 to 10 us when the event gives none
+            fewest, most = (value, value) if value else (2000, 10000)
+            self.spend(fewest * CLK_DSP_MHZ / 1000.0, most * CLK_DSP_MHZ / 1000.0 + self.event_length("stop"))
             # the stop is acknowledged only once no word is offered, so a stream has ended by the wake
             if self.state == "streaming":
                 self.state = "idle"
@@ -467,6 +549,8 @@ class Crx:
         elif action == ACTION_RST_RX:
             self.check_disturbance(action)
             self.drop_open_symbol()
+            self.subframe_break()
+            self.spend(0, self.event_length("reset"))
         elif action == ACTION_RST_DSP:
             self.check_disturbance(action)
             if self.state == "streaming":
@@ -528,7 +612,7 @@ class Crx:
 
 # self-checks
 
-def _tone_check(width=12):
+def _tone_check(width=11):
     for fft_bin in KEPT_BINS:
         values = []
         for m in range(FFT_SIZE):
@@ -555,7 +639,7 @@ def _order_check():
     return True, "bins in delivery order %s, subcarriers %s" % (bins, subcarriers)
 
 
-def _rotator_check(width=12):
+def _rotator_check(width=11):
     worst = 0.0
     for i, q, theta in [(2047, 0, 0), (0, 2047, 1 << 30), (-2047, 2047, 0x12345678),
                         (2047, 2047, 0xC0000001), (-2048, -2048, 0x7FFFFFFF)]:

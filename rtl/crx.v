@@ -1,5 +1,5 @@
 module crx #(
-  parameter FFT_WIDTH = 12
+  parameter FFT_WIDTH = 11
 ) (
   // front end
   input  wire        rx_clk,
@@ -95,6 +95,15 @@ module crx #(
   wire        dp_request;
   wire        buffer_busy;
   wire        writer_idle;
+  wire        burst_gap;
+  wire        sof_write;
+  wire        symbol_done;
+  wire [3:0]  done_symbol;
+  wire        frame_break;
+  wire        gap_resync;
+  wire        gap_busy;
+  wire [31:0] gap_word;
+  wire [24:0] gap_product;
 
   wire         rot_valid;
   wire         rot_first;
@@ -149,6 +158,9 @@ module crx #(
   wire        wake_req;
   wire        wake_ack;
   wire        wake_armed;
+
+  // one sum serves the rotator and the gap timer
+  wire [31:0] frequency_word = base_word + corr_word;
 
   wire dp_enable  = dp_request | buffer_busy | rot_busy | fft_busy | est_busy;
   wire cmb_enable = cmb_busy | fft_busy | start_req;
@@ -218,6 +230,8 @@ module crx #(
     .stop_req     (stop_req_dsp),
     .fifo_empty   (fifo_empty),
     .fifo_data    (fifo_rd_data),
+    .gap_resync   (gap_resync),
+    .gap_busy     (gap_busy),
     .fifo_rd_en   (fifo_rd_en),
     .burst_valid  (burst_valid),
     .burst_first  (burst_first),
@@ -227,34 +241,55 @@ module crx #(
     .burst_cp     (burst_cp),
     .burst_symbol (burst_symbol),
     .burst_tag    (burst_tag),
+    .burst_gap    (burst_gap),
     .sf_count     (sf_count),
     .drop_count   (drop_count),
     .burst_max    (burst_max),
     .dp_request   (dp_request),
     .busy         (buffer_busy),
-    .writer_idle  (writer_idle)
+    .writer_idle  (writer_idle),
+    .sof_write    (sof_write),
+    .symbol_done  (symbol_done),
+    .done_symbol  (done_symbol),
+    .frame_break  (frame_break)
+  );
+
+  crx_gap_timer u_gap_timer (
+    .clk            (clk_dsp),
+    .rst_n          (rst_dsp_sync_n),
+    .sof_write      (sof_write),
+    .symbol_done    (symbol_done),
+    .symbol         (done_symbol),
+    .frame_break    (frame_break),
+    .frequency_word (frequency_word),
+    .resync         (gap_resync),
+    .busy           (gap_busy),
+    .gap_word       (gap_word),
+    .gap_product    (gap_product)
   );
 
   crx_rotator #(.W(W)) u_rotator (
-    .clk          (clk_dp),
-    .rst_n        (rst_dsp_sync_n),
-    .burst_valid  (burst_valid),
-    .burst_first  (burst_first),
-    .burst_i      (burst_i),
-    .burst_q      (burst_q),
-    .burst_cp     (burst_cp),
-    .burst_symbol (burst_symbol),
-    .burst_tag    (burst_tag),
-    .base_word    (base_word),
-    .corr_word    (corr_word),
-    .rot_valid    (rot_valid),
-    .rot_first    (rot_first),
-    .rot_i        (rot_i),
-    .rot_q        (rot_q),
-    .rot_cp       (rot_cp),
-    .rot_symbol   (rot_symbol),
-    .rot_tag      (rot_tag),
-    .busy         (rot_busy)
+    .clk            (clk_dp),
+    .rst_n          (rst_dsp_sync_n),
+    .burst_valid    (burst_valid),
+    .burst_first    (burst_first),
+    .burst_i        (burst_i),
+    .burst_q        (burst_q),
+    .burst_cp       (burst_cp),
+    .burst_symbol   (burst_symbol),
+    .burst_tag      (burst_tag),
+    .burst_gap      (burst_gap),
+    .frequency_word (frequency_word),
+    .gap_word       (gap_word),
+    .gap_product    (gap_product),
+    .rot_valid      (rot_valid),
+    .rot_first      (rot_first),
+    .rot_i          (rot_i),
+    .rot_q          (rot_q),
+    .rot_cp         (rot_cp),
+    .rot_symbol     (rot_symbol),
+    .rot_tag        (rot_tag),
+    .busy           (rot_busy)
   );
 
   crx_fft #(.W(W)) u_fft (

@@ -96,9 +96,9 @@ interface-report:
 	  grep -v '^\[' $(SIGNOFF_OUT)/interface/$$mode-$$corner.log | grep -v 'STA-\|OpenROAD\|Features\|license'; \
 	done; done
 
-# clock-skew and antenna ECO on the routed block (flow/eco_clock.tcl): from the
-# flow's 6_final of FLOW_VARIANT into variant FLOW_VARIANT-eco, then its final
-# report and GDS. Its detailed routing stalled at 572 markers (run 6).
+# ECO on the routed block (flow/eco.tcl): slew, capacitance and SRAM-input
+# antennas, from the flow's 6_final of FLOW_VARIANT into variant
+# FLOW_VARIANT-eco, then its final report and GDS
 ECO_VARIANT = $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/crx/$(ECO_VARIANT)
 eco:
@@ -108,9 +108,9 @@ eco:
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  ECO_REPORTS=$(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) CRX_VIEWS=$(FLOW_WORK)/views \
-	  ECO_LOG=$(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/eco_clock.log \
+	  ECO_LOG=$(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/eco.log \
 	  CRX_FLOW_SDC=flow/flow.sdc CRX_FUNC_SDC=constraints/crx_func.sdc \
-	  openroad -no_init -threads 8 -exit flow/eco_clock.tcl > $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/eco_clock.log 2>&1
+	  openroad -no_init -threads 8 -exit flow/eco.tcl > $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/eco.log 2>&1
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	  FLOW_VARIANT=$(ECO_VARIANT) FFT_WIDTH=$(FFT_WIDTH) NUM_CORES=8 do-6_report do-gds
 

@@ -1,13 +1,11 @@
-# ECO on the routed block, from the extracted parasitics.
+# ECO on the routed block, from its extracted parasitics at the slow corner.
 #
-# After routing, clk_dsp's sinks spread further than the placement estimate
-# showed (skew 1.07 ns at ss against 0.38), a few SRAM inputs kept antenna
-# violations, and long nets broke the slew and capacitance limits. This stage
-# reads the final database with its SPEF at the slow corner, pads every early
-# leaf buffer of clk_dsp and clk_bus into the flow's window below the latest
-# leaf (one pass, delays of the pad cells as measured in the flow), buffers
-# each SRAM input that check_antennas flags right at the pin, legalizes only
-# the new cells, and routes incrementally.
+# Long nets that the flow's repair left over the slew or capacitance limit are
+# repaired with a margin, SRAM inputs that check_antennas flags get a buffer
+# right at the pin, only new and resized cells are legalized, and routing is
+# incremental. Run 6 also padded early clock leaves here: the pads beside the
+# leaves shorted with the clock nets above them and detailed routing stalled at
+# 572 markers, so clock balance stays in the tree step of the flow.
 # Environment: ECO_DB (6_final.odb), ECO_SPEF, ECO_OUT (6_1_fill.odb of a new
 # variant), ECO_REPORTS, ECO_LOG (this session's log), CRX_VIEWS, CRX_FLOW_SDC.
 
@@ -25,27 +23,19 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $::env(ECO_SPEF)
 
-set ::crx_balance_procs_only 1
-set ::crx_reestimate 0
-set ::crx_leaf_passes 1
-source $flow_dir/clock_balance.tcl
-set ::crx_pad_count 90000
-
 set block [ord::get_db_block]
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-crx_report "routed"
 remove_fillers
 set_routing_layers -signal met1-met4
 set_routing_layers -clock met3-met4
 set_global_routing_layer_adjustment met1-met4 0.2
 global_route -start_incremental
-
-crx_pad_leaves clk_dsp $::crx_leaf_window
-crx_pad_leaves clk_bus $::crx_leaf_window
 
 # antennas that the flow's repair left (it adds no second diode to a net):
 # a buffer right at the macro input cuts the long wire into it
@@ -78,15 +68,11 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
-utl::info FLW 951 "eco: $buffered macro inputs buffered against antenna violations"
+utl::info FLW 951 "eco: $buffered SRAM inputs buffered against antenna violations"
 
-# repair_design is left out: with it (60 buffers, 16 resized cells, mostly on
-# reset nets) detailed routing stopped five times on a pin without access
-# point (DRT-1231), a reset pin of a neighbouring flip-flop each time
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# slew and capacitance with a margin for the difference between extractions
+repair_design -slew_margin 10 -cap_margin 10
+
 
 # only new and resized cells move
 set new_insts {}

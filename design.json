@@ -85,7 +85,8 @@
       "+test=exponent",
       "+test=bus",
       "+test=resets",
-      "+test=stops"
+      "+test=stops",
+      "+test=gap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -23,6 +23,7 @@ FLAG_SF = 2
 FLAG_CORR = 4
 FLAG_RANDOM_READY = 8
 FLAG_LONG_STALLS = 16
+FLAG_MAGNITUDE = 32
 CHECK_ALL = FLAG_DROP | FLAG_SF | FLAG_CORR
 
 # a radio stop that the bench expects to be acknowledged at once; the model sees a plain stop
@@ -111,6 +112,7 @@ class Case:
         self.stim = []
         self.events = []
         self.off_ns = 0
+        self.reference = None
 
     def event(self, action, value=0):
         index = len(self.stim) - 1 if self.stim else 0xFFFFFF
@@ -158,15 +160,16 @@ class Case:
 
     def write(self):
         self.model.check_placement()
+        words = (self.reference or self).model.words
         folder = os.path.join(CASES_DIR, self.name)
         os.makedirs(folder, exist_ok=True)
-        config = [self.period_ps, len(self.stim), len(self.events), len(self.model.words),
+        config = [self.period_ps, len(self.stim), len(self.events), len(words),
                   self.model.drop_count, self.model.sf_count, self.model.corr_word, self.flags]
         files = {
             "config.hex": ["%08x" % v for v in config],
             "stim.hex": ["%07x" % w for w in self.stim],
             "events.hex": ["%02x%06x%08x" % (a, i & 0xFFFFFF, v) for a, i, v in self.events],
-            "expect.hex": ["%010x" % w for w in self.model.words],
+            "expect.hex": ["%010x" % w for w in words],
         }
         for name, lines in files.items():
             with open(os.path.join(folder, name), "w") as handle:
@@ -175,7 +178,7 @@ class Case:
         return {
             "samples": len(self.stim),
             "events": len(self.events),
-            "words": len(self.model.words),
+            "words": len(words),
             "cycles": self.expected_cycles(),
             "drop": self.model.drop_count,
             "sf": self.model.sf_count,
@@ -452,7 +455,51 @@ def stops():
     return case
 
 
-CASES = [workload, acceptance, baseband, loop, exponent, bus, resets, stops]
+# the expected words are those of the same run without the gap, and the bench compares
+# only the combined magnitude against them
+GAP_SUBFRAMES = 10.5
+GAP_REPETITIONS = 4
+
+
+def gap_run(name, gap):
+    case = Case(name, 19.2, CHECK_ALL | FLAG_MAGNITUDE, seed=909)
+    # The offset is 1 kHz at the bench's rx_clk, a tenth of a turn per subframe. At 1.92 MHz
+    # it would be a whole turn per subframe, and a gap of whole subframes would hide the fault.
+    offset_hz = 1000.0 * SAMPLE_RATE / (case.rate_mhz * 1e6)
+    tx = Transmitter(np.random.default_rng(910), amplitude=200, offset_hz=offset_hz, phase=0.6, noise=40)
+    data = block_data(case, 1)[0]
+
+    case.event(crx.ACTION_BLOCK_CFG, block_cfg(1, 2 * GAP_REPETITIONS, False))
+    case.event(crx.ACTION_BASE_WORD, frequency_word(offset_hz))
+    lead_in(case, Transmitter(np.random.default_rng(911), amplitude=200), 48, {10: [(crx.ACTION_START, 0)]})
+    for _ in range(GAP_REPETITIONS):
+        case.send(tx.subframe(data))
+
+    # the radio comes back halfway through a subframe, whose tail is discarded
+    if gap:
+        skipped = int(GAP_SUBFRAMES * SUBFRAME)
+        case.event(crx.ACTION_STOP, int(round(skipped * case.period_ps / 1000.0)))
+        tail = Transmitter(np.random.default_rng(912), amplitude=200, offset_hz=offset_hz, phase=0.6, noise=40)
+        tail.time = tx.time + skipped - SUBFRAME // 2
+        tx.time = tail.time + SUBFRAME
+        case.send(tail.subframe(qpsk(case.rng))[SUBFRAME // 2:], sof=False)
+
+    for _ in range(GAP_REPETITIONS):
+        case.send(tx.subframe(data), hooks={at(6, 60): [(crx.ACTION_READ_SF, 0)]})
+    return case
+
+
+def gap():
+    case = gap_run("gap", True)
+    case.reference = gap_run("gap", False)
+    return case
+
+
+CASES = [workload, acceptance, baseband, loop, exponent, bus, resets, stops, gap]
+
+
+def magnitude(words):
+    return sum(math.hypot(crx.signed(w >> 16, 16), crx.signed(w, 16)) * 2 ** (w >> 33) for w in words)
 
 
 def growth_ratio(words):
@@ -484,6 +531,9 @@ def main():
         if case.name == "exponent":
             exponents = sorted(set(w >> 33 for w in case.model.words))
             print("exponent block exponents: %s" % exponents)
+        if case.reference:
+            print("%s magnitude over the run without the gap, accumulator held over the gap: %.3f" % (
+                case.name, magnitude(case.model.words) / magnitude(case.reference.model.words)))
 
 
 if __name__ == "__main__":

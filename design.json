@@ -86,7 +86,8 @@
       "+test=bus",
       "+test=resets",
       "+test=stops",
-      "+test=gap"
+      "+test=gap",
+      "+test=gap_reset"
     ]
   },
   "spec": "doc/plan.rst",

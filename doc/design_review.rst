@@ -82,7 +82,7 @@ The testbench runs are named by their ``+test`` argument.
      - The accumulator advances only with burst samples, so after a long gap later repetitions arrive turned against the stored sums.
      - serious
      - Open. The block has no time base for the missed samples yet. It is listed as an open item.
-     - ``gap``: 10.5 subframes off between repetitions, combined magnitude within 1% of the same run without the gap
+     - ``gap`` and ``gap_reset``: 10.5 subframes of radio stop or of ``rst_rx_n`` alone between repetitions, combined magnitude within 1% of the same run without the gap
    * - S3
      - Capture writes a sample on the edge after it is taken, so the last sample before ``rx_clk`` stops is stranded, and a stranded ``rx_sof`` misframes the next subframe.
      - serious

@@ -123,7 +123,7 @@ class Case:
             result = self.model.event(action, value)
         if action in (crx.ACTION_READ_CORR, crx.ACTION_READ_DROP, crx.ACTION_READ_SF):
             value = result
-        if action in (crx.ACTION_STOP, ACTION_STOP_IDLE):
+        if action in (crx.ACTION_STOP, ACTION_STOP_IDLE, crx.ACTION_RST_RX):
             self.off_ns += value
         self.events.append((action, index, value & crx.MASK32))
 
@@ -461,7 +461,7 @@ GAP_SUBFRAMES = 10.5
 GAP_REPETITIONS = 4
 
 
-def gap_run(name, gap):
+def gap_run(name, disturbance):
     case = Case(name, 19.2, CHECK_ALL | FLAG_MAGNITUDE, seed=909)
     # The offset is 1 kHz at the bench's rx_clk, a tenth of a turn per subframe. At 1.92 MHz
     # it would be a whole turn per subframe, and a gap of whole subframes would hide the fault.
@@ -475,10 +475,10 @@ def gap_run(name, gap):
     for _ in range(GAP_REPETITIONS):
         case.send(tx.subframe(data))
 
-    # the radio comes back halfway through a subframe, whose tail is discarded
-    if gap:
+    # the front end comes back halfway through a subframe, whose tail is discarded
+    if disturbance:
         skipped = int(GAP_SUBFRAMES * SUBFRAME)
-        case.event(crx.ACTION_STOP, int(round(skipped * case.period_ps / 1000.0)))
+        case.event(disturbance, int(round(skipped * case.period_ps / 1000.0)))
         tail = Transmitter(np.random.default_rng(912), amplitude=200, offset_hz=offset_hz, phase=0.6, noise=40)
         tail.time = tx.time + skipped - SUBFRAME // 2
         tx.time = tail.time + SUBFRAME
@@ -490,12 +490,19 @@ def gap_run(name, gap):
 
 
 def gap():
-    case = gap_run("gap", True)
-    case.reference = gap_run("gap", False)
+    case = gap_run("gap", crx.ACTION_STOP)
+    case.reference = gap_run("gap", None)
     return case
 
 
-CASES = [workload, acceptance, baseband, loop, exponent, bus, resets, stops, gap]
+# the same gap with rx_clk running and rst_rx_n held low
+def gap_reset():
+    case = gap_run("gap_reset", crx.ACTION_RST_RX)
+    case.reference = gap_run("gap_reset", None)
+    return case
+
+
+CASES = [workload, acceptance, baseband, loop, exponent, bus, resets, stops, gap, gap_reset]
 
 
 def magnitude(words):

@@ -306,7 +306,9 @@ def loop():
 def exponent():
     case = Case("exponent", 19.2, CHECK_ALL | FLAG_LONG_STALLS, seed=505)
     tx = Transmitter(case.rng, amplitude=1500, phase=math.pi / 4, noise=150, limit=True)
-    n_sf, n_rep = 10, 20
+    # At FFT_WIDTH 11 a slot's largest sum first reaches 16,384 at its 31st repetition.
+    # The five after it are combined at exponent 1.
+    n_sf, n_rep = 10, 36
 
     # one strong subcarrier per symbol, so that hard limiting keeps most energy in one bin
     data = []
@@ -539,7 +541,7 @@ def main():
             exponents = sorted(set(w >> 33 for w in case.model.words))
             print("exponent block exponents: %s" % exponents)
         if case.reference:
-            print("%s magnitude over the run without the gap, accumulator held over the gap: %.3f" % (
+            print("%s magnitude in the model over the run without the gap: %.3f" % (
                 case.name, magnitude(case.model.words) / magnitude(case.reference.model.words)))
 
 

@@ -553,7 +553,9 @@ class Crx:
             self.check_disturbance(action)
             self.drop_open_symbol()
             self.subframe_break()
-            self.spend(0, self.event_length("reset"))
+            # a value holds the reset for that many ns instead of its minimum length
+            held = value * CLK_DSP_MHZ / 1000.0
+            self.spend(held, held + self.event_length("reset"))
         elif action == ACTION_RST_DSP:
             self.check_disturbance(action)
             if self.state == "streaming":

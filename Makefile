@@ -6,7 +6,7 @@ include flow/Makefile.inc
 # database that the scan, floorplan, supply and picture checks read
 STAGE_DB ?= 3_place.odb
 
-.PHONY: all model bench mutants coverage placed early check-floorplan check-supply image reset-x reset-x-fault scan scan-fault ci \
+.PHONY: all model bench gap-fault mutants coverage placed early check-floorplan check-supply image reset-x reset-x-fault scan scan-fault ci \
   signoff signoff-run own-checks clock-report clock-report-fault eco
 
 all: bench
@@ -19,6 +19,14 @@ model:
 # testbench on the RTL through the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# the gap runs must fail when the front end stays off one subframe longer than their cases say
+GAP_BENCH = $(SIGNOFF_OUT)/bench/bench
+gap-fault: bench
+	for test in gap gap_reset; do \
+	  $(GAP_BENCH)/obj/bench +test=$$test +gap_fault +period_ns=13.021 > $(GAP_BENCH)/$$test-fault.log 2>&1; \
+	  grep "BENCH FAIL.*combined magnitude" $(GAP_BENCH)/$$test-fault.log || exit 1; \
+	done
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants

@@ -33,7 +33,6 @@ STREAM_START_MAX = 800
 # subframe timing on clk_dsp
 SUBFRAME = 1920
 NOMINAL_PERIOD = 76800
-PERIOD_LIMIT = (1 << 17) - 1
 CLK_DSP_MHZ = 76.8
 
 # the most time that the bench spends on an event, beyond a stop's off time, as
@@ -235,7 +234,6 @@ class Crx:
 
         # time spent on events, as the fewest and the most clk_dsp cycles
         self.event_time = (0.0, 0.0)
-        self.gaps = []
 
         # reset of everything on clk_dsp
         self.reset_dsp()
@@ -311,8 +309,7 @@ class Crx:
                     self.line, shortest / self.period[1], longest / self.period[0]))
             self.sof_elapsed = most
         if self.whole and self.sof_time is not None:
-            self.period = (min(now[0] - self.sof_time[0], PERIOD_LIMIT),
-                           min(now[1] - self.sof_time[1], PERIOD_LIMIT))
+            self.period = (now[0] - self.sof_time[0], now[1] - self.sof_time[1])
         self.whole = False
         self.sof_time = now
 
@@ -324,7 +321,7 @@ class Crx:
         """accumulator at the first sample of a symbol 0 burst"""
         if self.anchor is not None and (self.broken or not self.after_last):
             self.accumulator = (self.anchor + self.sof_elapsed * SUBFRAME * word) & MASK32
-            self.gaps.append((self.line, self.sof_elapsed))
+            self.log.append("symbol 0 at line %d brought forward by %d subframes" % (self.line, self.sof_elapsed))
         self.anchor = self.accumulator
         self.anchor_time = self.sof_time
         self.broken = False

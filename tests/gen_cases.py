@@ -463,11 +463,11 @@ GAP_SUBFRAMES = 10.5
 GAP_REPETITIONS = 4
 
 
-def gap_run(name, disturbance):
+def gap_run(name, disturbance, sign=1):
     case = Case(name, 19.2, CHECK_ALL | FLAG_MAGNITUDE, seed=909)
     # The offset is 1 kHz at the bench's rx_clk, a tenth of a turn per subframe. At 1.92 MHz
     # it would be a whole turn per subframe, and a gap of whole subframes would hide the fault.
-    offset_hz = 1000.0 * SAMPLE_RATE / (case.rate_mhz * 1e6)
+    offset_hz = sign * 1000.0 * SAMPLE_RATE / (case.rate_mhz * 1e6)
     tx = Transmitter(np.random.default_rng(910), amplitude=200, offset_hz=offset_hz, phase=0.6, noise=40)
     data = block_data(case, 1)[0]
 
@@ -497,10 +497,11 @@ def gap():
     return case
 
 
-# the same gap with rx_clk running and rst_rx_n held low
+# the same gap with rx_clk running and rst_rx_n held low, and a negative offset so that the
+# upper bits of the frequency word are set
 def gap_reset():
-    case = gap_run("gap_reset", crx.ACTION_RST_RX)
-    case.reference = gap_run("gap_reset", None)
+    case = gap_run("gap_reset", crx.ACTION_RST_RX, -1)
+    case.reference = gap_run("gap_reset", None, -1)
     return case
 
 

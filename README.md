@@ -105,9 +105,10 @@ gives 54,903 (Runs, FFT_WIDTH trial synthesis).
 - `make signoff` from a clean checkout was started once and stopped in
   detailed routing to free the cores; the layout of run 5 was built stage by
   stage in the working tree with the committed flow files.
-- `FFT_WIDTH` is 12, while 11 is nearer the planned cell count.
-  Moving to 11 needs the exponent test lengthened, because it was sized for
-  12-bit bins.
+- `FFT_WIDTH` is now 11 in the RTL, while the layout and the figures above
+  were built at 12. The exponent test was lengthened to 36 repetitions, so
+  that every slot still raises its exponent once at 11 (run record "Gap case:
+  rotator phase over a radio-off gap").
 - The rotator's accumulator advances only with received bursts, so after a long
   radio-off gap later repetitions can arrive turned against the stored sums
   (case S2 of the design review).

@@ -86,7 +86,9 @@
       "+test=exponent",
       "+test=bus",
       "+test=resets",
-      "+test=stops"
+      "+test=stops",
+      "+test=gap",
+      "+test=gap_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed by reading only, against the requirements, before any
 design work, in three passes: ordinary operation, limits and mode changes, and
 budgets.
-A second reading added cases S1 to S6.
+A second reading added cases S1 to S6, and a reading of the first sign-off
+records (run 5) added F1 to F6.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the testbench run or flow run that covers it.
 The testbench runs are named by their ``+test`` argument.
@@ -103,6 +104,16 @@ The testbench runs are named by their ``+test`` argument.
      - serious
      - ``rst_rx_n`` enters ``clk_dsp`` through a synchronizer and acts as a synchronous clear. Handshake bits between ``clk_bus`` and ``clk_dsp`` pass through two-stage synchronizers.
      - ``resets``: a ``clk_dsp`` reset in every cycle of a start handshake
+   * - F1
+     - ``FFT_WIDTH`` stayed at 12 although trial synthesis gave 47,262 cells at 11 and 49,132 at 12, and the specification asks for the width nearest the planned 35,000 cells.
+     - minor
+     - ``FFT_WIDTH`` is 11. The exponent case was sized for 12-bit bins and now runs 36 repetitions, so every slot still steps its exponent from 0 to 1. The planned size in the specification is the measured count at 11.
+     - ``exponent``, and the flow's synthesis at 11 (Sizing in the specification)
+   * - F2
+     - Case S2 was left open on the premise that the block has no time base over a radio-off gap, but the ungated ``clk_dsp`` and ``clk_bus`` keep running and ``rx_sof`` marks every subframe.
+     - serious
+     - The fix of case S2.
+     - ``gap`` and ``gap_reset``, both failing on the RTL of commit ``cd4dc6c`` (run 8)
    * - F3
      - The acceptance test measures pulse widths only at the four clock ports, which the testbench drives. A pulse cut short where the block stops and restarts ``clk_dsp``, at the root gate, a unit gate or a gate's test enable, is never measured.
      - serious

@@ -2,6 +2,7 @@ SIGNOFF_CONFIG := signoff/crx.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/Makefile.inc
+include flow/views.mk
 
 # database that the scan, floorplan, supply and picture checks read
 STAGE_DB ?= 3_place.odb

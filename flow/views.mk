@@ -1,0 +1,117 @@
+# hand-off views of the final layout of FLOW_VARIANT, built into build/views.
+# VIEWS_FLOW_WORK can point at the flow work folder of another checkout
+VIEWS_FLOW_WORK ?= $(FLOW_WORK)
+VIEWS_RESULTS = $(VIEWS_FLOW_WORK)/results/sky130hd/crx/$(FLOW_VARIANT)
+VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb
+VIEWS ?= build/views
+VIEWS_TIMING = $(VIEWS)/timing
+VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_MODES = func shift
+VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_VARIANT=$(FLOW_VARIANT) VIEWS_TIMING=$(VIEWS_TIMING) CRX_VIEWS=$(VIEWS_FLOW_WORK)/views
+VIEWS_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+
+# extraction rules of each corner, paired as sign-off pairs them
+RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+RCX_ss_100C_1v60 = max
+RCX_tt_025C_1v80 = nom
+RCX_ff_n40C_1v95 = min
+
+VIEWS_BUILT = crx.gds.gz crx.lef crx.v crx.pg.v crx_pins.csv $(VIEWS_CORNERS:%=crx_%.spef) \
+  $(VIEWS_MODES:%=crx_%.sdc) $(VIEWS_CORNERS:%=crx_%.lib) crx_arcs.rst SHA256SUMS
+VIEWS_COMMITTED = crx.lef crx_pins.csv $(VIEWS_MODES:%=crx_%.sdc) $(VIEWS_CORNERS:%=crx_%.lib) crx_arcs.rst SHA256SUMS
+
+# a failed session leaves its log in build/views/timing
+VIEWS_LOG = || (tail -20 $(VIEWS_TIMING)/$(1).log; exit 1)
+
+.PHONY: views views-check views-check-fault views-commit
+
+views: $(VIEWS_BUILT:%=$(VIEWS)/%)
+	$(MAKE) views-check
+
+# gds with the srams, as the flow merged it
+$(VIEWS)/crx.gds.gz: $(VIEWS_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	gzip -n -c $< > $@.tmp
+	mv $@.tmp $@
+
+# abstract, netlists and pin order; the pins' antenna areas come from the cells behind them
+VIEWS_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(VIEWS_FLOW_WORK)/views/*.lef)
+$(VIEWS)/crx.lef $(VIEWS)/crx.v $(VIEWS)/crx.pg.v $(VIEWS)/crx_pins.csv &: $(VIEWS_DB) scripts/views_layout.tcl
+	mkdir -p $(VIEWS_TIMING)
+	$(VIEWS_ENV) VIEWS_OUT=$(VIEWS) VIEWS_CELL_LEFS="$(VIEWS_CELL_LEFS)" $(VIEWS_OPENROAD) scripts/views_layout.tcl > $(VIEWS_TIMING)/layout.log 2>&1 $(call VIEWS_LOG,layout)
+
+# parasitics
+$(VIEWS)/crx_%.spef: $(VIEWS_DB) scripts/views_spef.tcl
+	mkdir -p $(VIEWS_TIMING)
+	$(VIEWS_ENV) VIEWS_RULES=$(RCX_RULES).$(RCX_$*).calibre VIEWS_SPEF=$@ \
+	  $(VIEWS_OPENROAD) scripts/views_spef.tcl > $(VIEWS_TIMING)/spef_$*.log 2>&1 $(call VIEWS_LOG,spef_$*)
+
+# clock insertion, one session for each mode and corner
+define views_insertion
+$(VIEWS_TIMING)/insertion_$(1)_$(2).txt: $(VIEWS)/crx_$(2).spef constraints/crx_$(1).sdc scripts/views_clocks.tcl
+	$(VIEWS_ENV) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SPEF=$(VIEWS)/crx_$(2).spef \
+	  $(VIEWS_OPENROAD) scripts/views_clocks.tcl > $(VIEWS_TIMING)/clocks_$(1)_$(2).log 2>&1 $(call VIEWS_LOG,clocks_$(1)_$(2))
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_insertion,$(mode),$(corner)))))
+
+# constraints for the integrator, with the measured insertion
+define views_sdc
+$(VIEWS)/crx_$(1).sdc: constraints/crx_$(1).sdc scripts/views_sdc.py $(VIEWS_CORNERS:%=$(VIEWS_TIMING)/insertion_$(1)_%.txt)
+	python3 scripts/views_sdc.py $$< $$@ --mode $(1) --variant $(FLOW_VARIANT) --insertion $(VIEWS_CORNERS:%=$(VIEWS_TIMING)/insertion_$(1)_%.txt)
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc,$(mode))))
+
+# the model is written without set_driving_cell, which write_timing_model would count into every arc,
+# and checked on a top that holds only the block, without the block's derates
+$(VIEWS_TIMING)/model_func.sdc: constraints/crx_func.sdc scripts/views_sdc.py
+	mkdir -p $(VIEWS_TIMING)
+	python3 scripts/views_sdc.py $< $@ --mode func --variant $(FLOW_VARIANT) --keep-derates --no-driving-cell
+
+$(VIEWS_TIMING)/check_func.sdc: constraints/crx_func.sdc scripts/views_sdc.py
+	mkdir -p $(VIEWS_TIMING)
+	python3 scripts/views_sdc.py $< $@ --mode func --variant $(FLOW_VARIANT) --no-driving-cell
+
+# liberty model, one session for each corner
+$(VIEWS)/crx_%.lib: $(VIEWS)/crx_%.spef $(VIEWS_TIMING)/model_func.sdc scripts/views_model.tcl scripts/views_port_slack.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS)/crx_$*.spef VIEWS_MODEL_SDC=$(VIEWS_TIMING)/model_func.sdc VIEWS_LIB=$@ \
+	  $(VIEWS_OPENROAD) scripts/views_model.tcl > $(VIEWS_TIMING)/model_$*.log 2>&1 $(call VIEWS_LOG,model_$*)
+
+$(VIEWS_TIMING)/model_slack_%.tsv: $(VIEWS)/crx_%.lib $(VIEWS)/crx_pins.csv $(VIEWS_TIMING)/check_func.sdc scripts/views_model_check.tcl
+	VIEWS_CORNER=$* VIEWS_TIMING=$(VIEWS_TIMING) VIEWS_PINS=$(VIEWS)/crx_pins.csv VIEWS_LIB=$< \
+	  VIEWS_CHECK_SDC=$(VIEWS_TIMING)/check_func.sdc VIEWS_SLACK=$@ \
+	  sta -no_init -no_splash -exit scripts/views_model_check.tcl > $(VIEWS_TIMING)/model_check_$*.log 2>&1 $(call VIEWS_LOG,model_check_$*)
+
+$(VIEWS)/crx_arcs.rst: $(VIEWS_CORNERS:%=$(VIEWS_TIMING)/model_slack_%.tsv) scripts/views_compare.py
+	python3 scripts/views_compare.py $(VIEWS_TIMING) --corners $(VIEWS_CORNERS) --variant $(FLOW_VARIANT) --table $@
+
+# checksums of the views that are handed over but not committed
+$(VIEWS)/SHA256SUMS: $(VIEWS)/crx.gds.gz $(VIEWS)/crx.v $(VIEWS)/crx.pg.v $(VIEWS_CORNERS:%=$(VIEWS)/crx_%.spef)
+	cd $(VIEWS) && sha256sum $(notdir $^) > SHA256SUMS
+
+# abstract and pin order read back against the database, model against the block
+views-check:
+	$(VIEWS_ENV) VIEWS_LEF=$(VIEWS)/crx.lef VIEWS_PINS=$(VIEWS)/crx_pins.csv $(VIEWS_OPENROAD) scripts/views_check_lef.tcl
+	python3 scripts/views_compare.py $(VIEWS_TIMING) --corners $(VIEWS_CORNERS) --variant $(FLOW_VARIANT) --check
+
+# the same checks must fail on an abstract with one pin moved by 1 um, on one whose
+# obstructions cover the notch, and on a model whose dec_ready checks are set to zero
+VIEWS_FAULT = $(VIEWS)/fault
+views-check-fault:
+	mkdir -p $(VIEWS_FAULT)
+	awk '/PIN dec_ready/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1 } /END dec_ready/ { pin = 0 } { print }' \
+	  $(VIEWS)/crx.lef > $(VIEWS_FAULT)/pin.lef
+	! $(VIEWS_ENV) VIEWS_LEF=$(VIEWS_FAULT)/pin.lef VIEWS_PINS=$(VIEWS)/crx_pins.csv $(VIEWS_OPENROAD) scripts/views_check_lef.tcl
+	sed 's/POLYGON .*/RECT 0 0 2534 2534 ;/' $(VIEWS)/crx.lef > $(VIEWS_FAULT)/notch.lef
+	! $(VIEWS_ENV) VIEWS_LEF=$(VIEWS_FAULT)/notch.lef VIEWS_PINS=$(VIEWS)/crx_pins.csv $(VIEWS_OPENROAD) scripts/views_check_lef.tcl
+	sed '/pin("dec_ready")/,/pin("dec_valid")/ s/values("[0-9.]*")/values("0.0")/' $(VIEWS)/crx_ss_100C_1v60.lib \
+	  > $(VIEWS_FAULT)/crx_ss_100C_1v60.lib
+	VIEWS_CORNER=ss_100C_1v60 VIEWS_TIMING=$(VIEWS_TIMING) VIEWS_PINS=$(VIEWS)/crx_pins.csv VIEWS_LIB=$(VIEWS_FAULT)/crx_ss_100C_1v60.lib \
+	  VIEWS_CHECK_SDC=$(VIEWS_TIMING)/check_func.sdc VIEWS_SLACK=$(VIEWS_TIMING)/fault_slack_ss_100C_1v60.tsv \
+	  sta -no_init -no_splash -exit scripts/views_model_check.tcl > $(VIEWS_FAULT)/check.log 2>&1
+	! python3 scripts/views_compare.py $(VIEWS_TIMING) --corners ss_100C_1v60 --variant $(FLOW_VARIANT) \
+	  --model-slack fault_slack_{corner}.tsv --check
+
+# what views/ keeps: the small views and the checksums of the rest
+views-commit: views
+	mkdir -p views
+	cp $(VIEWS_COMMITTED:%=$(VIEWS)/%) views/

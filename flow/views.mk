@@ -34,7 +34,7 @@ $(VIEWS)/crx.gds.gz: $(VIEWS_RESULTS)/6_final.gds
 	gzip -n -c $< > $@.tmp
 	mv $@.tmp $@
 
-# abstract, netlists and pin order; the pins' antenna areas come from the cells behind them
+# abstract, netlists and pin order, with the antenna areas of the cells behind each pin
 VIEWS_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(VIEWS_FLOW_WORK)/views/*.lef)
 $(VIEWS)/crx.lef $(VIEWS)/crx.v $(VIEWS)/crx.pg.v $(VIEWS)/crx_pins.csv &: $(VIEWS_DB) scripts/views_layout.tcl
 	mkdir -p $(VIEWS_TIMING)
@@ -88,13 +88,19 @@ $(VIEWS)/crx_arcs.rst: $(VIEWS_CORNERS:%=$(VIEWS_TIMING)/model_slack_%.tsv) scri
 $(VIEWS)/SHA256SUMS: $(VIEWS)/crx.gds.gz $(VIEWS)/crx.v $(VIEWS)/crx.pg.v $(VIEWS_CORNERS:%=$(VIEWS)/crx_%.spef)
 	cd $(VIEWS) && sha256sum $(notdir $^) > SHA256SUMS
 
-# abstract and pin order read back against the database, model against the block
+# abstract and pin order read back against the database, each mode's constraints read on a top
+# that holds only the model, without a warning, and the model against the block
+VIEWS_CHECK_SDC = VIEWS_LIB=$(VIEWS)/crx_ss_100C_1v60.lib VIEWS_TOP=$(VIEWS_TIMING)/crx_top_ss_100C_1v60.v VIEWS_SDC=$(1) \
+  sta -no_init -no_splash -exit scripts/views_check_sdc.tcl > $(2) 2>&1 && cat $(2) && ! grep -E "Warning|Error" $(2)
 views-check:
 	$(VIEWS_ENV) VIEWS_LEF=$(VIEWS)/crx.lef VIEWS_PINS=$(VIEWS)/crx_pins.csv $(VIEWS_OPENROAD) scripts/views_check_lef.tcl
+	$(call VIEWS_CHECK_SDC,$(VIEWS)/crx_func.sdc,$(VIEWS_TIMING)/check_sdc_func.log)
+	$(call VIEWS_CHECK_SDC,$(VIEWS)/crx_shift.sdc,$(VIEWS_TIMING)/check_sdc_shift.log)
 	python3 scripts/views_compare.py $(VIEWS_TIMING) --corners $(VIEWS_CORNERS) --variant $(FLOW_VARIANT) --check
 
 # the same checks must fail on an abstract with one pin moved by 1 um, on one whose
-# obstructions cover the notch, and on a model whose dec_ready checks are set to zero
+# obstructions cover the notch, on constraints that name a port the block lacks, and on
+# a model whose dec_ready checks are set to zero
 VIEWS_FAULT = $(VIEWS)/fault
 views-check-fault:
 	mkdir -p $(VIEWS_FAULT)
@@ -103,6 +109,8 @@ views-check-fault:
 	! $(VIEWS_ENV) VIEWS_LEF=$(VIEWS_FAULT)/pin.lef VIEWS_PINS=$(VIEWS)/crx_pins.csv $(VIEWS_OPENROAD) scripts/views_check_lef.tcl
 	sed 's/POLYGON .*/RECT 0 0 2534 2534 ;/' $(VIEWS)/crx.lef > $(VIEWS_FAULT)/notch.lef
 	! $(VIEWS_ENV) VIEWS_LEF=$(VIEWS_FAULT)/notch.lef VIEWS_PINS=$(VIEWS)/crx_pins.csv $(VIEWS_OPENROAD) scripts/views_check_lef.tcl
+	sed 's/dec_ready/dec_waiting/' $(VIEWS)/crx_func.sdc > $(VIEWS_FAULT)/crx_func.sdc
+	! ($(call VIEWS_CHECK_SDC,$(VIEWS_FAULT)/crx_func.sdc,$(VIEWS_FAULT)/check_sdc.log))
 	sed '/pin("dec_ready")/,/pin("dec_valid")/ s/values("[0-9.]*")/values("0.0")/' $(VIEWS)/crx_ss_100C_1v60.lib \
 	  > $(VIEWS_FAULT)/crx_ss_100C_1v60.lib
 	VIEWS_CORNER=ss_100C_1v60 VIEWS_TIMING=$(VIEWS_TIMING) VIEWS_PINS=$(VIEWS)/crx_pins.csv VIEWS_LIB=$(VIEWS_FAULT)/crx_ss_100C_1v60.lib \

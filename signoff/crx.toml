@@ -203,3 +203,29 @@ sources.VSS = [
   ["met5", 2533.2, 1112.48], ["met5", 2533.2, 1139.68], ["met5", 2533.2, 1166.88], ["met5", 2533.2, 1194.08],
   ["met5", 2533.2, 1221.28], ["met5", 2533.2, 1248.48],
 ]
+
+# hand-off views (views/README.rst), committed from make views-commit and
+# compared with those that make views builds from the same layout
+[[rebuilt]]
+committed = "views/crx.lef"
+built = "build/views/crx.lef"
+
+[[rebuilt]]
+committed = "views/crx_pins.csv"
+built = "build/views/crx_pins.csv"
+
+[[rebuilt]]
+committed = "views/crx_*.sdc"
+built = "build/views/crx_*.sdc"
+
+[[rebuilt]]
+committed = "views/crx_*.lib"
+built = "build/views/crx_*.lib"
+
+[[rebuilt]]
+committed = "views/crx_arcs.rst"
+built = "build/views/crx_arcs.rst"
+
+[[rebuilt]]
+committed = "views/SHA256SUMS"
+built = "build/views/SHA256SUMS"

@@ -47,6 +47,10 @@ def fmt(value):
     return "" if value is None else f"{value:.3f}"
 
 
+def worst(slacks, keys):
+    return min((slacks[key] for key in keys if slacks.get(key) is not None), default=None)
+
+
 rows = []
 failures = []
 for corner in args.corners:
@@ -77,8 +81,7 @@ for corner in args.corners:
                 differences.append(difference)
                 if judged and difference > TOLERANCE_NS:
                     failures.append(f"{corner} {port} {check}: model {model[key]:.3f} ns against the block's {nominal[key]:.3f}")
-            worst = lambda slacks: min((slacks[key] for key in timed if slacks.get(key) is not None), default=None)
-            rows.append([corner, name, check, str(len(timed)), fmt(worst(signed)), fmt(worst(nominal)), fmt(worst(model)),
+            rows.append([corner, name, check, str(len(timed)), fmt(worst(signed, timed)), fmt(worst(nominal, timed)), fmt(worst(model, timed)),
                          fmt(min(differences, default=None)), fmt(max(differences, default=None))])
 
 if args.table:

@@ -43,7 +43,7 @@ $(VIEWS)/crx.lef $(VIEWS)/crx.v $(VIEWS)/crx.pg.v $(VIEWS)/crx_pins.csv &: $(VIE
 # parasitics
 $(VIEWS)/crx_%.spef: $(VIEWS_DB) scripts/views_spef.tcl
 	mkdir -p $(VIEWS_TIMING)
-	$(VIEWS_ENV) VIEWS_RULES=$(RCX_RULES).$(RCX_$*).calibre VIEWS_SPEF=$@ \
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_RULES=$(RCX_RULES).$(RCX_$*).calibre VIEWS_SPEF=$@ \
 	  $(VIEWS_OPENROAD) scripts/views_spef.tcl > $(VIEWS_TIMING)/spef_$*.log 2>&1 $(call VIEWS_LOG,spef_$*)
 
 # clock insertion, one session for each mode and corner

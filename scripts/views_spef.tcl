@@ -13,6 +13,7 @@ write_spef $::env(VIEWS_SPEF).tmp
 # the write time is left empty, since it is the only line that differs between two extractions
 set input [open $::env(VIEWS_SPEF).tmp]
 set output [open $::env(VIEWS_SPEF) w]
+puts $output "// crx parasitics at $::env(VIEWS_CORNER), written by scripts/views_spef.tcl from 6_final.odb of flow variant $::env(VIEWS_VARIANT)"
 while {[gets $input line] >= 0} {
   if {[string match {\*DATE *} $line]} {
     set line "*DATE \"\""

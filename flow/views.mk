@@ -119,7 +119,7 @@ views-check-fault:
 	! python3 scripts/views_compare.py $(VIEWS_TIMING) --corners ss_100C_1v60 --variant $(FLOW_VARIANT) \
 	  --model-slack fault_slack_{corner}.tsv --check
 
-# what views/ keeps: the small views and the checksums of the rest
+# views/ keeps the small views and the checksums of the rest
 views-commit: views
 	mkdir -p views
 	cp $(VIEWS_COMMITTED:%=$(VIEWS)/%) views/

@@ -3,6 +3,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/Makefile.inc
 include scripts/pulse.mk
+include flow/views.mk
 
 # database that the scan, floorplan, supply and picture checks read
 STAGE_DB ?= 3_place.odb
@@ -126,6 +127,7 @@ eco:
 # The ECO above is not part of it: its detailed routing did not converge (run 6).
 signoff:
 	$(MAKE) finish
+	$(MAKE) views
 	$(MAKE) -k signoff-run own-checks
 
 signoff-run:

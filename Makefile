@@ -8,7 +8,8 @@ include scripts/pulse.mk
 STAGE_DB ?= 3_place.odb
 
 .PHONY: all model bench mutants coverage placed early check-floorplan check-supply image reset-x reset-x-fault scan scan-fault ci \
-  signoff signoff-run own-checks clock-report clock-report-fault interface-report eco
+  signoff signoff-run own-checks clock-report clock-report-fault interface-report eco \
+  unit-cells unit-cells-fault
 
 all: bench
 
@@ -65,6 +66,20 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-supply
 	$(MAKE) scan
+
+# cells by unit, from a synthesis that keeps every unit as a module, beside the flow's own flat one.
+# config.mk sets SYNTH_HIERARCHICAL, so it must be given on the command line: from the environment it is overridden.
+UNIT_VARIANT = units
+UNIT_REPORTS = $(FLOW_WORK)/reports/sky130hd/crx
+unit-cells:
+	$(ORFS) NUM_CORES=4 $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) NUM_CORES=4 FLOW_VARIANT=$(UNIT_VARIANT) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+	  $(FLOW_WORK)/results/sky130hd/crx/$(UNIT_VARIANT)/1_2_yosys.v
+	python3 scripts/unit_cells.py $(UNIT_REPORTS)/$(UNIT_VARIANT)/synth_stat.txt $(UNIT_REPORTS)/$(FLOW_VARIANT)/synth_stat.txt
+
+# the table must refuse the flat report, in which no unit stands as a module
+unit-cells-fault:
+	! python3 scripts/unit_cells.py $(UNIT_REPORTS)/$(FLOW_VARIANT)/synth_stat.txt
 
 # layout picture of the placed block, one colour a unit
 image:

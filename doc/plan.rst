@@ -524,12 +524,16 @@ the notch.
 
 S follows from a starting utilization of 45%, taken as the synthesized
 standard-cell area plus the macro area over the L-shaped core.
-At ``FFT_WIDTH`` 12 the synthesized standard cells take 0.313 mm2 and the macros
-1.804 mm2, so the core needs 2.117 / 0.45 = 4.70 mm2.
-Three quarters of a square of side S gives S = 2.50 mm, which the flow rounds up
-to the row and site grid.
+At ``FFT_WIDTH`` 11 the synthesized standard cells take 0.314 mm2 and the macros
+1.804 mm2, so the core needs 2.118 / 0.45 = 4.707 mm2.
+Three quarters of a square of side S gives S = 2.505 mm, which the flow rounds
+up to the row and site grid.
 With a 10 um margin on each side the die is a 2,534 um square less its
-1,267 um north-east quarter, 4.816 mm2, and the L-shaped core is 4.708 mm2.
+1,267 um north-east quarter, 4.816 mm2, and the L-shaped core is 4.708 mm2, for
+a starting utilization of 44.99%.
+An outline is kept while a new synthesis leaves the starting utilization within
+45% +/- 0.5%, and is drawn again otherwise.
+The outline drawn for ``FFT_WIDTH`` 12 is therefore kept at 11.
 
 The datapath runs from the top of the west leg to the inner corner.
 The sample buffer sits in the north-west corner beside the front-end pins, its
@@ -628,8 +632,8 @@ on a miss.
 Sizing
 ------
 
-The sizes below are derived from the macros' LEF and the synthesis of the
-whole block.
+The sizes below are derived from the macros' LEF and the flow's synthesis of
+the whole block at ``FFT_WIDTH`` 11.
 
 .. list-table:: Floorplan sizes
    :header-rows: 1
@@ -642,16 +646,145 @@ whole block.
      - 479.78 x 397.50 um, 0.1907 mm2, two instances
    * - macro area
      - 1.804 mm2
-   * - synthesized standard cells at ``FFT_WIDTH`` 12
-     - 49,132 cells, 0.313 mm2
-   * - synthesized standard cells at ``FFT_WIDTH`` 11
-     - 47,262 cells in trial synthesis, area not yet taken into the floorplan
+   * - synthesized cells
+     - 49,203 (49,196 standard cells and the seven macros), 0.314 mm2 of standard cells
    * - starting utilization
-     - 45% over the L-shaped core
+     - 44.99% over the L-shaped core
    * - core
      - L of side about 2,512 um less its north-east quarter, 4.708 mm2
    * - die
      - L of side 2,534 um less its north-east quarter, 4.816 mm2
+
+The synthesized count is 14,203 cells (41%) above the planned 35,000.
+Between the trial synthesis and this one the RTL gained the phase over a gap,
+and the count rose by 1,941 cells.
+
+The flow synthesizes the block flat, and its netlist has no unit boundaries.
+The table below comes from a second synthesis that keeps every unit as a module
+and is otherwise the flow's own.
+``make unit-cells`` runs both syntheses, and ``scripts/unit_cells.py`` makes the
+table from their reports.
+Flip-flop counts include the enable flip-flops, and the area is that of the
+standard cells.
+
+.. list-table:: Cells by unit at synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Standard cells
+     - Flip-flops
+     - Area (um2)
+     - Macros
+   * - capture
+     - ``u_capture``
+     - 30
+     - 2
+     - 249
+     - 0
+   * - FIFO
+     - ``u_rx_fifo``
+     - 709
+     - 234
+     - 9,175
+     - 0
+   * - sample buffer
+     - ``u_sample_buffer``
+     - 936
+     - 188
+     - 8,170
+     - 1
+   * - rotator
+     - ``u_rotator``
+     - 12,682
+     - 641
+     - 74,690
+     - 0
+   * - gap timer
+     - ``u_gap_timer``
+     - 1,545
+     - 167
+     - 10,509
+     - 0
+   * - FFT
+     - ``u_fft``
+     - 28,862
+     - 1,519
+     - 155,012
+     - 2
+   * - combiner
+     - ``u_combiner``
+     - 6,087
+     - 951
+     - 47,383
+     - 4
+   * - estimator
+     - ``u_estimator``
+     - 5,059
+     - 336
+     - 30,679
+     - 0
+   * - registers
+     - ``u_regs``
+     - 1,104
+     - 235
+     - 10,098
+     - 0
+   * - wake timer
+     - ``u_wake_timer``
+     - 433
+     - 37
+     - 2,610
+     - 0
+   * - clock and reset
+     - ``u_clkrst``
+     - 84
+     - 23
+     - 881
+     - 0
+   * - top-level logic
+     - ``crx``
+     - 610
+     - 0
+     - 2,840
+     - 0
+   * - total, hierarchical
+     -
+     - 58,141
+     - 4,333
+     - 352,298
+     - 7
+   * - total, flat
+     -
+     - 49,196
+     - 4,323
+     - 314,148
+     - 7
+
+With the hierarchy kept, logic is not optimized across the unit ports, and the
+units add up to 8,945 standard cells (18%) and 38,150 um2 (12%) more than the
+flat synthesis.
+The flat count is the block's figure, and the table gives the units' shares.
+
+Most of the excess lies in the datapath arithmetic.
+The FFT holds half of the cells, 19,943 of them in stages 0 to 2, which multiply
+by general twiddles from tables, and 6,306 in stages 3 and 4, whose twiddles are
+constants.
+The rotator holds more than a fifth.
+Its CORDIC works on 16-bit components and a 32-bit residual at every
+``FFT_WIDTH``, so a narrower FFT does not shrink it.
+The combiner and the estimator follow with 10% and 9%.
+Synthesis builds every adder from small cells through ABC's area script, with no
+full-adder cell.
+At ``FFT_WIDTH`` 12, before the gap timer, the stock ``ADDER_MAP_FILE``, which
+maps adders to chains of the kit's full-adder cell, gave 35,684 cells and missed ``clk_dsp`` by 10 ns,
+while the present mapping gave 49,139 cells at 0.313 mm2 of standard cells
+against 0.314 mm2 (Run 1 and 2: adder mapping at synthesis).
+The excess is therefore one of cell count more than of area.
+
+Flip-flops are 9% of the flat count.
+Scan flip-flops replace them one for one at the floorplan, which adds area but
+no cells.
 
 RTL freeze
 ----------

@@ -789,8 +789,33 @@ no cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``cd4dc6c`` (the last change to ``rtl/``), the
-netlist that the layout runs from run 2 on were built from.
-The runs since then (clock trees, global routing) called for no RTL change.
+The RTL is frozen at commit ``a44fcc3``, the last change to ``rtl/``, which
+reached the main line in the merge ``59e9533``.
+The changes since the previous freeze at ``cd4dc6c`` and their reasons are
+listed below.
+
+.. list-table:: RTL changes after ``cd4dc6c``
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``e87ccac``
+     - ``FFT_WIDTH`` 11 by default in the RTL and the model
+     - the sizing rule in the data-flow section, applied to the trial synthesis
+   * - ``5626317``
+     - rotator phase brought forward over a radio stop or a reset of ``rst_rx_n`` alone, with the new gap timer (``crx_gap_timer``)
+     - design review, case S2. The ``acceptance``, ``bus`` and ``stops`` runs, with expectations from the model that follows the rule, failed on the earlier RTL.
+   * - ``618426c``
+     - the gap timer's cycle count wraps instead of saturating
+     - the count is read only just after an ``rx_sof`` mark, so the saturation never acted and left a branch that no testbench run reaches
+   * - ``a44fcc3``
+     - one frequency-word sum feeds both the rotator and the gap timer
+     - one definition of the word in place of the gap timer's own copy. The count at ``FFT_WIDTH`` 11 rose from 49,006 to 49,203 cells.
+
+The clock pulse-width check (design review, case F3) changed no RTL.
+The layout runs recorded so far were built from ``cd4dc6c`` at ``FFT_WIDTH`` 12,
+and none has yet been built from ``a44fcc3``.
+
 A later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.

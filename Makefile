@@ -71,15 +71,33 @@ ci:
 # config.mk sets SYNTH_HIERARCHICAL, so it must be given on the command line: from the environment it is overridden.
 UNIT_VARIANT = units
 UNIT_REPORTS = $(FLOW_WORK)/reports/sky130hd/crx
+
+# Each unit is also kept alone in an otherwise flat synthesis, with its own modules flattened into it.
+# SYNTH_KEEP_MODULES takes exact module names, which for the parameterized units cannot pass through make,
+# so the flow's synth.tcl is copied into build/ with one line added.
+UNIT_PATTERNS = capture:crx_capture fifo:crx_rx_fifo sample_buffer:crx_sample_buffer rotator:*crx_rotator?W=* \
+  gap_timer:crx_gap_timer fft:*crx_fft?W=* combiner:*crx_combiner?W=* estimator:*crx_estimator?W=* \
+  registers:crx_regs wake_timer:crx_wake_timer clock_reset:crx_clkrst
+UNIT_SYNTH_TCL = $(FLOW_WORK)/synth_keep_unit.tcl
 unit-cells:
 	$(ORFS) NUM_CORES=4 $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) NUM_CORES=4 FLOW_VARIANT=$(UNIT_VARIANT) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
 	  $(FLOW_WORK)/results/sky130hd/crx/$(UNIT_VARIANT)/1_2_yosys.v
-	python3 scripts/unit_cells.py $(UNIT_REPORTS)/$(UNIT_VARIANT)/synth_stat.txt $(UNIT_REPORTS)/$(FLOW_VARIANT)/synth_stat.txt
+	awk '{print} /^hierarchy -check -top/ && !added {print "setattr -mod -set keep_hierarchy 1 $$::env(CRX_KEEP_UNIT)"; added = 1} \
+	  END {exit !added}' $(FLOW_HOME)/scripts/synth.tcl > $(UNIT_SYNTH_TCL)
+	for unit in $(UNIT_PATTERNS); do \
+	  $(ORFS) NUM_CORES=4 FLOW_VARIANT=keep_$${unit%%:*} SYNTH_SCRIPT=$(UNIT_SYNTH_TCL) "CRX_KEEP_UNIT=$${unit#*:}" \
+	    $(FLOW_WORK)/results/sky130hd/crx/keep_$${unit%%:*}/1_2_yosys.v || exit 1; \
+	done
+	python3 scripts/unit_cells.py $(UNIT_REPORTS)/$(UNIT_VARIANT)/synth_stat.txt $(UNIT_REPORTS)/$(FLOW_VARIANT)/synth_stat.txt \
+	  $(foreach unit,$(UNIT_PATTERNS),$(UNIT_REPORTS)/keep_$(firstword $(subst :, ,$(unit)))/synth_stat.txt)
 
-# the table must refuse the flat report, in which no unit stands as a module
+# the table must refuse the flat report, in which no unit stands as a module, and a report that keeps
+# every unit in place of one that keeps a unit alone
 unit-cells-fault:
 	! python3 scripts/unit_cells.py $(UNIT_REPORTS)/$(FLOW_VARIANT)/synth_stat.txt
+	! python3 scripts/unit_cells.py $(UNIT_REPORTS)/$(UNIT_VARIANT)/synth_stat.txt $(UNIT_REPORTS)/$(FLOW_VARIANT)/synth_stat.txt \
+	  $(UNIT_REPORTS)/$(UNIT_VARIANT)/synth_stat.txt
 
 # layout picture of the placed block, one colour a unit
 image:

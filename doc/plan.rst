@@ -660,10 +660,11 @@ Between the trial synthesis and this one the RTL gained the phase over a gap,
 and the count rose by 1,941 cells.
 
 The flow synthesizes the block flat, and its netlist has no unit boundaries.
-The table below comes from a second synthesis that keeps every unit as a module
-and is otherwise the flow's own.
-``make unit-cells`` runs both syntheses, and ``scripts/unit_cells.py`` makes the
-table from their reports.
+The table below comes from syntheses that are otherwise the flow's own.
+One keeps every module, and each of eleven more keeps one unit alone, with that
+unit's own modules flattened into it.
+``make unit-cells`` runs them beside the flow's flat synthesis, and
+``scripts/unit_cells.py`` makes the table from their reports.
 Flip-flop counts include the enable flip-flops, and the area is that of the
 standard cells.
 
@@ -676,110 +677,126 @@ standard cells.
      - Flip-flops
      - Area (um2)
      - Macros
+     - Standard cells, unit kept alone
    * - capture
      - ``u_capture``
      - 30
      - 2
      - 249
      - 0
+     - 30
    * - FIFO
      - ``u_rx_fifo``
      - 709
      - 234
      - 9,175
      - 0
+     - 712
    * - sample buffer
      - ``u_sample_buffer``
      - 936
      - 188
      - 8,170
      - 1
+     - 910
    * - rotator
      - ``u_rotator``
      - 12,682
      - 641
      - 74,690
      - 0
+     - 12,666
    * - gap timer
      - ``u_gap_timer``
      - 1,545
      - 167
      - 10,509
      - 0
+     - 1,563
    * - FFT
      - ``u_fft``
      - 28,862
      - 1,519
      - 155,012
      - 2
+     - 22,968
    * - combiner
      - ``u_combiner``
      - 6,087
      - 951
      - 47,383
      - 4
+     - 5,758
    * - estimator
      - ``u_estimator``
      - 5,059
      - 336
      - 30,679
      - 0
+     - 5,032
    * - registers
      - ``u_regs``
      - 1,104
      - 235
      - 10,098
      - 0
+     - 1,141
    * - wake timer
      - ``u_wake_timer``
      - 433
      - 37
      - 2,610
      - 0
+     - 412
    * - clock and reset
      - ``u_clkrst``
      - 84
      - 23
      - 881
      - 0
+     - 70
    * - top-level logic
      - ``crx``
      - 610
      - 0
      - 2,840
      - 0
-   * - total, hierarchical
+     -
+   * - total
      -
      - 58,141
      - 4,333
      - 352,298
      - 7
-   * - total, flat
+     - 51,262
+   * - flat synthesis
      -
      - 49,196
      - 4,323
      - 314,148
      - 7
+     -
 
-With the hierarchy kept, logic is not optimized across the unit ports, and the
-units add up to 8,945 standard cells (18%) and 38,150 um2 (12%) more than the
-flat synthesis.
+Logic is not optimized across the ports of a kept module.
+With every module kept, the total is 8,945 standard cells (18%) and 38,150 um2
+(12%) above the flat synthesis, and 5,894 of those cells lie at the ports of the
+FFT's stages and delay lines.
+The units kept alone add up to 51,262 cells, without the top-level logic.
 The flat count is the block's figure, and the table gives the units' shares.
 
 Most of the excess lies in the datapath arithmetic.
-The FFT holds half of the cells, 19,943 of them in stages 0 to 2, which multiply
-by general twiddles from tables, and 6,306 in stages 3 and 4, whose twiddles are
-constants.
-The rotator holds more than a fifth.
-Its CORDIC works on 16-bit components and a 32-bit residual at every
+Kept alone, the FFT has almost half of the flat count and the rotator a quarter.
+With every module kept, 19,943 of the FFT's cells are in stages 0 to 2, which
+multiply by general twiddles from tables.
+The rotator's CORDIC works on 16-bit components and a 32-bit residual at every
 ``FFT_WIDTH``, so a narrower FFT does not shrink it.
-The combiner and the estimator follow with 10% and 9%.
+The combiner and the estimator have about a tenth each.
 Synthesis builds every adder from small cells through ABC's area script, with no
 full-adder cell.
 At ``FFT_WIDTH`` 12, before the gap timer, the stock ``ADDER_MAP_FILE``, which
-maps adders to chains of the kit's full-adder cell, gave 35,684 cells and missed ``clk_dsp`` by 10 ns,
-while the present mapping gave 49,139 cells at 0.313 mm2 of standard cells
-against 0.314 mm2 (Run 1 and 2: adder mapping at synthesis).
+maps adders to chains of the kit's full-adder cell, gave 35,684 cells and missed
+``clk_dsp`` by 10 ns, while the present mapping gave 49,139 cells at 0.313 mm2
+of standard cells against 0.314 mm2 (Run 1 and 2: adder mapping at synthesis).
 The excess is therefore one of cell count more than of area.
 
 Flip-flops are 9% of the flat count.

@@ -121,16 +121,36 @@ def roll_up(modules, name, areas):
     return total
 
 
-def row(label, instance, figures):
+def row(label, instance, figures, share=None):
     cells = figures["cells"] - figures["macros"]
     area = figures["area"] - figures["macro_area"]
-    return [label, instance, f"{cells:,}", f"{figures['flops']:,}", f"{area:,.0f}", str(figures["macros"])]
+    share = "" if share is None else f"{share:,}"
+    return [label, instance, f"{cells:,}", f"{figures['flops']:,}", f"{area:,.0f}", str(figures["macros"]), share]
+
+
+# a unit kept alone in an otherwise flat synthesis has its own modules
+# flattened into it, and only its own ports stop optimization
+def alone_counts(paths):
+    counts = {}
+    for path in paths:
+        modules, _ = read_report(path)
+        names = {base_name(name): name for name in modules}
+        units = set(names) - {TOP}
+        if TOP not in names or len(units) != 1:
+            sys.exit(f"unit_cells: {path} does not keep exactly one unit")
+        unit = units.pop()
+        module = modules[names[unit]]
+        if module["children"]:
+            sys.exit(f"unit_cells: {unit} keeps submodules in {path}")
+        counts[unit] = module["cells"] - sum(module["macros"].values())
+    return counts
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("hierarchical", help="synth_stat.txt of a run with SYNTH_HIERARCHICAL=1")
     parser.add_argument("flat", nargs="?", help="synth_stat.txt of the flat run, for the last row")
+    parser.add_argument("kept", nargs="*", help="synth_stat.txt of flat runs that each keep one unit")
     args = parser.parse_args()
 
     modules, totals = read_report(args.hierarchical)
@@ -145,31 +165,41 @@ def main():
     if missing or extra:
         sys.exit(f"unit_cells: units not kept {missing}, unknown units {extra}")
 
-    # units, then the top's own logic
     areas = macro_areas(modules)
+    flat = None
+    if args.flat:
+        flat_modules, _ = read_report(args.flat)
+        flat_top = [name for name in flat_modules if base_name(name) == TOP]
+        if len(flat_modules) != 1 or not flat_top:
+            sys.exit(f"unit_cells: {args.flat} is not a flat synthesis of {TOP}")
+        flat = roll_up(flat_modules, flat_top[0], areas)
+    shares = alone_counts(args.kept)
+    if args.kept and set(shares) != {module for _, _, module in UNITS}:
+        sys.exit(f"unit_cells: units kept alone {sorted(shares)}, not every unit")
+
+    # units, then the top's own logic
     rows = []
     for label, instance, module in UNITS:
-        rows.append(row(label, f"``{instance}``", roll_up(modules, by_base[module], areas)))
+        rows.append(row(label, f"``{instance}``", roll_up(modules, by_base[module], areas), shares.get(module)))
     rows.append(row("top-level logic", "``crx``", roll_up({top: dict(modules[top], children={})}, top, areas)))
 
     whole = roll_up(modules, top, areas)
     if whole["cells"] != totals.get("cells") or abs(whole["area"] - totals.get("area", -1.0)) > 0.01:
         sys.exit(f"unit_cells: units add up to {whole['cells']} cells and {whole['area']:.3f} um2, "
                  f"the report's top says {totals.get('cells')} and {totals.get('area')}")
-    rows.append(row("total, hierarchical", "", whole))
-
-    if args.flat:
-        flat_modules, _ = read_report(args.flat)
-        flat_top = [name for name in flat_modules if base_name(name) == TOP]
-        if len(flat_modules) != 1 or not flat_top:
-            sys.exit(f"unit_cells: {args.flat} is not a flat synthesis of {TOP}")
-        rows.append(row("total, flat", "", roll_up(flat_modules, flat_top[0], areas)))
+    rows.append(row("total", "", whole, sum(shares.values()) if shares else None))
+    if flat:
+        rows.append(row("flat synthesis", "", flat))
 
     # table
     print(".. list-table:: Cells by unit at synthesis")
     print("   :header-rows: 1")
     print()
     header = ["Unit", "Instance", "Standard cells", "Flip-flops", "Area (um2)", "Macros"]
+    if not shares:
+        rows = [line[:-1] for line in rows]
+    else:
+        header.append("Standard cells, unit kept alone")
     for line in [header] + rows:
         print(f"   * - {line[0]}")
         for value in line[1:]:

@@ -85,7 +85,7 @@ unit-cells:
 	  $(FLOW_WORK)/results/sky130hd/crx/$(UNIT_VARIANT)/1_2_yosys.v
 	awk '{print} /^hierarchy -check -top/ && !added {print "setattr -mod -set keep_hierarchy 1 $$::env(CRX_KEEP_UNIT)"; added = 1} \
 	  END {exit !added}' $(FLOW_HOME)/scripts/synth.tcl > $(UNIT_SYNTH_TCL)
-	for unit in $(UNIT_PATTERNS); do \
+	set -f; for unit in $(UNIT_PATTERNS); do \
 	  $(ORFS) NUM_CORES=4 FLOW_VARIANT=keep_$${unit%%:*} SYNTH_SCRIPT=$(UNIT_SYNTH_TCL) "CRX_KEEP_UNIT=$${unit#*:}" \
 	    $(FLOW_WORK)/results/sky130hd/crx/keep_$${unit%%:*}/1_2_yosys.v || exit 1; \
 	done

@@ -162,8 +162,8 @@ angle ``z = (-theta) mod 2^32``:
 4. Output: ``x >>> (16 - W)`` and ``y >>> (16 - W)`` as ``W``-bit signed values.
 
 The CORDIC gain of 1.6468 and the factor of 4 give an output of 0.4117 times the
-input, so for ``W`` = 12 an output component never exceeds 1,193 in magnitude and
-the FFT below cannot overflow.
+input, so an output component never exceeds 0.4117 x 2,048 x 2^(W-12) in
+magnitude (843 for ``W`` = 11) and the FFT below cannot overflow.
 
 Phase over a gap
 ~~~~~~~~~~~~~~~~
@@ -524,12 +524,16 @@ the notch.
 
 S follows from a starting utilization of 45%, taken as the synthesized
 standard-cell area plus the macro area over the L-shaped core.
-At ``FFT_WIDTH`` 12 the synthesized standard cells take 0.313 mm2 and the macros
-1.804 mm2, so the core needs 2.117 / 0.45 = 4.70 mm2.
-Three quarters of a square of side S gives S = 2.50 mm, which the flow rounds up
-to the row and site grid.
+At ``FFT_WIDTH`` 11 the synthesized standard cells take 0.314 mm2 and the macros
+1.804 mm2, so the core needs 2.118 / 0.45 = 4.707 mm2.
+Three quarters of a square of side S gives S = 2.505 mm, which the flow rounds
+up to the row and site grid.
 With a 10 um margin on each side the die is a 2,534 um square less its
-1,267 um north-east quarter, 4.816 mm2, and the L-shaped core is 4.708 mm2.
+1,267 um north-east quarter, 4.816 mm2, and the L-shaped core is 4.708 mm2, for
+a starting utilization of 44.99%.
+An outline is kept while a new synthesis leaves the starting utilization within
+45% +/- 0.5%, and is drawn again otherwise.
+The outline drawn for ``FFT_WIDTH`` 12 is therefore kept at 11.
 
 The datapath runs from the top of the west leg to the inner corner.
 The sample buffer sits in the north-west corner beside the front-end pins, its
@@ -628,8 +632,8 @@ on a miss.
 Sizing
 ------
 
-The sizes below are derived from the macros' LEF and the synthesis of the
-whole block.
+The sizes below are derived from the macros' LEF and the flow's synthesis of
+the whole block at ``FFT_WIDTH`` 11.
 
 .. list-table:: Floorplan sizes
    :header-rows: 1
@@ -642,22 +646,193 @@ whole block.
      - 479.78 x 397.50 um, 0.1907 mm2, two instances
    * - macro area
      - 1.804 mm2
-   * - synthesized standard cells at ``FFT_WIDTH`` 12
-     - 49,132 cells, 0.313 mm2
-   * - synthesized standard cells at ``FFT_WIDTH`` 11
-     - 47,262 cells in trial synthesis, area not yet taken into the floorplan
+   * - synthesized cells
+     - 49,203 (49,196 standard cells and the seven macros), 0.314 mm2 of standard cells
    * - starting utilization
-     - 45% over the L-shaped core
+     - 44.99% over the L-shaped core
    * - core
      - L of side about 2,512 um less its north-east quarter, 4.708 mm2
    * - die
      - L of side 2,534 um less its north-east quarter, 4.816 mm2
 
+The synthesized count is 14,203 cells (41%) above the planned 35,000.
+Between the trial synthesis and this one the RTL gained the phase over a gap,
+and the count rose by 1,941 cells.
+
+The flow synthesizes the block flat, and its netlist has no unit boundaries.
+The table below comes from syntheses that are otherwise the flow's own.
+One keeps every module, and each of eleven more keeps one unit alone, with that
+unit's own modules flattened into it.
+``make unit-cells`` runs them beside the flow's flat synthesis, and
+``scripts/unit_cells.py`` makes the table from their reports.
+Flip-flop counts include the enable flip-flops, and the area is that of the
+standard cells.
+
+.. list-table:: Cells by unit at synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Standard cells
+     - Flip-flops
+     - Area (um2)
+     - Macros
+     - Standard cells, unit kept alone
+   * - capture
+     - ``u_capture``
+     - 30
+     - 2
+     - 249
+     - 0
+     - 30
+   * - FIFO
+     - ``u_rx_fifo``
+     - 709
+     - 234
+     - 9,175
+     - 0
+     - 712
+   * - sample buffer
+     - ``u_sample_buffer``
+     - 936
+     - 188
+     - 8,170
+     - 1
+     - 910
+   * - rotator
+     - ``u_rotator``
+     - 12,682
+     - 641
+     - 74,690
+     - 0
+     - 12,666
+   * - gap timer
+     - ``u_gap_timer``
+     - 1,545
+     - 167
+     - 10,509
+     - 0
+     - 1,563
+   * - FFT
+     - ``u_fft``
+     - 28,862
+     - 1,519
+     - 155,012
+     - 2
+     - 22,968
+   * - combiner
+     - ``u_combiner``
+     - 6,087
+     - 951
+     - 47,383
+     - 4
+     - 5,758
+   * - estimator
+     - ``u_estimator``
+     - 5,059
+     - 336
+     - 30,679
+     - 0
+     - 5,032
+   * - registers
+     - ``u_regs``
+     - 1,104
+     - 235
+     - 10,098
+     - 0
+     - 1,141
+   * - wake timer
+     - ``u_wake_timer``
+     - 433
+     - 37
+     - 2,610
+     - 0
+     - 412
+   * - clock and reset
+     - ``u_clkrst``
+     - 84
+     - 23
+     - 881
+     - 0
+     - 70
+   * - top-level logic
+     - ``crx``
+     - 610
+     - 0
+     - 2,840
+     - 0
+     -
+   * - total
+     -
+     - 58,141
+     - 4,333
+     - 352,298
+     - 7
+     - 51,262
+   * - flat synthesis
+     -
+     - 49,196
+     - 4,323
+     - 314,148
+     - 7
+     -
+
+Logic is not optimized across the ports of a kept module.
+With every module kept, the total is 8,945 standard cells (18%) and 38,150 um2
+(12%) above the flat synthesis, and 5,894 of those cells lie at the ports of the
+FFT's stages and delay lines.
+The units kept alone add up to 51,262 cells, without the top-level logic.
+The flat count is the block's figure, and the table gives the units' shares.
+
+Most of the excess lies in the datapath arithmetic.
+Kept alone, the FFT has almost half of the flat count and the rotator a quarter.
+With every module kept, 19,943 of the FFT's cells are in stages 0 to 2, which
+multiply by general twiddles from tables.
+The rotator's CORDIC works on 16-bit components and a 32-bit residual at every
+``FFT_WIDTH``, so a narrower FFT does not shrink it.
+The combiner and the estimator have about a tenth each.
+Synthesis builds every adder from small cells through ABC's area script, with no
+full-adder cell.
+At ``FFT_WIDTH`` 12, before the gap timer, the stock ``ADDER_MAP_FILE``, which
+maps adders to chains of the kit's full-adder cell, gave 35,684 cells and missed
+``clk_dsp`` by 10 ns, while the present mapping gave 49,139 cells at 0.313 mm2
+of standard cells against 0.314 mm2 (Run 1 and 2: adder mapping at synthesis).
+The excess is therefore one of cell count more than of area.
+
+Flip-flops are 9% of the flat count.
+Scan flip-flops replace them one for one at the floorplan, which adds area but
+no cells.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``cd4dc6c`` (the last change to ``rtl/``), the
-netlist that the layout runs from run 2 on were built from.
-The runs since then (clock trees, global routing) called for no RTL change.
+The RTL is frozen at commit ``a44fcc3``, the last change to ``rtl/``, which
+reached the main line in the merge ``59e9533``.
+The changes since the previous freeze at ``cd4dc6c`` and their reasons are
+listed below.
+
+.. list-table:: RTL changes after ``cd4dc6c``
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``e87ccac``
+     - ``FFT_WIDTH`` 11 by default in the RTL and the model
+     - the sizing rule in the data-flow section, applied to the trial synthesis
+   * - ``5626317``
+     - rotator phase brought forward over a radio stop or a reset of ``rst_rx_n`` alone, with the new gap timer (``crx_gap_timer``)
+     - design review, case S2. The ``acceptance``, ``bus`` and ``stops`` runs, with expectations from the model that follows the rule, failed on the earlier RTL.
+   * - ``618426c``
+     - the gap timer's cycle count wraps instead of saturating
+     - the count is read only just after an ``rx_sof`` mark, so the saturation never acted and left a branch that no testbench run reaches
+   * - ``a44fcc3``
+     - one frequency-word sum feeds both the rotator and the gap timer
+     - one definition of the word in place of the gap timer's own copy. The count at ``FFT_WIDTH`` 11 rose from 49,006 to 49,203 cells.
+
+The clock pulse-width check (design review, case F3) changed no RTL.
+The layout runs recorded so far were built from ``cd4dc6c`` at ``FFT_WIDTH`` 12,
+and none has yet been built from ``a44fcc3``.
+
 A later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.

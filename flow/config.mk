@@ -41,8 +41,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # floorplan
-# L outline: a 2534 um square less its north-east quarter, sized for 45% utilization at FFT_WIDTH 12
-# (44.7% at FFT_WIDTH 11)
+# L outline: a 2534 um square less its north-east quarter, sized for 45% starting utilization
+# (44.99% at FFT_WIDTH 11)
 # core edges lie on the site and row grid
 export DIE_AREA = 0 0 2534 0 2534 1267 1267 1267 1267 2534 0 2534
 export CORE_AREA = 10.12 10.88 2523.56 10.88 2523.56 1256.64 1256.72 1256.64 1256.72 2521.44 10.12 2521.44

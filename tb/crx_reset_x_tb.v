@@ -81,7 +81,7 @@ module crx_reset_x_tb;
     .scan_out      (scan_out)
   );
 
-  wire [25:0] control = {dec_valid, dec_last, dec_exp, s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid,
+  wire [26:0] control = {dec_valid, dec_last, dec_exp, s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid,
                          s_axi_arready, s_axi_rresp, s_axi_rvalid, irq, pm_stop_ack, pm_wake_ack, pm_alarm, scan_out};
 
   // every reset held for its minimum length, then released

@@ -8,7 +8,7 @@ include flow/views.mk
 # database that the scan, floorplan, supply and picture checks read
 STAGE_DB ?= 3_place.odb
 
-.PHONY: all model bench gap-fault mutants coverage placed early check-floorplan check-supply image reset-x reset-x-fault scan scan-fault ci \
+.PHONY: all model bench gap-fault mutants coverage placed early check-floorplan check-supply check-supply-fault image reset-x reset-x-fault scan scan-fault ci \
   signoff signoff-run own-checks clock-report clock-report-fault interface-report eco
 
 all: bench
@@ -43,12 +43,16 @@ reset-x:
 reset-x-fault:
 	! bash scripts/check_reset_x.sh +skip_dsp_reset
 
-# scan shift through every chain of the placed netlist, and the same check failing on lengths one off
+# scan shift through every chain of the placed netlist, and the same check failing
+# with one flip-flop's scan enable tied low
 scan:
 	SCAN_DB=$(FLOW_RESULTS)/$(STAGE_DB) OUT=build/scan bash scripts/check_scan.sh
 
 scan-fault:
-	! SCAN_DB=$(FLOW_RESULTS)/$(STAGE_DB) OUT=build/scan_fault bash scripts/check_scan.sh +length_offset=1
+	mkdir -p build/scan_fault
+	CHECK_DB=$(FLOW_RESULTS)/$(STAGE_DB) FAULT_DB=build/scan_fault/fault.odb \
+	  openroad -no_init -threads 1 -exit tests/faults/scan_enable_low.tcl
+	! SCAN_DB=build/scan_fault/fault.odb OUT=build/scan_fault bash scripts/check_scan.sh
 
 # placement, the stage that continuous integration reaches
 placed:
@@ -61,9 +65,15 @@ early:
 check-floorplan:
 	CHECK_DB=$(FLOW_RESULTS)/$(STAGE_DB) openroad -no_init -exit scripts/check_floorplan.tcl
 
-# supply pins, grid and legal placement
+# supply pins, grid and legal placement, and the same check failing with a supply pin left open
 check-supply:
 	CHECK_DB=$(FLOW_RESULTS)/$(STAGE_DB) openroad -no_init -exit scripts/check_supply.tcl
+
+check-supply-fault:
+	mkdir -p build/supply_fault
+	CHECK_DB=$(FLOW_RESULTS)/$(STAGE_DB) FAULT_DB=build/supply_fault/fault.odb \
+	  openroad -no_init -threads 1 -exit tests/faults/supply_pin_open.tcl
+	! CHECK_DB=build/supply_fault/fault.odb openroad -no_init -exit scripts/check_supply.tcl
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
@@ -83,17 +93,21 @@ image:
 # clock insertion, skew and slew of the final layout, one session for each mode and corner
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
-CLOCK_REPORT = CRX_VIEWS=$(FLOW_WORK)/views CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) openroad -no_init -exit scripts/clock_report.tcl
+CLOCK_MODES = func shift
+CLOCK_CORNERS = slow fast
+CLOCK_REPORT = CRX_VIEWS=$(FLOW_WORK)/views CLOCK_SPEF=$(FINAL_SPEF) openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 clock-report:
 	mkdir -p $(SIGNOFF_OUT)/clock
-	status=0; for mode in func shift; do for corner in slow fast; do \
-	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CLOCK_REPORT) > $(SIGNOFF_OUT)/clock/$$mode-$$corner.log 2>&1 || status=1; \
+	status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) $(CLOCK_REPORT) > $(SIGNOFF_OUT)/clock/$$mode-$$corner.log 2>&1 || status=1; \
 	  grep -v '^\[' $(SIGNOFF_OUT)/clock/$$mode-$$corner.log | grep -v 'STA-\|OpenROAD\|Features\|license'; \
 	done; done; exit $$status
 
-# the same check must fail with a delay cell in front of one leaf buffer
+# the same check must fail with four delay cells in front of one leaf buffer
 clock-report-fault:
-	! CLOCK_FAULT=leaf CLOCK_MODE=func CLOCK_CORNER=fast $(CLOCK_REPORT)
+	mkdir -p build/clock_fault
+	CHECK_DB=$(FINAL_DB) FAULT_DB=build/clock_fault/fault.odb openroad -no_init -threads 1 -exit tests/faults/clock_leaf_delay.tcl
+	! CLOCK_MODE=func CLOCK_CORNER=fast CLOCK_DB=build/clock_fault/fault.odb $(CLOCK_REPORT)
 
 # worst slack at each port group, and between clk_dsp and clk_bus, on the final layout
 INTERFACE_REPORT = CRX_VIEWS=$(FLOW_WORK)/views INTERFACE_DB=$(FINAL_DB) INTERFACE_SPEF=$(FINAL_SPEF) \
@@ -135,4 +149,4 @@ signoff-run:
 
 own-checks:
 	$(MAKE) -k reset-x reset-x-fault clock-report clock-report-fault pulse pulse-fault
-	$(MAKE) -k check-floorplan check-supply scan STAGE_DB=6_final.odb
+	$(MAKE) -k check-floorplan check-supply check-supply-fault scan STAGE_DB=6_final.odb

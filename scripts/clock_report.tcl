@@ -6,8 +6,6 @@
 #   CLOCK_SPEF    its extracted parasitics
 #   CLOCK_MODE    func or shift (constraints/crx_MODE.sdc)
 #   CLOCK_CORNER  slow or fast
-#   CLOCK_FAULT   optional: "leaf" puts four delay cells in front of one leaf
-#                 buffer of clk_dsp before measuring, a bad input that must fail
 #
 # Every register and macro clock pin is traced up through buffers, inverters
 # and clock gates to its clock port, which names its domain. Checked:
@@ -59,29 +57,6 @@ if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_text -> 
 }
 
 set block [ord::get_db_block]
-
-if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) eq "leaf"} {
-  foreach inst [$block getInsts] {
-    if {[string match crx_ct_clk_dsp_dp_leaf_* [$inst getName]]} {
-      set input [$inst findITerm A]
-      lassign [$inst getLocation] x y
-      # four delay cells in series, over a nanosecond even at the fast corner
-      for {set i 0} {$i < 4} {incr i} {
-        set net [$input getNet]
-        set pad [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_2] clock_report_fault_$i]
-        set pad_net [odb::dbNet_create $block clock_report_fault_net_$i]
-        $pad setLocation $x $y
-        $pad setPlacementStatus PLACED
-        $input disconnect
-        [$pad findITerm A] connect $net
-        [$pad findITerm X] connect $pad_net
-        $input connect $pad_net
-      }
-      puts "fault: four delay cells in front of [$inst getName]"
-      break
-    }
-  }
-}
 
 # the input pin through which a cell passes the clock, or "" for a sink or other logic
 proc clock_input {inst} {

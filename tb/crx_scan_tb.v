@@ -10,7 +10,6 @@ module crx_scan_tb;
   integer cycle;
   integer chain;
   integer errors;
-  integer offset;
   integer longest;
   reg [15:0] lfsr [0:7];
   reg        history [0:7][0:2047];
@@ -67,8 +66,6 @@ module crx_scan_tb;
 
   initial begin
     errors = 0;
-    offset = 0;
-    void'($value$plusargs("length_offset=%d", offset));
     longest = 0;
     for (chain = 0; chain < 8; chain = chain + 1) begin
       lengths[chain] = 0;
@@ -95,7 +92,6 @@ module crx_scan_tb;
         $display("SCAN FAIL chain %0d has no length", chain);
         errors = errors + 1;
       end
-      lengths[chain] = lengths[chain] + offset;
       if (lengths[chain] > longest)
         longest = lengths[chain];
     end

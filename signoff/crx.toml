@@ -229,3 +229,45 @@ built = "build/views/crx_arcs.rst"
 [[rebuilt]]
 committed = "views/SHA256SUMS"
 built = "build/views/SHA256SUMS"
+
+# own checks, each against a defect it exists to catch; the database faults
+# edit the final layout in the run's copy of the build
+[[fault]]
+name = "reset_left_out"
+patch = "tests/faults/reset_count.patch"
+command = "make reset-x"
+says = "RESET X FAIL"
+
+[[fault]]
+name = "scan_enable_low"
+build = "CHECK_DB=build/flow/results/sky130hd/crx/$variant/6_final.odb FAULT_DB=build/flow/results/sky130hd/crx/$variant/6_final.odb openroad -no_init -threads 1 -exit tests/faults/scan_enable_low.tcl"
+needs = ["build/flow/results/sky130hd/crx/$variant/6_final.odb"]
+command = "make scan FLOW_VARIANT=$variant STAGE_DB=6_final.odb"
+says = "SCAN FAIL"
+
+[[fault]]
+name = "clock_leaf_delay"
+build = "CHECK_DB=build/flow/results/sky130hd/crx/$variant/6_final.odb FAULT_DB=build/flow/results/sky130hd/crx/$variant/6_final.odb openroad -no_init -threads 1 -exit tests/faults/clock_leaf_delay.tcl"
+needs = ["build/flow/results/sky130hd/crx/$variant/6_final.odb", "build/flow/results/sky130hd/crx/$variant/6_final.spef"]
+command = "make clock-report FLOW_VARIANT=$variant CLOCK_MODES=func CLOCK_CORNERS=fast"
+says = "CLOCK FAIL: clk_dsp skew"
+
+[[fault]]
+name = "macro_in_channel"
+build = "CHECK_DB=build/flow/results/sky130hd/crx/$variant/6_final.odb FAULT_DB=build/flow/results/sky130hd/crx/$variant/6_final.odb openroad -no_init -threads 1 -exit flow/fault_macro.tcl"
+needs = ["build/flow/results/sky130hd/crx/$variant/6_final.odb"]
+command = "make check-floorplan FLOW_VARIANT=$variant STAGE_DB=6_final.odb"
+says = "FAIL macro_channels"
+
+[[fault]]
+name = "supply_pin_open"
+build = "CHECK_DB=build/flow/results/sky130hd/crx/$variant/6_final.odb FAULT_DB=build/flow/results/sky130hd/crx/$variant/6_final.odb openroad -no_init -threads 1 -exit tests/faults/supply_pin_open.tcl"
+needs = ["build/flow/results/sky130hd/crx/$variant/6_final.odb"]
+command = "make check-supply FLOW_VARIANT=$variant STAGE_DB=6_final.odb"
+says = "FAIL supply_pins"
+
+[[fault]]
+name = "gate_without_latch"
+patch = "tests/faults/clock_gate_latch.patch"
+command = "make pulse-rtl"
+says = "PULSE FAIL"

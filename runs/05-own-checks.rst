@@ -36,3 +36,66 @@ buffers are connected to the supplies only at detailed placement::
 
 On the detailed placement it passes, so the flow in CI now runs through
 detailed placement.
+
+Faults in the sign-off run
+--------------------------
+
+Each own check has a ``[[fault]]`` entry in ``signoff/crx.toml``.
+The sign-off command runs the check on a clean copy of the project and its
+build, where it must pass, and on a copy with the defect planted, where it must
+fail and print the text listed under ``says``.
+RTL defects are planted by a patch, and layout defects by a script in
+``tests/faults`` (or ``flow/fault_macro.tcl``) that edits the copy's
+``6_final.odb`` of the variant.
+
+.. list-table:: Own-check faults
+   :header-rows: 1
+
+   * - Fault
+     - Defect
+     - Check
+     - Failure
+   * - ``reset_left_out``
+     - the decoder queue's entry count left out of the ``clk_dsp`` reset
+     - ``make reset-x``
+     - ``dec_valid`` unknown after reset
+   * - ``scan_enable_low``
+     - the scan enable of ``u_fft.count[2]`` on a tie cell instead of ``scan_en``
+     - ``make scan``
+     - chain 3 unknown from cycle 755, 547 mismatches
+   * - ``clock_leaf_delay``
+     - four ``clkdlybuf4s50_2`` cells ahead of the first leaf buffer of the ``clk_dsp`` datapath tree
+     - ``make clock-report``, ``func`` at ff
+     - ``clk_dsp`` skew 1.574 ns against 0.6
+   * - ``macro_in_channel``
+     - combiner bank 1 moved 40 um into the cross channel
+     - ``make check-floorplan``
+     - banks 0 and 1 111.80 um apart against 140
+   * - ``supply_pin_open``
+     - ``VPWR`` of the root clock gate disconnected
+     - ``make check-supply``
+     - 1 supply pin without a net
+   * - ``gate_without_latch``
+     - ``crx_clock_gate`` as an AND of the clock and its enables, without the latch
+     - ``make pulse-rtl``
+     - 64 failures, with pulses down to 0 ns
+
+``signoff run signoff/crx.toml -D variant=v4 --only lock,faults`` caught all
+six in 410 s, with every check passing on the clean copy.
+Most of that time is the two scan simulations of about three minutes each.
+
+The clock report is run in ``func`` at ff alone, because the clean layout fails
+at ss (open item).
+The layout checks read ``6_final.odb`` and the RTL checks read the RTL at
+``FFT_WIDTH`` 11.
+``make scan-fault``, ``make clock-report-fault`` and ``make check-supply-fault``
+plant the same defects into a database under ``build/``.
+``make reset-x-fault`` and ``make pulse-fault`` still hold ``rst_dsp_n`` high
+and substitute the gate model.
+
+The reset fault first passed.
+The testbench's vector of control outputs was 26 bits wide for 27 bits, so
+``dec_valid`` and ``dec_last`` were cut off and never judged.
+It is now 27 bits wide, and the clean RTL passes::
+
+   RESET X PASS control outputs after reset: 000000110001000000000000000

@@ -78,6 +78,9 @@ gives 54,903 (Runs, FFT_WIDTH trial synthesis).
 - Own checks on the final layout: scan shift through all chains, floorplan,
   utilization and supplies pass; the clock report runs at both modes and
   corners and fails at ss (open items). The four-state reset check passes.
+- Each own check fails on a defect of the design or layout planted by sign-off's
+  faults check, and all six were caught on `v4` (run record "Own checks: reset,
+  scan and supplies").
 - RTL freeze at commit `cd4dc6c` (doc/plan.rst, RTL freeze).
 
 ## Open items

@@ -1,7 +1,7 @@
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
-# bit 2 of the FFT's sample counter, whatever suffix synthesis gave it
+# bit 2 of the FFT's block timer, whatever suffix synthesis gave it
 set flop NULL
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -14,7 +14,7 @@ if {$flop eq "NULL"} {
   utl::error FLW 941 "no scan flip-flop for u_fft.count\[2\]"
 }
 
-# its scan enable on a tie cell instead of scan_en, so in shift it loads the counter's next state
+# its scan enable on a tie cell instead of scan_en, so in shift it loads the timer's next state
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] fault_scan_tie]
 lassign [$flop getLocation] x y
 $tie setLocation $x $y

@@ -9,7 +9,7 @@ include flow/views.mk
 STAGE_DB ?= 3_place.odb
 
 .PHONY: all model bench gap-fault mutants coverage placed early check-floorplan check-supply check-supply-fault image reset-x reset-x-fault scan scan-fault ci \
-  signoff signoff-run own-checks clock-report clock-report-fault interface-report eco \
+  signoff signoff-run own-checks clock-report clock-report-fault interface-report reset-report eco \
   unit-cells unit-cells-fault
 
 all: bench
@@ -151,6 +151,15 @@ interface-report:
 	  INTERFACE_MODE=$$mode INTERFACE_CORNER=$$corner $(INTERFACE_REPORT) > $(SIGNOFF_OUT)/interface/$$mode-$$corner.log 2>&1 || exit 1; \
 	  grep -v '^\[' $(SIGNOFF_OUT)/interface/$$mode-$$corner.log | grep -v 'STA-\|OpenROAD\|Features\|license'; \
 	done; done
+
+# recovery and removal of the clk_dsp reset and its tree delay, on the final layout at ss and ff
+reset-report:
+	mkdir -p $(SIGNOFF_OUT)/reset
+	for corner in slow fast; do \
+	  RESET_DB=$(FINAL_DB) RESET_SPEF=$(FINAL_SPEF) RESET_CORNER=$$corner CRX_VIEWS=$(FLOW_WORK)/views \
+	    openroad -no_init -threads 4 -exit scripts/reset_report.tcl > $(SIGNOFF_OUT)/reset/$$corner.log 2>&1 || exit 1; \
+	  grep '^reset tree\|^recovery\|^removal' $(SIGNOFF_OUT)/reset/$$corner.log; \
+	done
 
 # ECO on the routed block (flow/eco.tcl): slew, capacitance and SRAM-input
 # antennas, from the flow's 6_final of FLOW_VARIANT into variant

@@ -4,6 +4,7 @@ SIGNOFF_OUT := build/signoff
 include flow/Makefile.inc
 include scripts/pulse.mk
 include flow/views.mk
+include scripts/clock_image.mk
 
 # database that the scan, floorplan, supply and picture checks read
 STAGE_DB ?= 3_place.odb

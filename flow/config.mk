@@ -64,9 +64,10 @@ export PLACE_DENSITY = 0.5
 export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 
-# repair_design aims this far inside the slew and capacitance limits, at
-# placement and global route: sign-off's extraction read up to 8% more slew
-# than the flow's own on run 5's final layout, and detailed routing adds more
+# repair_design aims this far inside the slew and capacitance limits: sign-off's
+# extraction read up to 8% more slew than the flow's own on run 5's final
+# layout, and detailed routing adds more. Global routing raises the slew
+# margin to 50 (flow/grt_pre.tcl).
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 export TNS_END_PERCENT = 100

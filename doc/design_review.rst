@@ -113,7 +113,7 @@ The testbench runs are named by their ``+test`` argument.
      - Case S2 was left open on the premise that the block has no time base over a radio-off gap, but the ungated ``clk_dsp`` and ``clk_bus`` keep running and ``rx_sof`` marks every subframe.
      - serious
      - The fix of case S2.
-     - ``gap`` and ``gap_reset``, both failing on the RTL of commit ``cd4dc6c`` (run 8)
+     - ``gap`` and ``gap_reset``, both failing on the RTL of commit ``cd4dc6c`` (run record "Gap case: rotator phase over a radio-off gap")
    * - F3
      - The acceptance test measures pulse widths only at the four clock ports, which the testbench drives. A pulse cut short where the block stops and restarts ``clk_dsp``, at the root gate, a unit gate or a gate's test enable, is never measured.
      - serious

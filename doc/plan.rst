@@ -562,11 +562,11 @@ sides.
    * - decoder stream (``dec_*``)
      - the notch's two inner edges, within 200 um of the inner corner
    * - clocks and resets
-     - south, within 100 um of the inner corner's x position
-   * - power manager (``pm_*``)
-     - south, beside the clocks
-   * - host bus, ``irq``, test and scan
-     - south
+     - south, below the clock hub in the west channel of the combiner banks
+   * - host bus and ``irq``
+     - south, east of the clocks, under the bus registers
+   * - power manager (``pm_*``), test and scan
+     - south, east of the host bus
 
 Signal pins are on met2 and met3.
 Signals route on met1 to met4.
@@ -605,15 +605,18 @@ most 0.6 ns of skew within each clock domain, macro clock pins included.
 
 ``flow/clock_tree.tcl`` builds it before the stock tree builder runs:
 
-- a clock buffer at the ``clk_dsp`` port drives a trunk to a hub 10 um west
-  and 30 um south of the inner corner, at the north mouth of the combiner's
-  cross channel, where the root gate and both unit gates stand;
+- a clock buffer at the ``clk_dsp`` port drives a trunk north to a hub 20 um
+  west of the west bank column, halfway between its two banks, where the root
+  gate and both unit gates stand. The clock ports sit on the south edge
+  straight below it. The hub stood at the inner corner in run 5, 1.25 mm from
+  the ports and far from the datapath's registers west of bank 0, and the
+  datapath branch lost 1.3 ns ahead of its own tree there;
 - each branch (the free-running ``clk_dsp`` registers with the sample
   buffer's port 0, the datapath gate's registers and five macro pins, the
   combiner gate's registers and eight macro pins, and ``clk_bus`` behind a
   buffer at its port) gets a tree of its own, built bottom up by recursive
-  bisection: leaves of at most 20 sinks within 150 um, then levels of 10, 6
-  and 4 buffers, every net above the leaves kept under 1.8 mm of star wire so
+  bisection: leaves of at most 20 sinks within 150 um, cut again where a
+  leaf's centre falls on a macro, then levels of 10, 6 and 4 buffers, every net above the leaves kept under 1.8 mm of star wire so
   that its slew stays under the constraints' 0.75 ns. Every sink of a branch
   sits behind the same number of ``clkbuf_16`` levels;
 - the stock builder builds only ``rx_clk`` and ``clk_slp``.

@@ -118,33 +118,57 @@ foreach inst $new_insts {
 }
 global_route -end_incremental
 
-# the router can stop on a pin of an untouched net that lost its access point
-# (DRT-1231): that net's wires go too, and the router runs again
-proc crx_eco_route {} {
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt} message]} {
-      return
-    }
-    set log_text [read [open $::env(ECO_LOG)]]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text]
-    set destroyed 0
-    foreach {match pin} $pins {
-      set iterm [[ord::get_db_block] findITerm $pin]
-      if {$iterm eq "NULL"} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-        utl::info FLW 952 "eco: wires of [$net getName] removed for $pin"
-      }
-    }
-    if {$destroyed == 0} {
-      utl::error FLW 953 "eco: detailed routing failed: $message"
+# wires of the given nets go, and global routing gives them new guides
+proc crx_eco_reroute {nets reason} {
+  global_route -start_incremental
+  set destroyed 0
+  foreach net $nets {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
-  utl::error FLW 954 "eco: detailed routing did not finish in 10 attempts"
+  global_route -end_incremental
+  utl::info FLW 952 "eco: wires of $destroyed nets removed ($reason)"
+  return $destroyed
+}
+
+# The router can stop on a pin of an untouched net that lost its access point
+# (DRT-1231), and it does not move untouched wires that short with new ones
+# (run 11 stalled at 2,585 markers). Either way those nets are routed again.
+proc crx_eco_route {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    set report $::env(ECO_REPORTS)/eco_route_drc_$attempt.rpt
+    if {[catch {detailed_route -droute_end_iter 20 -verbose 1 -output_drc $report} message]} {
+      set log_text [read [open $::env(ECO_LOG)]]
+      set nets {}
+      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      if {[crx_eco_reroute $nets "pins without access point"] == 0} {
+        utl::error FLW 953 "eco: detailed routing failed: $message"
+      }
+      continue
+    }
+    set nets {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend nets [$block findNet $name]
+      }
+    }
+    close $file
+    set nets [lsort -unique $nets]
+    if {[llength $nets] == 0} {
+      return
+    }
+    crx_eco_reroute $nets "nets in markers"
+  }
+  utl::error FLW 954 "eco: detailed routing left markers after 6 attempts"
 }
 crx_eco_route
 if {[check_antennas]} {

@@ -192,8 +192,10 @@ signoff:
 	$(MAKE) views
 	$(MAKE) -k signoff-run own-checks
 
+# SIGNOFF_FLAGS may add --record or --release
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 
 own-checks:
 	$(MAKE) -k reset-x reset-x-fault clock-report clock-report-fault pulse pulse-fault

@@ -171,6 +171,8 @@ cts-trial:
 # antennas, from the flow's 6_final of FLOW_VARIANT into variant
 # FLOW_VARIANT-eco, then its final report and GDS
 ECO_VARIANT = $(FLOW_VARIANT)-eco
+# clock branches padded at their roots, as pairs of branch and cell count
+ECO_ROOT_PADS ?=
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/crx/$(ECO_VARIANT)
 eco:
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)
@@ -179,7 +181,7 @@ eco:
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  ECO_REPORTS=$(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) CRX_VIEWS=$(FLOW_WORK)/views \
-	  ECO_LOG=$(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/eco.log \
+	  ECO_LOG=$(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/eco.log ECO_ROOT_PADS='$(ECO_ROOT_PADS)' \
 	  CRX_FLOW_SDC=flow/flow.sdc CRX_FUNC_SDC=constraints/crx_func.sdc \
 	  openroad -no_init -threads 8 -exit flow/eco.tcl > $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/eco.log 2>&1
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \

@@ -37,6 +37,37 @@ set_routing_layers -clock met3-met4
 set_global_routing_layer_adjustment met1-met4 0.2
 global_route -start_incremental
 
+# An early branch of clk_dsp is padded at its root, one clkbuf_2 a step, as
+# ECO_ROOT_PADS asks ("free 2" and so on): a few cells beside a root buffer or
+# gate, where pads beside leaves shorted with the clock nets above them (run 6).
+if {[info exists ::env(ECO_ROOT_PADS)] && $::env(ECO_ROOT_PADS) ne ""} {
+  set ::crx_balance_procs_only 1
+  source $flow_dir/clock_balance.tcl
+  set ::crx_pad_count 90000
+  foreach {branch count} $::env(ECO_ROOT_PADS) {
+    switch $branch {
+      free {
+        set root ""
+        foreach inst [$block getInsts] {
+          if {[string match crx_ct_clk_dsp_free_root_* [$inst getName]]} {
+            set root [$inst findITerm A]
+          }
+        }
+      }
+      dp { set root [[$block findInst u_clkrst.u_gate_dp.u_gate] findITerm CLK] }
+      cmb { set root [[$block findInst u_clkrst.u_gate_cmb.u_gate] findITerm CLK] }
+      default { utl::error FLW 955 "eco: unknown clock branch $branch" }
+    }
+    if {$root eq ""} {
+      utl::error FLW 956 "eco: no root for clock branch $branch"
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      crx_pad_pin $root sky130_fd_sc_hd__clkbuf_2
+    }
+    utl::info FLW 957 "eco: clk_dsp.$branch padded at its root with $count clkbuf_2"
+  }
+}
+
 # antennas that the flow's repair left (it adds no second diode to a net):
 # a buffer right at the macro input cuts the long wire into it
 check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas_before.log

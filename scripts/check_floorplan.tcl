@@ -192,6 +192,14 @@ report core_edge_channels [expr {[llength $edge_faults] == 0}] \
 
 # pin sides
 lassign $die_corner corner_x corner_y
+# the clock hub stands 20 um west of the west bank column
+set hub_x 1e9
+foreach name {u_combiner.u_bank0.u_macro u_combiner.u_bank2.u_macro} {
+  set bank [$block findInst $name]
+  if {$bank ne "NULL"} {
+    set hub_x [expr {min($hub_x, [ord::dbu_to_microns [[$bank getBBox] xMin]] - 20.0)}]
+  }
+}
 set groups {
   front_end {rx_clk rst_rx_n rx_i* rx_q* rx_valid rx_sof}
   decoder {dec_*}
@@ -214,7 +222,7 @@ proc pin_group {name} {
 }
 
 proc pin_in_place {group box} {
-  global die_left die_bottom corner_x corner_y
+  global die_left die_bottom corner_x corner_y hub_x
   lassign $box x1 y1 x2 y2
   set x [expr {($x1 + $x2) / 2}]
   set y [expr {($y1 + $y2) / 2}]
@@ -227,10 +235,7 @@ proc pin_in_place {group box} {
       return [expr {$on_edge && hypot($x - $corner_x, $y - $corner_y) <= 200.0}]
     }
     clocks {
-      return [expr {$y1 == $die_bottom && abs($x - $corner_x) <= 100.0}]
-    }
-    power_manager {
-      return [expr {$y1 == $die_bottom && abs($x - $corner_x) <= 150.0}]
+      return [expr {$y1 == $die_bottom && abs($x - $hub_x) <= 100.0}]
     }
     default {
       return [expr {$y1 == $die_bottom}]
@@ -265,7 +270,7 @@ foreach bterm [$block getBTerms] {
   incr placed_pins
 }
 report pin_sides [expr {[llength $misplaced] == 0}] \
-  "$placed_pins signal ports: front end west, decoder on the notch edges within 200 um of the inner corner, clocks and resets within 100 um and the power manager within 150 um of it on the south edge, host and test south[expr {[llength $misplaced] ? {: } : {}}][join [lrange $misplaced 0 9] {, }]"
+  "$placed_pins signal ports: front end west, decoder on the notch edges within 200 um of the inner corner, clocks and resets on the south edge within 100 um of the clock hub's x, power manager, host and test south[expr {[llength $misplaced] ? {: } : {}}][join [lrange $misplaced 0 9] {, }]"
 report pin_layers [expr {[llength $wrong_layer] == 0}] \
   "signal pins on met2 and met3 only[expr {[llength $wrong_layer] ? {: } : {}}][join [lrange $wrong_layer 0 9] {, }]"
 

@@ -56,13 +56,18 @@ if {[info exists ::env(ECO_ROOT_PADS)] && $::env(ECO_ROOT_PADS) ne ""} {
       }
       dp { set root [[$block findInst u_clkrst.u_gate_dp.u_gate] findITerm CLK] }
       cmb { set root [[$block findInst u_clkrst.u_gate_cmb.u_gate] findITerm CLK] }
+      bus { set root port }
       default { utl::error FLW 955 "eco: unknown clock branch $branch" }
     }
     if {$root eq ""} {
       utl::error FLW 956 "eco: no root for clock branch $branch"
     }
     for {set i 0} {$i < $count} {incr i} {
-      crx_pad_pin $root sky130_fd_sc_hd__clkbuf_2
+      if {$root eq "port"} {
+        crx_pad_port clk_bus sky130_fd_sc_hd__clkbuf_2
+      } else {
+        crx_pad_pin $root sky130_fd_sc_hd__clkbuf_2
+      }
     }
     utl::info FLW 957 "eco: clk_dsp.$branch padded at its root with $count clkbuf_2"
   }
@@ -101,8 +106,53 @@ while {[gets $report line] >= 0} {
 close $report
 utl::info FLW 951 "eco: $buffered SRAM inputs buffered against antenna violations"
 
-# slew and capacitance with a margin for the difference between extractions
+# slew and capacitance with a margin for the difference between extractions,
+# with the output loads that sign-off puts on the ports (10 fF)
+set_load 0.010 [all_outputs]
 repair_design -slew_margin 10 -cap_margin 10
+
+# a clock net over the fanout limit, which repair_design leaves alone, hands
+# the half of its sinks farther from its driver to a clkbuf_4 of their own
+set max_fanout 20
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $max_fanout} {
+    continue
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  set far {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lappend far [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}]]
+  }
+  set far [lrange [lsort -integer -decreasing -index 1 $far] 0 [expr {[llength $loads] / 2 - 1}]]
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach entry $far {
+    set iterm [lindex $entry 0]
+    lassign [$iterm getAvgXY] ok x y
+    incr sx $x
+    incr sy $y
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set count [llength $far]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pins \
+    -location [list [ord::dbu_to_microns [expr {$sx / $count}]] [ord::dbu_to_microns [expr {$sy / $count}]]] \
+    -buffer_name crx_eco_fanout_[$net getName] -net_name crx_eco_fanout_net_[$net getName]
+  utl::info FLW 958 "eco: [$net getName] drove [llength $loads] sinks, $count moved behind a clkbuf_4"
+}
 
 
 # only new and resized cells move

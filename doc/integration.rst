@@ -10,16 +10,18 @@ and scan ``shift``.
 It has one supply pair, fed at the ends of its met5 straps.
 
 The block is not signed off.
-The figures here come from run 5, the layout of flow variant ``v4`` judged by
-``signoff run signoff/crx.toml -D variant=v4`` (run record "Run 5: first whole
-sign-off run on the routed block"), and from the project's own reports on that
-layout.
-A closure run will replace them, so every table names the run and the command
-that made its figures.
-The top is timed with the block's hand-off views, which ``make views`` builds
-into ``views/``.
-Where a figure depends on those views, this document names them and does not
-quote a number.
+The figures here come from run 10, the layout of flow variant ``base`` built
+in a clean clone from the RTL frozen at commit ``a44fcc3`` (Gaspeite-CRX
+specification, section RTL freeze) with the flow files of commit ``a7af976``,
+and from the project's own reports on that layout.
+Sign-off figures come from two runs of ``signoff run signoff/crx.toml`` by
+group on that layout, one of the timing and antenna checks
+(``--only timing,antenna``) and one recording run that includes ``power``.
+The whole command has not been run on it (see Limitations and open items).
+Every table names the run and the command that made its figures.
+The top is timed with the block's hand-off views of run 10, which are
+committed in ``views/``, and the folder's README ("crx hand-off views")
+describes how each view was built and checked.
 
 Outline and pins
 ----------------
@@ -27,15 +29,19 @@ Outline and pins
 The die is the polygon (0, 0), (2534, 0), (2534, 1267), (1267, 1267),
 (1267, 2534), (0, 2534) in um.
 The notch, where both x and y exceed 1,267 um, is not part of the block.
-The core is inset from the die edge by 10.12 um on the west and east, 10.88 um
-on the south, 12.56 um on the north and about 10.3 um from both notch edges,
-and no cell of the block lies outside it.
+The core is inset from the die edge by 10.12 um on the west, 10.44 um on the
+east, 10.88 um on the south, 12.56 um on the north and about 10.3 um from both
+notch edges, and no cell of the block lies outside it.
 
 Every signal pin sits on the die edge and reaches 2 um into the die.
 Pins on met2 are 0.28 um wide and pins on met3 are 0.30 um high, each centred
 on a track of its layer.
 
-.. list-table:: Signal pins (run 5 layout, final database of variant ``v4`` read in OpenROAD)
+The clock and reset pins sit on the south edge straight below the clock hub,
+which stands in the west channel of the combiner banks at about x = 470 um.
+The host bus follows east of them, then the power-manager, test and scan pins.
+
+.. list-table:: Signal pins (run 10 layout, ``views/crx_pins.csv`` from ``make views``)
    :header-rows: 1
 
    * - Pins
@@ -58,30 +64,30 @@ on a track of its layer.
      - met3
      - y = 1,282.14 to 1,453.50
      - 9.52
-   * - ``irq``, then ``s_axi_*``
+   * - ``clk_dsp``, ``clk_bus``, ``clk_slp``
      - south, y = 0
      - met2
-     - x = 222.41 to 1,197.61
-     - 9.2
-   * - ``clk_dsp``, ``clk_bus``, ``clk_slp``
-     - south
-     - met2
-     - x = 1,244.07, 1,253.27, 1,262.47
+     - x = 460.69, 469.89, 479.09
      - 9.2
    * - ``rst_dsp_n``, ``rst_bus_n``, ``rst_slp_n``
      - south
      - met2
-     - x = 1,271.67, 1,280.87, 1,290.07
+     - x = 488.29, 497.49, 506.69
+     - 9.2
+   * - ``irq``, then ``s_axi_*``
+     - south
+     - met2
+     - x = 543.95 to 1,519.15
      - 9.2
    * - ``pm_alarm``, ``pm_stop_ack``, ``pm_stop_req``, ``pm_wake_ack``, ``pm_wake_req``
      - south
      - met2
-     - x = 1,307.09 to 1,343.89
+     - x = 1,548.13 to 1,584.93
      - 9.2
    * - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
      - south
      - met2
-     - x = 1,366.89 to 1,523.29
+     - x = 1,614.37 to 1,770.77
      - 9.2
 
 Keep-outs
@@ -95,9 +101,11 @@ The top reaches each signal pin from outside the die on the pin's own layer.
 In the final database the notch is covered by a placement blockage and by
 obstructions on every layer from nwell to met5, which the flow keeps for the
 L-shaped die.
-The top needs the notch free for the decoder, so the abstract of the block that
-the top reads from ``views/`` must be checked for these obstructions before the
-top floorplan is drawn.
+The abstract ``views/crx.lef`` leaves the notch free on every layer, since its
+obstructions on met1 to met4 are the L itself, and ``make views-check`` fails
+on any obstruction over the notch.
+A placer that keeps cells out of a macro's whole ``SIZE`` also keeps them out of
+the notch, so the decoder needs a placement region of the top's own.
 
 The met5 strap ends lie on the die edge along the whole west edge and along the
 east edge of the south leg (see Supply).
@@ -139,9 +147,9 @@ hold uncertainty.
 Any skew that the top adds between the two pins comes out of the crossing slack
 below.
 The hold slack is the binding figure, so at the fast corner the ``clk_dsp`` pin
-may lag the ``clk_bus`` pin by at most 0.065 ns and lead it by at most 0.260 ns.
+may lag the ``clk_bus`` pin by at most 0.040 ns and lead it by at most 0.192 ns.
 
-.. list-table:: Slack between clk_dsp and clk_bus (run 5 layout, ``make interface-report``, flow extraction, ``func``)
+.. list-table:: Slack between clk_dsp and clk_bus (run 10 layout, ``make interface-report``, flow extraction, ``func``)
    :header-rows: 1
 
    * - Launch to capture
@@ -151,24 +159,24 @@ may lag the ``clk_bus`` pin by at most 0.065 ns and lead it by at most 0.260 ns.
      - Hold endpoint
    * - ``clk_bus`` to ``clk_dsp``
      - ss
-     - +2.703
-     - +0.544
-     - ``u_combiner.block_ki[3]``
+     - +3.102
+     - +0.491
+     - ``u_combiner.block_nrep[9]``
    * - ``clk_dsp`` to ``clk_bus``
      - ss
-     - +6.611
-     - +0.836
-     - ``u_regs.s_axi_rdata[13]``
+     - +7.258
+     - +0.735
+     - ``u_regs.s_axi_rdata[12]``
    * - ``clk_bus`` to ``clk_dsp``
      - ff
-     - +9.502
-     - +0.065
-     - ``u_combiner.block_kp[4]``
+     - +9.444
+     - +0.040
+     - ``u_combiner.block_ki[4]``
    * - ``clk_dsp`` to ``clk_bus``
      - ff
-     - +10.507
-     - +0.260
-     - ``u_regs.s_axi_rdata[13]``
+     - +10.660
+     - +0.192
+     - ``u_regs.s_axi_rdata[12]``
 
 ``rx_clk`` may stop between any two edges, and the power manager raises
 ``pm_stop_req`` after it has stopped (Gaspeite-CRX specification, section
@@ -195,7 +203,7 @@ corner.
 The front-end inputs in ``func`` are the exception, because their budget counts
 from the ``rx_clk`` pin.
 
-.. list-table:: Clock arrival at the registers (run 5, sign-off timing, ``func`` and ``shift`` alike)
+.. list-table:: Clock arrival at the registers (run 10, sign-off timing, ``func`` and ``shift`` alike)
    :header-rows: 1
 
    * - Clock
@@ -206,82 +214,82 @@ from the ``rx_clk`` pin.
      - Reference (ns)
    * - ``clk_dsp``
      - ss
-     - 4.390
-     - 4.797
-     - 5.423
-     - 4.797
+     - 3.921
+     - 4.249
+     - 4.811
+     - 4.249
    * - ``clk_dsp``
      - tt
-     - 2.479
-     - 2.652
-     - 3.037
-     - 2.652
+     - 2.205
+     - 2.351
+     - 2.644
+     - 2.351
    * - ``clk_dsp``
      - ff
-     - 1.626
-     - 1.731
-     - 1.963
-     - 1.731
+     - 1.449
+     - 1.544
+     - 1.730
+     - 1.544
    * - ``clk_bus``
      - ss
-     - 4.634
-     - 4.671
-     - 4.700
-     - 4.681
+     - 4.115
+     - 4.141
+     - 4.168
+     - 4.141
    * - ``clk_bus``
      - tt
-     - 2.588
-     - 2.610
-     - 2.628
-     - 2.615
+     - 2.308
+     - 2.322
+     - 2.338
+     - 2.322
    * - ``clk_bus``
      - ff
-     - 1.728
-     - 1.744
-     - 1.757
-     - 1.748
+     - 1.544
+     - 1.554
+     - 1.566
+     - 1.554
    * - ``rx_clk``
      - ss
-     - 0.986
-     - 1.011
-     - 1.039
-     - 1.022
+     - 1.064
+     - 1.090
+     - 1.114
+     - 1.087
    * - ``rx_clk``
      - tt
-     - 0.560
-     - 0.575
-     - 0.591
-     - 0.581
+     - 0.601
+     - 0.618
+     - 0.633
+     - 0.617
    * - ``rx_clk``
      - ff
-     - 0.381
-     - 0.391
-     - 0.402
-     - 0.395
+     - 0.409
+     - 0.420
+     - 0.430
+     - 0.420
    * - ``clk_slp``
      - ss
-     - 1.015
-     - 1.022
-     - 1.028
-     - 1.022
+     - 1.294
+     - 1.300
+     - 1.306
+     - 1.300
    * - ``clk_slp``
      - tt
-     - 0.576
-     - 0.582
-     - 0.586
-     - 0.582
+     - 0.725
+     - 0.730
+     - 0.734
+     - 0.729
    * - ``clk_slp``
      - ff
-     - 0.382
-     - 0.386
-     - 0.389
-     - 0.386
+     - 0.480
+     - 0.484
+     - 0.487
+     - 0.483
 
-The table counts the block's 4,272 registers.
+The table counts the block's 4,323 registers.
 ``make clock-report`` also counts the SRAM clock pins and uses the flow's own
 extraction, and it gives the figures below for the same layout.
 
-.. list-table:: Clock insertion delay with the SRAM clock pins (run 5 layout, ``make clock-report``, ``func`` and ``shift`` alike)
+.. list-table:: Clock insertion delay with the SRAM clock pins (run 10 layout, ``make clock-report``, ``func`` and ``shift`` alike)
    :header-rows: 1
 
    * - Clock
@@ -293,66 +301,66 @@ extraction, and it gives the figures below for the same layout.
      - Skew (ns)
    * - ``clk_dsp``
      - slow
-     - 3,801
-     - 4.385
-     - 4.871
-     - 5.455
-     - 1.069
+     - 3,852
+     - 3.954
+     - 4.322
+     - 4.892
+     - 0.938
    * - ``clk_dsp``
      - fast
-     - 3,801
-     - 1.755
-     - 1.894
-     - 2.222
-     - 0.467
+     - 3,852
+     - 1.559
+     - 1.674
+     - 1.898
+     - 0.339
    * - ``clk_bus``
      - slow
      - 241
-     - 4.834
-     - 4.867
-     - 4.892
-     - 0.058
+     - 4.292
+     - 4.317
+     - 4.344
+     - 0.052
    * - ``clk_bus``
      - fast
      - 241
-     - 1.833
-     - 1.849
-     - 1.863
-     - 0.030
+     - 1.636
+     - 1.648
+     - 1.662
+     - 0.026
    * - ``rx_clk``
      - slow
      - 219
-     - 1.014
-     - 1.038
-     - 1.064
-     - 0.050
+     - 1.085
+     - 1.110
+     - 1.132
+     - 0.048
    * - ``rx_clk``
      - fast
      - 219
-     - 0.403
-     - 0.415
-     - 0.428
-     - 0.025
+     - 0.431
+     - 0.444
+     - 0.455
+     - 0.024
    * - ``clk_slp``
      - slow
      - 39
-     - 1.002
-     - 1.009
-     - 1.015
-     - 0.014
+     - 1.264
+     - 1.270
+     - 1.276
+     - 0.012
    * - ``clk_slp``
      - fast
      - 39
-     - 0.393
-     - 0.398
-     - 0.401
-     - 0.008
+     - 0.489
+     - 0.493
+     - 0.497
+     - 0.007
 
-Run 5 misses the planned insertion delay at ss (see Limitations and open
-items).
-The closure run's ``make clock-report`` and sign-off timing will give the
-figures of the final layout, and the top is timed with the block's Liberty
-from ``views/``.
+Run 10 misses the planned insertion delay and the planned ``clk_dsp`` skew at
+ss (see Limitations and open items).
+The header of ``views/crx_func.sdc`` and ``views/crx_shift.sdc`` lists the
+arrival of each clock at every corner with sign-off's extraction, and the
+Liberty models in ``views/`` carry the insertion in their arcs.
 
 Resets
 ------
@@ -372,11 +380,14 @@ only has to deliver a clean level without glitches.
 ``rst_dsp_n`` and ``rst_bus_n`` must never change in opposite directions at the
 same time, because the block forms the joint reset from both.
 
-The ``clk_dsp`` reset tree is buffered by the flow from wherever the
-synchronizer is placed, not built from the inner corner.
+The ``clk_dsp`` reset tree is buffered by the flow from wherever its
+synchronizer is placed.
+``make reset-report`` times its 2,310 reset pins on run 10 with the flow's
+extraction, and the latest (``u_fft.out_i[7]``) is reached 6.159 ns after the
+synchronizer's output at ss and 2.357 ns after it at ff.
 Recovery and removal pass at every corner.
 
-.. list-table:: Reset timing inside the block (run 5, sign-off timing, ``func``)
+.. list-table:: Reset timing inside the block (run 10, sign-off timing, ``func``)
    :header-rows: 1
 
    * - Check
@@ -384,13 +395,13 @@ Recovery and removal pass at every corner.
      - tt (ns)
      - ff (ns)
    * - recovery, worst
-     - +5.762
-     - +8.815
-     - +10.120
+     - +5.768
+     - +8.905
+     - +10.143
    * - removal, worst
-     - +0.427
+     - +0.456
      - +0.231
-     - +0.147
+     - +0.143
 
 In ``shift`` the test controls route each reset straight from its pin, past its
 synchronizer, so all four reset pins must be held high for the whole shift.
@@ -409,7 +420,7 @@ At 76.8 MHz the third edge is therefore 26.0 to 39.1 ns after the request reache
 the pin, or one period later when the request falls in the first stage's setup
 window.
 
-.. list-table:: Handshake timing (RTL of commit ``cd4dc6c``, ``crx_clkrst``)
+.. list-table:: Handshake timing (RTL of commit ``a44fcc3``, ``crx_clkrst`` unchanged since ``cd4dc6c``)
    :header-rows: 1
 
    * - Event
@@ -552,10 +563,10 @@ The scan ports carry no data in operation, which is why their budget is only
 The slack left at each group of ports shows how much of a budget the block
 does not need.
 The decoder stream has the least in ``func``.
-Sign-off's own extraction gives +0.993 ns on ``dec_ready`` at ss, against
-+1.196 ns with the flow's extraction below.
+Sign-off's own extraction gives +1.189 ns on ``dec_ready`` at ss, against
++1.341 ns with the flow's extraction below.
 
-.. list-table:: Worst slack at the ports (run 5 layout, ``make interface-report``, flow extraction)
+.. list-table:: Worst slack at the ports (run 10 layout, ``make interface-report``, flow extraction)
    :header-rows: 1
 
    * - Ports
@@ -564,54 +575,54 @@ Sign-off's own extraction gives +0.993 ns on ``dec_ready`` at ss, against
      - ``shift`` setup, ss (ns)
      - ``shift`` hold, ff (ns)
    * - front end
-     - +266.942
-     - +0.251
-     - +33.181
-     - +0.631
+     - +267.433
+     - +0.106
+     - +33.602
+     - +0.512
    * - ``dec_ready``
-     - +1.196
-     - +0.254
-     - +32.265
-     - +0.254
+     - +1.341
+     - +0.250
+     - +32.410
+     - +0.250
    * - decoder outputs
-     - +2.437
-     - +0.395
-     - +33.506
-     - +0.395
+     - +2.826
+     - +0.511
+     - +33.895
+     - +0.511
    * - host inputs
-     - +8.289
-     - +0.097
-     - +34.528
-     - +0.097
+     - +8.802
+     - +0.085
+     - +35.041
+     - +0.085
    * - host outputs, ``irq``
-     - +9.322
-     - +0.329
-     - +35.561
-     - +0.329
+     - +9.300
+     - +0.245
+     - +35.539
+     - +0.245
    * - ``scan_in``
-     - +7.246
-     - +0.119
-     - +35.115
-     - +0.119
+     - +7.431
+     - +0.198
+     - +34.778
+     - +0.198
    * - ``scan_out``
-     - +7.452
-     - +0.437
-     - +34.889
-     - +0.437
+     - +7.194
+     - +0.439
+     - +34.668
+     - +0.439
    * - resets
-     - +10.057
+     - +10.914
      - not checked
      - held
      - held
    * - power-manager requests
-     - +10.695
+     - +10.189
      - not checked
-     - +47.674
+     - +47.168
      - not checked
    * - power-manager outputs
-     - +11.367
+     - +10.889
      - not checked
-     - +48.346
+     - +47.868
      - not checked
 
 Supply
@@ -629,7 +640,7 @@ chip's grid feeds the block.
 The straps of the north leg stop 1.6 um short of the notch edge (x = 1,265.4 um),
 so they have no feed point on the notch side.
 
-.. list-table:: Supply connection points (run 5 layout, final database of variant ``v4``)
+.. list-table:: Supply connection points (run 10 layout, met5 straps of ``views/crx.lef``)
    :header-rows: 1
 
    * - Net
@@ -650,25 +661,26 @@ edge, as the ideal sources of the IR-drop analysis.
 The drop that the chip's grid adds on the way to these points comes on top of
 the figures below.
 
-.. list-table:: Static IR drop and power (run 5, sign-off ``ir`` and ``power``)
+.. list-table:: Static IR drop and power (run 10, sign-off ``ir`` and ``power``)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - ``VDD`` drop, worst
-     - 0.106% (1.90 mV) at ``u_fft.u_delay32`` (855.37, 1,781.79 um)
+     - not measured, sign-off ``ir`` gives it
      - 3%
    * - ``VSS`` drop, worst
-     - 0.110% (1.97 mV) at the same place
+     - not measured, sign-off ``ir`` gives it
      - 3%
    * - power on the workload run, tt
-     - 36.3 mW, of which 31.6 mW in the SRAMs
+     - 37.1 mW, of which 31.6 mW in the SRAMs
      - reported
 
 The SRAMs' power comes only from their Liberty views and the 4 mW that
-sign-off counts for each SRAM, so both figures are estimates.
-The worst drop lies in the north leg, which is fed from the west edge alone.
+sign-off counts for each SRAM, so the power is an estimate, and so will be the
+drop.
+The north leg is fed from the west edge alone.
 
 SRAM timing
 -----------
@@ -687,8 +699,8 @@ The SRAM address and mask pins are held to the SDC's 0.75 ns slew limit in
 place of the 0.04 ns of their own view, which no kit cell meets at ss.
 
 Every slack on a path through an SRAM is an estimate, and sign-off says so.
-In run 5 the worst setup paths at tt (+3.444 ns) and ff (+4.121 ns) are reads
-from combiner banks 3 and 2.
+In run 10 the worst setup paths at tt (+3.003 ns) and ff (+3.830 ns) are reads
+from combiner bank 1.
 
 Scan
 ----
@@ -697,7 +709,7 @@ Every flip-flop is a scan flip-flop, and eight chains are stitched by location
 after global placement.
 No chain mixes clocks or ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains (run 5 layout, ``make scan STAGE_DB=6_final.odb FLOW_VARIANT=v4``)
+.. list-table:: Scan chains (run 10 layout, ``scripts/check_scan.sh`` on ``6_final.odb``, the steps of ``make scan STAGE_DB=6_final.odb``)
    :header-rows: 1
 
    * - Chain
@@ -709,27 +721,27 @@ No chain mixes clocks or ends on a synchronizer's first stage.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk_dsp``
-     - 754
+     - 764
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk_dsp``
-     - 755
+     - 765
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk_dsp``
-     - 754
+     - 765
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk_dsp``
-     - 755
+     - 765
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk_dsp``
-     - 755
+     - 765
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
@@ -746,7 +758,7 @@ No chain mixes clocks or ends on a synchronizer's first stage.
      - ``clk_slp``
      - 39
 
-The chains hold all 4,272 registers of the block.
+The chains hold all 4,323 registers of the block.
 The ``clk_dsp`` chains include the registers behind the root gate and both unit
 gates.
 
@@ -755,93 +767,89 @@ resets high, and drives the 20 MHz (50 ns) scan clock on every clock pin.
 ``test_mode`` opens every clock gate and routes each reset straight from its
 pin.
 The four trees are not balanced against each other (``rx_clk`` and ``clk_slp``
-arrive about 3.8 ns before ``clk_dsp`` at ss), which does no harm in shift
+arrive about 3 ns before ``clk_dsp`` at ss), which does no harm in shift
 because no chain crosses domains.
 All four clock pins can therefore be driven from one source, as the scan check
 does.
-A full load of the longest chain takes 755 cycles, 37.75 us at 20 MHz.
+A full load of the longest chain takes 765 cycles, 38.25 us at 20 MHz.
 
 ``scripts/check_scan.sh`` traces each chain from ``scan_in`` to ``scan_out``
 through the scan data pins, the port buffers and the hold-repair delay cells
 (``scripts/scan_chains.tcl``), then shifts a pseudo-random pattern through all
 eight chains of the netlist in Icarus with the kit's cell models.
-On the run 5 layout it passed in about 3 minutes.
-With every expected length one too long (``make scan-fault``) it fails, which
-was seen on the placed ``base`` variant with 4,160 mismatches (run record "Own
-checks: reset, scan and supplies").
+On the run 10 layout it passed in about 3 minutes.
+With the scan enable of one flip-flop tied low (``make scan-fault``) it fails,
+which was seen on flow variant ``v4`` with 547 mismatches in chain 3 (run
+record "Own checks: reset, scan and supplies").
 
-In run 5 the ``shift`` mode has +19.200 ns of setup slack at ss and +0.036 ns
-of hold slack at ff.
+In run 10 the ``shift`` mode has +18.237 ns of setup slack at ss and +0.067 ns
+of hold slack at ff (sign-off timing).
 Neither SDC times a capture cycle (``test_mode`` high and ``scan_en`` low), and
 no test patterns have been generated.
 
 Limitations and open items
 --------------------------
 
-.. list-table:: Open items with their figures
+The open items of run 10 are the rows of ``signoff/pending`` and the project's
+own clock targets that the layout misses.
+
+.. list-table:: Open items with their figures (run 10 layout)
    :header-rows: 1
 
    * - Item
      - Figure
      - Limit
-     - Run
-   * - sign-off verdict
-     - FAIL, 25 checks pass, structure, antenna, clocks and electrical fail. Structure passes once the specified AXI constants and unread bits are listed under ``[[allow]]``.
-     - PASS
-     - run 5, structure again by group on the same layout
+     - Cause
+     - Source
+   * - ``clk_dsp`` port skew at ss
+     - 0.543 ns at ``u_combiner.u_stream_queue.count[0]``, 2 of 211 port registers over
+     - 0.5 ns from the port registers' mean
+     - The combiner branch ends 0.3 to 0.5 ns later than the free-running and datapath branches after routing, while the placement estimate that balanced them put all three within 0.38 ns.
+     - sign-off ``clocks``
+   * - output slew at ss
+     - 3 output ports over, worst ``scan_out[2]`` at 1.06 ns and ``pm_stop_ack`` at 0.98 ns
+     - 0.75 ns
+     - The flow's constraints put no load on the outputs, while sign-off puts 10 fF on each, so the flow's repair never sized their drivers.
+     - sign-off ``electrical``
+   * - output slew at tt
+     - ``scan_out[2]`` at 0.78 ns
+     - 0.75 ns
+     - as at ss
+     - sign-off ``electrical``
+   * - clock fanout, every mode and corner
+     - ``clkbuf_leaf_3_rx_clk`` drives 22 registers
+     - 20
+     - ``rx_clk`` is built by the stock tree builder, whose clustering ignores the fanout limit of the constraints.
+     - sign-off ``electrical``
    * - clock insertion delay at ss
-     - ``clk_dsp`` 4.385 to 5.455 ns, ``clk_bus`` 4.834 to 4.892 ns
+     - ``clk_dsp`` 3.954 to 4.892 ns, ``clk_bus`` 4.292 to 4.344 ns
      - 3.5 +/- 0.3 ns
-     - run 5 layout, ``make clock-report``
+     - The trunk and root gate bring ``clk_dsp`` to the hub at 0.80 ns, and the datapath and combiner trees below it take 2.3 to 3.4 ns more. The free-running branch is balanced to them, and ``clk_bus`` is padded at its port to the mean of ``clk_dsp``.
+     - ``make clock-report``
    * - ``clk_dsp`` skew at ss
-     - 1.069 ns
+     - 0.938 ns (0.339 ns at ff)
      - 0.6 ns
-     - run 5 layout, ``make clock-report``
-   * - clock-network slew at ss
-     - 0.802 ns at ``crx_ct_clk_dsp_dp_mid2_258/A``
-     - 0.75 ns
-     - run 5 layout, ``make clock-report``
-   * - clock-pin slew at tt
-     - 286.6 ps at ``u_estimator.shifted_step[25]``, 8 of 4,272 pins over
-     - 150 ps
-     - run 5, sign-off ``clocks``
-   * - antennas
-     - 4 nets into SRAM inputs on met4, worst at the sample buffer's ``addr0[0]`` with a ratio of 29,836
-     - 13,233
-     - run 5, sign-off ``antenna``
-   * - slew
-     - 415 pins over at ss, most of them SRAM inputs, worst bank 1's ``csb0`` at 1.39 ns, and 1 pin at tt (0.80 ns)
-     - 0.75 ns
-     - run 5, sign-off ``electrical``
-   * - capacitance
-     - SRAM data outputs, 8 pins over at ss, 6 at tt and 1 at ff, worst bank 1's ``dout0[6]`` at 34.89 fF
-     - 27.56 fF
-     - run 5, sign-off ``electrical``
-   * - ECO for skew and antennas
-     - detailed routing stayed at 572 markers, so the layout of run 5 has no ECO
-     - 0 markers
-     - run 6
-   * - size
-     - 49,132 cells at ``FFT_WIDTH`` 12
-     - about 35,000 planned, 70,000 at most
-     - run 5, sign-off ``size``
-   * - rotator after a long radio-off gap
-     - later repetitions can arrive turned against the stored sums (Design review, case S2)
-     - none
-     - not covered by any run
-   * - capture cycle
-     - not timed in any mode, no test patterns generated
-     -
-     - none
-   * - ``make signoff`` from a clean checkout
-     - started once and stopped in detailed routing, the layout of run 5 was built stage by stage
-     -
-     - none
-   * - hand-off views
-     - Liberty and abstract of ``crx`` for the top
-     -
-     - ``make views`` into ``views/``, not read for this document
+     - The combiner branch arrives at 4.370 to 4.892 ns, later than the free-running branch (3.954 to 4.355 ns) and the datapath branch (4.039 to 4.558 ns), as for the port skew.
+     - ``make clock-report``
 
-The whole sign-off command has not been run again since run 5.
-A closure run is expected to change the clock figures most, and with them the
-reference arrivals, the crossing slack and the port slack above.
+The branch arrivals above were read on the final database with the flow's
+extraction at ss, by the branch report of ``flow/clock_balance.tcl``.
+Run 10 passes the antenna check, the slew limit at the SRAM inputs, the
+capacitance limit at the SRAM outputs and the clock-pin slew limit, which run 5
+failed.
+The ECO of ``make eco`` was not applied to the run 10 layout.
+Neither SDC times a capture cycle, and no test patterns have been generated
+(see Scan).
+
+The whole sign-off command has not been run on run 10.
+A release run (``--release --record``) stopped at once with a configuration
+error, because a release run compares its figures with the record and may not
+write it.
+By group, the recording run passed ``lock``, ``size``, ``bench``,
+``placement``, ``routing``, ``power``, ``parasitics``, ``corners``, ``slack``,
+``constrained`` and ``exceptions``, and the timing and antenna run failed only
+on the items above and on three rows of ``signoff/pending`` that nothing fails
+under any more, which have since been removed.
+DRC, LVS, IR drop, equivalence, the function checks on the final netlist and
+the checks ``structure``, ``crossings``, ``macros``, ``grid``, ``rebuilt`` and
+``faults`` have not been run on run 10.

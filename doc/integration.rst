@@ -473,6 +473,8 @@ a ``sky130_fd_sc_hd__buf_2`` driving every other input and 10 fF on every
 output.
 An input driven more weakly, or an output that sees more load, needs a buffer
 next to the pin in the top.
+Even at 10 fF, ``scan_out[2]`` and ``pm_stop_ack`` exceed the 0.75 ns slew
+limit at ss in run 10 (see Limitations and open items).
 
 .. list-table:: Budgets in ``func`` (constraints/crx_func.sdc and signoff/crx.toml)
    :header-rows: 1

@@ -711,7 +711,7 @@ Every flip-flop is a scan flip-flop, and eight chains are stitched by location
 after global placement.
 No chain mixes clocks or ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains (run 10 layout, ``scripts/check_scan.sh`` on ``6_final.odb``, the steps of ``make scan STAGE_DB=6_final.odb``)
+.. list-table:: Scan chains (run 10 layout, ``make scan STAGE_DB=6_final.odb``)
    :header-rows: 1
 
    * - Chain
@@ -780,9 +780,9 @@ through the scan data pins, the port buffers and the hold-repair delay cells
 (``scripts/scan_chains.tcl``), then shifts a pseudo-random pattern through all
 eight chains of the netlist in Icarus with the kit's cell models.
 On the run 10 layout it passed in about 3 minutes.
-With the scan enable of one flip-flop tied low (``make scan-fault``) it fails,
-which was seen on flow variant ``v4`` with 547 mismatches in chain 3 (run
-record "Own checks: reset, scan and supplies").
+With the scan enable of one flip-flop (``u_fft.count[2]``) tied low
+(``make scan-fault``) it fails on the same layout with 501 mismatches in
+chain 3.
 
 In run 10 the ``shift`` mode has +18.237 ns of setup slack at ss and +0.067 ns
 of hold slack at ff (sign-off timing).

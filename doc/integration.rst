@@ -12,12 +12,11 @@ It has one supply pair, fed at the ends of its met5 straps.
 The block is not signed off.
 The figures here come from run 10, the layout of flow variant ``base`` built
 in a clean clone from the RTL frozen at commit ``a44fcc3`` (Gaspeite-CRX
-specification, section RTL freeze) with the flow files of commit ``a7af976``,
-and from the project's own reports on that layout.
-Sign-off figures come from two runs of ``signoff run signoff/crx.toml`` by
-group on that layout, one of the timing and antenna checks
-(``--only timing,antenna``) and one recording run that includes ``power``.
-The whole command has not been run on it (see Limitations and open items).
+specification, section RTL freeze) with the flow files of commit ``a7af976``.
+It was judged by ``signoff run signoff/crx.toml -D variant=base --release``,
+which passes 30 checks and fails on ``clocks`` and ``electrical`` (see
+Limitations and open items), and by the project's own reports on the same
+layout.
 Every table names the run and the command that made its figures.
 The top is timed with the block's hand-off views of run 10, which are
 committed in ``views/``, and the folder's README ("crx hand-off views")
@@ -670,19 +669,18 @@ the figures below.
      - Value
      - Limit
    * - ``VDD`` drop, worst
-     - not measured, sign-off ``ir`` gives it
+     - 0.105% (1.89 mV) at ``u_fft.u_delay32`` (855.37, 1,781.79 um)
      - 3%
    * - ``VSS`` drop, worst
-     - not measured, sign-off ``ir`` gives it
+     - 0.109% (1.96 mV) at the same place
      - 3%
    * - power on the workload run, tt
      - 37.1 mW, of which 31.6 mW in the SRAMs
      - reported
 
 The SRAMs' power comes only from their Liberty views and the 4 mW that
-sign-off counts for each SRAM, so the power is an estimate, and so will be the
-drop.
-The north leg is fed from the west edge alone.
+sign-off counts for each SRAM, so both figures are estimates.
+The worst drop lies in the north leg, which is fed from the west edge alone.
 
 SRAM timing
 -----------
@@ -836,22 +834,13 @@ own clock targets that the layout misses.
 
 The branch arrivals above were read on the final database with the flow's
 extraction at ss, by the branch report of ``flow/clock_balance.tcl``.
-Run 10 passes the antenna check, the slew limit at the SRAM inputs, the
-capacitance limit at the SRAM outputs and the clock-pin slew limit, which run 5
-failed.
+
+Sign-off fails on run 10 only on the first four items.
+Each of them stands in ``signoff/pending``, which a release run does not accept.
+The other 30 checks pass, among them DRC, LVS, antennas, IR drop, equivalence,
+the function checks on the final netlist and the six planted faults of the own
+checks, as do the slew and capacitance limits at the SRAM pins and the
+clock-pin slew limit that run 5 missed.
 The ECO of ``make eco`` was not applied to the run 10 layout.
 Neither SDC times a capture cycle, and no test patterns have been generated
 (see Scan).
-
-The whole sign-off command has not been run on run 10.
-A release run (``--release --record``) stopped at once with a configuration
-error, because a release run compares its figures with the record and may not
-write it.
-By group, the recording run passed ``lock``, ``size``, ``bench``,
-``placement``, ``routing``, ``power``, ``parasitics``, ``corners``, ``slack``,
-``constrained`` and ``exceptions``, and the timing and antenna run failed only
-on the items above and on three rows of ``signoff/pending`` that nothing fails
-under any more, which have since been removed.
-DRC, LVS, IR drop, equivalence, the function checks on the final netlist and
-the checks ``structure``, ``crossings``, ``macros``, ``grid``, ``rebuilt`` and
-``faults`` have not been run on run 10.

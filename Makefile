@@ -200,5 +200,5 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 
 own-checks:
-	$(MAKE) -k reset-x reset-x-fault clock-report clock-report-fault pulse pulse-fault
-	$(MAKE) -k check-floorplan check-supply check-supply-fault scan STAGE_DB=6_final.odb
+	$(MAKE) -k reset-x reset-x-fault clock-report clock-report-fault pulse pulse-fault \
+	  check-floorplan check-supply check-supply-fault scan STAGE_DB=6_final.odb

@@ -81,6 +81,56 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - 572
      - 487 pads and 3 buffers added
      - not read
+   * - 7
+     - ``v4`` placement, hub in the west channel, star wire 1.2 mm (tree step alone)
+     - tree, placement parasitics
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - eight buffer levels on the datapath
+     - not read
+   * - 8
+     - as run 7 with a star wire of 1.8 mm
+     - tree, placement parasitics
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - six buffer levels on the datapath
+     - not read
+   * - 9
+     - ``t11``: clock pins below the hub, SRAM pin buffers, RTL before the gap change
+     - ``3_place``, then the tree step alone
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 287 input and 196 output SRAM buffers
+     - not read
+   * - 10
+     - ``base`` in a clean clone, flow files of ``a7af976``
+     - GDS; views; sign-off (run record "Runs 7 to 11")
+     - +0.584 (sign-off, all modes and corners)
+     - 0
+     - +0.067 (ff)
+     - 0
+     - 0 router markers
+     - 49,203 synthesized
+     - see the run record
+   * - 11
+     - ``v4-eco``: ``flow/eco.tcl`` with ``repair_design`` on run 5's routed block
+     - detailed route, stopped (2,585 markers, shorts, from the 4th to the 64th pass)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2,585
+     - 141 cells added or resized
+     - not read
 
 
 .. list-table:: FFT_WIDTH trial synthesis (flow recipe of run 2, cells include the seven macros)

@@ -1,0 +1,150 @@
+Runs 7 to 11: clock hub, SRAM pin buffers and the closure layout
+================================================================
+
+Run 10 is the layout of commit ``59e9533`` onwards (``FFT_WIDTH`` 11, the
+rotator's phase over a gap), built by ``make finish`` in a clean clone with
+the flow files of commit ``a7af976`` and judged by
+``make signoff-run SIGNOFF_FLAGS="--release --record"``.
+Runs 7 to 9 were tree trials on placed databases, and run 11 tried the ECO
+stage on run 5's routed block.
+
+Clock trees
+-----------
+
+Run 5's trunk ran 1.25 mm north from the ports to a hub at the inner corner,
+and the datapath branch then ran back west and south to its registers.
+The hub now stands 20 um west of the west bank column, halfway between its
+banks, with the clock ports on the south edge straight below it, so the trunk
+is 0.7 mm and the datapath's registers lie within 1.7 mm of the hub.
+A leaf whose centre falls on a macro is cut again (run 5 had one leaf 430 um
+from its sinks, 286 ps of slew at typical).
+
+The trials ran the flow's tree step alone (``make cts-trial``) and read the
+insertion delay at ss with placement parasitics, before and after the balance.
+
+.. list-table:: Tree trials and the closure run, ``clk_dsp`` at ss
+   :header-rows: 1
+
+   * - Run
+     - Database and tree
+     - Datapath as built (ns)
+     - Balanced, CTS estimate (ns)
+     - Global route estimate (ns)
+     - Routed, extracted (ns)
+   * - 5
+     - ``v4``, hub at the inner corner
+     - 4.19 to 5.15
+     - 4.76 to 5.14, skew 0.38
+     - not read
+     - 4.39 to 5.46, skew 1.07
+   * - 7
+     - ``v4`` placement, hub in the west channel, ports unchanged, star wire 1.2 mm
+     - 4.73 to 5.55, eight levels
+     - 5.25 to 5.62, skew 0.37
+     - not run
+     - not run
+   * - 8
+     - as run 7, star wire 1.8 mm
+     - 4.11 to 5.10, six levels
+     - 4.78 to 5.16, skew 0.38
+     - not run
+     - not run
+   * - 9
+     - ``t11`` placement (new pins and SRAM pin buffers, RTL before the gap change)
+     - 3.78 to 4.53
+     - 4.55 to 4.92, skew 0.38
+     - not run
+     - not run
+   * - 10
+     - ``base``, the closure layout
+     - 3.82 to 4.70
+     - 4.32 to 4.69, skew 0.38
+     - 4.06 to 4.82, skew 0.76
+     - 3.95 to 4.89, skew 0.94
+
+``clk_bus`` follows the mean of ``clk_dsp``: 4.37 to 4.41 ns balanced, 4.48 to
+4.54 ns at global route and 4.29 to 4.34 ns routed in run 10.
+The worst clock-tree pin slew was 0.54 ns at global route and 0.60 ns routed
+(``clkbuf_0_clk_slp``), against 0.75 ns.
+At ff the routed ``clk_dsp`` spans 1.56 to 1.90 ns (skew 0.34 ns).
+Pictures: ``runs/clock_tree_run5.png`` and ``runs/clock_tree_run10.png``
+(``make clock-image``, from each run's ``4_cts.odb``).
+
+Run 10's branches after routing (flow extraction, ss)::
+
+   clk_dsp.free    328 sinks  3.954  4.071  4.355   (min mean max, ns)
+   clk_dsp.dp     2557 sinks  4.039  4.245  4.558
+   clk_dsp.cmb     967 sinks  4.370  4.610  4.892
+
+The move gained 0.5 ns of insertion and 0.13 ns of routed skew over run 5, but
+three different trees (runs 5, 7 and 10) all stay above 3.8 ns.
+The datapath's 2,557 sinks spread over 1.7 mm from any point outside the
+macros. With ``clkbuf_16`` at 0.45 to 0.7 ns a level at ss, six levels follow
+the port buffer and two clock gates (0.43, 0.43 and 0.32 ns), and the free
+branch and the combiner are padded up to the datapath.
+The balance is done on placement parasitics, and the combiner branch, whose
+leaves sit along the bank edges, ends 0.3 to 0.5 ns later than the others once
+routed. Padding the early branches at their roots would make ``clk_dsp`` lag
+``clk_bus``, whose crossing paths are timed, and padding ``clk_bus`` as well
+would cost the host bus's input hold at ff, which has 0.07 ns
+(``s_axi_wdata[11]``), so this stays an open item.
+
+SRAM pins, repair margins and antennas
+--------------------------------------
+
+Run 5's 415 slew misses at ss, 8 capacitance misses and 4 antenna nets were
+all long nets ending at SRAM pins, and the antenna diodes added after the
+flow's repair loaded them further.
+On run 5's final layout sign-off's extraction read 6 to 8% more slew than the
+flow's own (bank 1's ``csb0`` 1.39 against 1.31 ns, the delay line's
+``addr1[5]`` 1.11 against 1.03 ns), and the global-route estimate after the
+diodes read 1.47 ns at ``csb0``, 0.60 to 0.68 ns on nets that ended at 0.81
+and 1.11 ns.
+
+- ``flow/sram_buffers.tcl`` puts a buffer 4 um outside the macro at every SRAM
+  signal pin after detailed placement: 287 input and 196 output buffers.
+- ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 30 at placement, and a slew margin of
+  50 at global routing (``flow/grt_pre.tcl``), ahead of the diodes.
+  A repair behind the diodes stopped with ``EST-0104`` (inconsistent
+  parasitics) in the first attempt of run 10 and was taken out.
+- Global routing of run 10: no overflow, 12.5% usage; the repair resized
+  8,247 cells and added 508 buffers for 8,424 slew misses at the 50% margin;
+  568 antenna violations were mended with 311 jumpers and 1,398 diodes, and
+  ``check_antennas`` then found none.
+
+.. list-table:: Electrical and antenna items, sign-off
+   :header-rows: 1
+
+   * - Item
+     - Run 5
+     - Run 10
+   * - slew at ss
+     - 415 pins, worst 1.39 ns
+     - 3 output ports, worst ``scan_out[2]`` 1.06 ns
+   * - slew at typical
+     - 1 pin, 0.80 ns
+     - 1 output port, 0.78 ns
+   * - capacitance
+     - 8 SRAM outputs at ss, worst 34.89 fF
+     - none
+   * - antenna
+     - 4 nets, worst ratio 29,836
+     - none
+   * - clock-pin slew at typical
+     - 8 pins, worst 286.6 ps
+     - none
+   * - fanout
+     - none
+     - one ``rx_clk`` leaf of the stock builder with 22 sinks
+
+The three ports are outputs whose drivers the flow never sized, since its
+constraints put no load on the outputs and sign-off puts 10 fF on each.
+
+Flow times
+----------
+
+Run 10 took 2 hours 42 minutes on 8 threads: floorplan 10 minutes (its timing
+repair on wire-load models), global placement 19, tree 7, global routing 37
+(the repair at the 50% margin took 25 of them), detailed routing 73 (0 markers
+after 16 passes, then three rounds of antenna repair and routing), final
+report 4.

@@ -13,113 +13,103 @@ clocks and two modes (`func` and scan `shift`).
 
 ![routed block](runs/crx_routed.png)
 
-The picture shows met1 to met4 of the routed block's GDS (flow variant `v4`,
-drawn by `scripts/gds_image.py`): the sample buffer at the north-west corner,
-the two FFT delay lines below it, the four combiner banks around their cross
-channel south of the inner corner, and the signal wiring of the datapath
-between them; the met1 rails fill the rest of the L.
+The picture shows met1 to met4 of the routed block's GDS (run 10, drawn by
+`scripts/gds_image.py`): the sample buffer at the north-west corner, the two
+FFT delay lines below it, the four combiner banks around their cross channel
+south of the inner corner, and the signal wiring of the datapath between
+them; the met1 rails fill the rest of the L.
 
-**The block is not signed off.** The whole block is routed to GDS and
-`signoff run signoff/crx.toml` ran over it once in full (run 5): 25 checks
-pass, among them setup and hold in both modes at every corner, DRC, LVS,
-routing, IR drop and the function checks on the final netlist. Four failed:
-structure, antenna, clocks and electrical. With the committed configuration,
-structure passes and the other three are open items of `signoff/pending`
-(checked by group, `--only`; the whole command was not run again).
+**The block is not signed off.** Run 10 built the whole block in a clean
+clone (`make finish`, flow files of commit `a7af976`, RTL frozen at commit
+`a44fcc3`) and `signoff run signoff/crx.toml` judged it. Every check passes
+except four items that stand in `signoff/pending`: the `clk_dsp` port skew at
+ss (0.543 ns against 0.5), the slew of three output ports (worst
+`scan_out[2]`, 1.06 ns against 0.75 at ss), and the fanout of one `rx_clk`
+leaf (22 against 20). The release run's verdict is in the run record "Runs 7
+to 11" and below.
 
 ## Targets and results
 
-Figures come from the RTL and testbench of commit `f7f93f3` (function checks),
-the RTL of commit `cd4dc6c` (frozen, doc/plan.rst, RTL freeze), and flow
-variant `v4` built with the flow files of commit `f88820a` (layout figures,
-run 5, `signoff run signoff/crx.toml -D variant=v4`). The SRAM timing rests on
-the kit's typical-only view, which sign-off derates.
+Figures come from run 10 unless a row says otherwise: the layout of flow
+variant `base` built in a clean clone, the sign-off record of commit
+`d1cbb88` (`runs/signoff.csv`), and the project's own reports on that layout.
+Function figures come from the RTL of commit `a44fcc3` (sign-off `bench`,
+`mutants`, `coverage`). The SRAM timing rests on the kit's typical-only view,
+which sign-off derates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Bit-exact output against the model | every run | 8 of 8 runs pass, on the RTL and on the synthesized and final netlists | signoff bench, gatesim |
+| Bit-exact output against the model | every run | 10 of 10 runs pass on the RTL | signoff bench |
 | Loop latency (`bench_loop_cycles`) | 360 cycles | 321 | workload run |
 | Burst length (`bench_burst_cycles`) | 138 cycles | 138 | workload run |
-| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | signoff mutants |
-| Line and branch coverage | 90% each | 99.48% and 98.24% | signoff coverage |
-| Setup at 76.8 MHz, every mode and corner, extracted | 0 | +0.728 ns | run 5, signoff slack |
-| Hold, every mode and corner, extracted | 0 | +0.036 ns | run 5, signoff slack |
-| DRC, LVS, routing | clean | pass, pass, pass (0 router markers) | run 5 |
-| Antennas | none | 4 nets into SRAM inputs | run 5, listed in `signoff/pending` |
-| Static IR drop per rail | 3% | pass | run 5, signoff ir |
-| Power on the workload | reported | 36.3 mW | run 5 |
-| Slew and capacitance | Liberty and SDC limits | 415 pins over the slew limit at ss (worst 1.39 ns against 0.75), 8 SRAM outputs over their capacitance | run 5, listed |
-| Clock-pin slew at typical | 150 ps | 286.6 ps, 8 of 4,272 pins over | run 5, listed |
-| Skew within each domain, ss | 0.6 ns | `clk_dsp` 1.07 ns, `clk_bus` 0.06 ns | `make clock-report` on `v4` |
-| Insertion delay, `clk_dsp` and `clk_bus`, ss | 3.5 ns within 0.3 ns | `clk_dsp` 4.39 to 5.46 ns, `clk_bus` 4.83 to 4.89 ns | `make clock-report` on `v4` |
-| Clock-network slew, ss | 0.75 ns (SDC) | 0.80 ns | `make clock-report` on `v4` |
-| Global route overflow | 0 | 0 | run 4 |
+| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | signoff mutants |
+| Line and branch coverage | 90% each | 99.51% and 98.36% | signoff coverage |
+| Setup at 76.8 MHz, every mode and corner, extracted | 0 | +0.584 ns | signoff slack |
+| Hold, every mode and corner, extracted | 0 | +0.067 ns (ff) | signoff slack |
+| Routing | clean | 0 router markers, rules pass | signoff routing |
+| Antennas | none | none (4 nets in run 5) | signoff antenna |
+| Slew, ss | 0.75 ns | 3 output ports over, worst 1.06 ns (415 pins in run 5) | signoff electrical, listed |
+| Capacitance | Liberty limits | none over (8 SRAM outputs in run 5) | signoff electrical |
+| Fanout | 20 | one `rx_clk` leaf at 22 | signoff electrical, listed |
+| Clock-pin slew at typical | 150 ps | none over (8 pins in run 5) | signoff clocks |
+| Port registers near their clock's mean arrival | 0.5 ns | `clk_dsp` 0.543 ns at ss | signoff clocks, listed |
+| Power on the workload | reported | 37.1 mW | signoff power |
+| Skew within each domain, ss | 0.6 ns | `clk_dsp` 0.94 ns, `clk_bus` 0.05 ns | `make clock-report` |
+| Skew within each domain, ff | 0.6 ns | `clk_dsp` 0.34 ns, `clk_bus` 0.03 ns | `make clock-report` |
+| Insertion delay, `clk_dsp` and `clk_bus`, ss | 3.5 ns within 0.3 ns | `clk_dsp` 3.95 to 4.89 ns, `clk_bus` 4.29 to 4.34 ns | `make clock-report` |
+| Clock-network slew, ss | 0.75 ns (SDC) | 0.60 ns | `make clock-report` |
+| `clk_dsp` reset, ss | recovery within the period | recovery +6.00 ns, removal +0.93 ns, tree 6.16 ns to the farthest flip-flop | `make reset-report` |
+| Global route overflow | 0 | 0 | run 10 |
 | No control output unknown after reset | pass | pass | `make reset-x` |
-| Scan shift through every chain | pass | pass on the final netlist, chains of 754 755 754 755 755 241 219 39 | `make scan STAGE_DB=6_final.odb` on `v4` |
-| Starting utilization | 45% | 46.3% of the L core at placement, 46.9% routed | `scripts/check_floorplan.tcl` |
-| Size | about 35,000 cells (ceiling 70,000) | 49,132 synthesized at `FFT_WIDTH` 12 | run 5, signoff size |
+| Clock pulses at the gates at least 45% of the period | pass | pass on the RTL, the synthesized and the final netlist | `make pulse` |
+| Size | about 35,000 cells (ceiling 1.5 times) | 49,203 synthesized at `FFT_WIDTH` 11 | signoff size |
+| Die area (bounding box) | at most 6,421,200 um2 | 6,421,156 um2 | signoff goals |
 
 The outline is an L: a 2,534 um square less its 1,267 um north-east quarter.
 Its die is 4.816 mm2 and its core 4.708 mm2, sized at 45% starting
-utilization; sign-off's `die_area_um2` and `core_area_um2` (6.42 and 6.31 mm2)
-are the bounding boxes.
-The size is 40% over the planned 35,000 cells.
-`FFT_WIDTH` = 11 gives 47,262 cells, nearer the plan, 13 gives 57,039 and 14
-gives 54,903 (Runs, FFT_WIDTH trial synthesis).
+utilization (44.99% at `FFT_WIDTH` 11); sign-off's `die_area_um2` and
+`core_area_um2` are the bounding boxes.
+The block is 41% over the planned 35,000 cells; the specification's Sizing
+section gives the cells by unit and where the excess lies.
 
 ## Closed
 
-- Layout to GDS on the designed L floorplan at the real clock: placement,
-  own clock trees, global routing with no overflow, detailed routing with no
-  marker, antenna repair, fill, GDS (runs 4 and 5).
-- A whole sign-off run: DRC, LVS, routing, slack in both modes at every
-  corner, IR drop, power, grid, macros, placement, equivalence, crossings and
-  the function checks pass (run 5).
-- Own checks on the final layout: scan shift through all chains, floorplan,
-  utilization and supplies pass; the clock report runs at both modes and
-  corners and fails at ss (open items). The four-state reset check passes.
-- Each own check fails on a defect of the design or layout planted by sign-off's
-  faults check, and all six were caught on `v4` (run record "Own checks: reset,
-  scan and supplies").
-- RTL freeze at commit `cd4dc6c` (doc/plan.rst, RTL freeze).
+- Layout to GDS in a clean clone on the designed L floorplan at the real
+  clock: placement, own clock trees from a hub in the west channel of the
+  combiner banks, buffers at every SRAM pin, global routing with no overflow,
+  detailed routing with no marker, antenna repair, fill, GDS (run 10).
+- Sign-off on run 10: DRC, LVS, routing, antennas, slack in both modes at
+  every corner, IR drop, power, capacitance, clock-pin slew and the function
+  checks on the final netlist (see the release verdict below).
+- Hand-off views of run 10 in `views/` (`make views`): LEF abstract with the
+  L outline, pin order, SDC per mode with the measured insertion delays,
+  Liberty at ss, tt and ff, checksums of the GDS, netlists and SPEF.
+- Own checks on the final layout, each seen to fail on a planted defect and
+  entered under `[[fault]]`: four-state reset, scan shift, clock report,
+  floorplan, supplies, clock pulse widths.
+- `FFT_WIDTH` 11, the rotator's phase over a radio-off gap (review case S2,
+  `gap` and `gap_reset` runs), RTL frozen at commit `a44fcc3`.
 
 ## Open items
 
-- Sign-off fails on structure, antenna, clocks and electrical (run 5). The
-  structure items (constant AXI responses and unread low address bits and
-  strobes, which the interface specifies) are now listed under `[[allow]]`,
-  and `--only structure` passes with them; antenna, clocks and electrical
-  stand in `signoff/pending` with their figures.
-- Clock insertion delay misses the planned 3.5 +/- 0.3 ns at ss by 0.9 to
-  1.7 ns, and after routing `clk_dsp`'s skew (1.07 ns) and one clock net's slew
-  (0.80 ns) miss too; the placement estimate had 0.38 ns of skew. At ff every
-  domain is within 0.6 ns. The datapath branch needs 1.3 ns before its own
-  tree (port buffer and trunk, two gates) and six clock-buffer levels to
-  registers spread over 1.2 by 1.4 mm (run record "Run 4"). An ECO that pads
-  the early leaves from the extracted parasitics (`make eco`) did not
-  converge in detailed routing (572 markers, run record "Run 5", section
-  "Run 6"), so the layout of run 5 has none.
-- Slew at ss on long nets into the SRAMs: the flow's repair works on a lighter
-  extraction than sign-off's. A repair in the ECO stopped detailed routing on
-  pins without access points, so it is left out.
-- The `clk_dsp` reset tree is buffered by the flow from wherever the
-  synchronizer is placed, not built from the inner corner; recovery and
-  removal pass at every corner.
-- `make signoff` from a clean checkout was started once and stopped in
-  detailed routing to free the cores; the layout of run 5 was built stage by
-  stage in the working tree with the committed flow files.
-- `FFT_WIDTH` is now 11 in the RTL, while the layout and the figures above
-  were built at 12. The exponent test was lengthened to 36 repetitions, so
-  that every slot still raises its exponent once at 11 (run record "Gap case:
-  rotator phase over a radio-off gap").
-- The rotator's accumulator advances only with received bursts, so after a long
-  radio-off gap later repetitions can arrive turned against the stored sums
-  (case S2 of the design review).
-- Continuous integration took 42 minutes on a clean clone of commit
-  `3ef1bb4` (empty HOME, `bash .ci/run`, passed) against an aim of 20; most
-  of it is global placement and a floorplan timing repair that cannot help
-  before the reset tree is buffered.
-- Five mutants survive; the reason for each is in the run record "Runs B to D: mutation baseline and survivors".
+- The four sign-off items in `signoff/pending`, each with its cause there.
+- Clock insertion delay misses 3.5 +/- 0.3 ns at ss by 0.15 to 1.1 ns, and
+  `clk_dsp`'s skew is 0.94 ns at ss after routing; three different trees
+  (runs 5, 7 and 10) stayed above 3.8 ns. The balance is made on placement
+  parasitics, and the combiner branch ends 0.3 to 0.5 ns later once routed.
+  At ff every domain is within 0.6 ns.
+- `make eco` (slew and capacitance with sign-off's output loads, clock fanout,
+  SRAM-input antennas, rerouting of every net in a marker) stalled at 2,585
+  markers on run 5's block (run 11), which led to the marker rerouting; its
+  run on run 10's block is recorded in the run record, and `make signoff`
+  does not use it.
+- Four mutants survive (two of all modules, two of control logic): two in
+  the combiner's sweep and divider, one on the stream issue and one on the
+  estimator's busy flag.
+- Continuous integration took 47 minutes on a clean clone against an aim of
+  20; most of it is global placement and the floorplan's timing repair.
+
+## Release
 
 ## Use
 
@@ -135,15 +125,18 @@ the four-state reset check and its fault, the flow through detailed placement,
 `signoff run --early` on the placed database, `scripts/check_floorplan.tcl`,
 `scripts/check_supply.tcl` and the scan shift check.
 Other targets: `make model` (model self-checks and case files), `make bench`,
-`make mutants`, `make coverage`, `make synth floorplan place cts route finish`
-(ORFS stages, variant `FLOW_VARIANT`, default `base`), `make eco` (the ECO on
-the routed block, into variant `FLOW_VARIANT-eco`; it did not converge), `make check-floorplan`,
-`make early`, `make image`, `make clock-report` (insertion, skew and clock
-slew of the final layout at both modes and corners), `make interface-report`
-(worst slack at each port group, and between `clk_dsp` and `clk_bus`, on the
-final layout at both modes and corners) and `make signoff`
-(everything to GDS, `signoff run signoff/crx.toml` and the project's own
-checks).
+`make mutants`, `make coverage`, `make gap-fault`,
+`make synth floorplan place cts route finish` (ORFS stages, variant
+`FLOW_VARIANT`, default `base`), `make cts-trial` (the tree step alone on a
+placed database), `make eco` (the ECO on the routed block, into variant
+`FLOW_VARIANT-eco`), `make views` and `make views-commit` (hand-off views,
+`views/README.rst`), `make check-floorplan`, `make early`, `make image`,
+`make clock-image`, `make clock-report` (insertion, skew and clock slew of the
+final layout at both modes and corners), `make reset-report`,
+`make interface-report` (worst slack at each port group, and between
+`clk_dsp` and `clk_bus`), `make pulse`, `make unit-cells` and `make signoff`
+(everything to GDS, the views, `signoff run signoff/crx.toml` and the
+project's own checks; `SIGNOFF_FLAGS=--release` gives the release run).
 
 ## Contents
 
@@ -152,10 +145,11 @@ checks).
 | `rtl/` | Verilog, one module per file, top `crx` |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench and SRAM simulation models |
-| `tests/` | case generator and the generated cases |
+| `tests/` | case generator, the generated cases and the planted faults |
 | `constraints/` | one SDC per mode |
 | `flow/` | ORFS configuration and hook scripts |
-| `scripts/` | own checks (floorplan, supply, reset, scan, clock report), interface report, gcell sweep, layout pictures |
+| `scripts/` | own checks (floorplan, supply, reset, scan, clock report, pulse widths), reports, views, gcell sweep, pictures |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review, integration notes for the modem |
-| `runs/` | run table, run records and the layout picture |
+| `doc/` | specification, interface, design review, integration notes for the modem, release notes |
+| `views/` | hand-off views of the signed-off layout and their checksums |
+| `runs/` | run table, run records, sign-off record, layout and clock tree pictures |

@@ -1,12 +1,12 @@
-Runs 7 to 11: clock hub, SRAM pin buffers and the closure layout
+Runs 7 to 12: clock hub, SRAM pin buffers and the closure layout
 ================================================================
 
 Run 10 is the layout of commit ``59e9533`` onwards (``FFT_WIDTH`` 11, the
 rotator's phase over a gap), built by ``make finish`` in a clean clone with
 the flow files of commit ``a7af976`` and judged by
 ``make signoff-run SIGNOFF_FLAGS="--release --record"``.
-Runs 7 to 9 were tree trials on placed databases, and run 11 tried the ECO
-stage on run 5's routed block.
+Runs 7 to 9 were tree trials on placed databases, and runs 11 and 12 tried
+the ECO stage on the routed blocks of runs 5 and 10.
 
 Clock trees
 -----------
@@ -148,3 +148,27 @@ repair on wire-load models), global placement 19, tree 7, global routing 37
 (the repair at the 50% margin took 25 of them), detailed routing 73 (0 markers
 after 16 passes, then three rounds of antenna repair and routing), final
 report 4.
+
+ECO stage
+---------
+
+``flow/eco.tcl`` (``make eco``) reads the routed block with its extraction,
+repairs slew and capacitance with a 10% margin and sign-off's 10 fF on every
+output, splits clock nets over the fanout limit, buffers SRAM inputs that
+``check_antennas`` flags, legalizes only new and resized cells and routes
+incrementally.
+
+- Run 11, on run 5's block: 141 cells added or resized (97 slew, 29 fanout
+  and 13 capacitance misses, 3 SRAM inputs). Detailed routing stopped on pins
+  without access points (``DRT-1231``) four times, and once routed it stayed
+  at 2,585 markers, nearly all shorts between new wires and untouched nets,
+  from the 4th to the 64th pass, which changed nothing. It was stopped. The
+  stage now reroutes, with new guides, every net named in a marker or on a
+  pin without access point, up to six rounds.
+- Run 12, on run 10's block: 21 cells added or resized (the three output
+  ports' drivers and a ``clkbuf_4`` taking 11 of the 22 sinks of
+  ``clknet_leaf_3_rx_clk``). Detailed routing stopped once on a reset pin
+  without access point, and the second pass, after that net was rerouted,
+  stood at 19,340 markers at 80% after 10 minutes. It was stopped to free the
+  machine for the release run, so the signed layout is run 10's as the flow
+  built it, and ``make signoff`` does not use the stage.

@@ -113,7 +113,7 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - not read
    * - 10
      - ``base`` in a clean clone, flow files of ``a7af976``
-     - GDS; views; sign-off (run record "Runs 7 to 11")
+     - GDS; views; sign-off (run record "Runs 7 to 12")
      - +0.584 (sign-off, all modes and corners)
      - 0
      - +0.067 (ff)
@@ -130,6 +130,16 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - 0
      - 2,585
      - 141 cells added or resized
+     - not read
+   * - 12
+     - ``base-eco``: ``flow/eco.tcl`` on run 10's routed block
+     - detailed route, stopped (19,340 markers at 80% of the second pass)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not finished
+     - 21 cells added or resized
      - not read
 
 

@@ -25,8 +25,7 @@ clone (`make finish`, flow files of commit `a7af976`, RTL frozen at commit
 except four items that stand in `signoff/pending`: the `clk_dsp` port skew at
 ss (0.543 ns against 0.5), the slew of three output ports (worst
 `scan_out[2]`, 1.06 ns against 0.75 at ss), and the fanout of one `rx_clk`
-leaf (22 against 20). The release run's verdict is in the run record "Runs 7
-to 11" and below.
+leaf (22 against 20). The release run's verdict is below.
 
 ## Targets and results
 
@@ -99,10 +98,11 @@ section gives the cells by unit and where the excess lies.
   parasitics, and the combiner branch ends 0.3 to 0.5 ns later once routed.
   At ff every domain is within 0.6 ns.
 - `make eco` (slew and capacitance with sign-off's output loads, clock fanout,
-  SRAM-input antennas, rerouting of every net in a marker) stalled at 2,585
-  markers on run 5's block (run 11), which led to the marker rerouting; its
-  run on run 10's block is recorded in the run record, and `make signoff`
-  does not use it.
+  SRAM-input antennas, rerouting of every net in a marker) does not converge:
+  it stalled at 2,585 markers on run 5's block (run 11) and was stopped at
+  19,340 markers in its second routing pass on run 10's block (run 12), so
+  `make signoff` does not use it and the three sign-off items it targets stay
+  open.
 - Four mutants survive (two of all modules, two of control logic): two in
   the combiner's sweep and divider, one on the stream issue and one on the
   estimator's busy flag.

@@ -188,7 +188,7 @@ eco:
 	  FLOW_VARIANT=$(ECO_VARIANT) FFT_WIDTH=$(FFT_WIDTH) NUM_CORES=8 do-6_report do-gds
 
 # the whole block from RTL to GDS, then the sign-off command and the project's own checks.
-# The ECO above is not part of it: its detailed routing did not converge (run 6).
+# The ECO above is not part of it: its detailed routing did not converge (runs 11 and 12).
 signoff:
 	$(MAKE) finish
 	$(MAKE) views

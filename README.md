@@ -106,8 +106,9 @@ section gives the cells by unit and where the excess lies.
 - Four mutants survive (two of all modules, two of control logic): two in
   the combiner's sweep and divider, one on the stream issue and one on the
   estimator's busy flag.
-- Continuous integration took 47 minutes on a clean clone against an aim of
-  20; most of it is global placement and the floorplan's timing repair.
+- Continuous integration took 51 minutes on a clean clone of commit
+  `ff2b844` (empty HOME, `bash .ci/run`, passed) against an aim of 20; most of
+  it is global placement and the floorplan's timing repair.
 
 ## Release
 

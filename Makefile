@@ -188,7 +188,7 @@ eco:
 	  FLOW_VARIANT=$(ECO_VARIANT) FFT_WIDTH=$(FFT_WIDTH) NUM_CORES=8 do-6_report do-gds
 
 # the whole block from RTL to GDS, then the sign-off command and the project's own checks.
-# The ECO above is not part of it: its detailed routing did not converge (run 6).
+# The ECO above is not part of it: its detailed routing did not converge (runs 11 and 12).
 signoff:
 	$(MAKE) finish
 	$(MAKE) views
@@ -200,5 +200,5 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 
 own-checks:
-	$(MAKE) -k reset-x reset-x-fault clock-report clock-report-fault pulse pulse-fault
-	$(MAKE) -k check-floorplan check-supply check-supply-fault scan STAGE_DB=6_final.odb
+	$(MAKE) -k reset-x reset-x-fault clock-report clock-report-fault pulse pulse-fault \
+	  check-floorplan check-supply check-supply-fault scan STAGE_DB=6_final.odb

@@ -824,16 +824,17 @@ own clock targets that the layout misses.
    * - clock insertion delay at ss
      - ``clk_dsp`` 3.954 to 4.892 ns, ``clk_bus`` 4.292 to 4.344 ns
      - 3.5 +/- 0.3 ns
-     - The trunk and root gate bring ``clk_dsp`` to the hub at 0.80 ns, and the datapath and combiner trees below it take 2.3 to 3.4 ns more. The free-running branch is balanced to them, and ``clk_bus`` is padded at its port to the mean of ``clk_dsp``.
+     - The datapath's 2,557 sinks spread over 1.7 mm, so a port buffer, two clock gates and six ``clkbuf_16`` levels of 0.45 to 0.7 ns each precede them, and the free-running and combiner branches are padded up to the datapath. ``clk_bus`` is padded at its port to the mean of ``clk_dsp``.
      - ``make clock-report``
    * - ``clk_dsp`` skew at ss
      - 0.938 ns (0.339 ns at ff)
      - 0.6 ns
-     - The combiner branch arrives at 4.370 to 4.892 ns, later than the free-running branch (3.954 to 4.355 ns) and the datapath branch (4.039 to 4.558 ns), as for the port skew.
+     - The branches were balanced on placement parasitics, and once routed the combiner branch, whose leaves sit along the bank edges, arrives at 4.370 to 4.892 ns, later than the free-running branch (3.954 to 4.355 ns) and the datapath branch (4.039 to 4.558 ns).
      - ``make clock-report``
 
-The branch arrivals above were read on the final database with the flow's
-extraction at ss, by the branch report of ``flow/clock_balance.tcl``.
+The branch arrivals are those of the flow's extraction at ss, and the run
+record "Runs 7 to 12: clock hub, SRAM pin buffers and the closure layout"
+traces the causes.
 
 Sign-off fails on run 10 only on the first four items.
 Each of them stands in ``signoff/pending``, which a release run does not accept.

@@ -842,6 +842,7 @@ The other 30 checks pass, among them DRC, LVS, antennas, IR drop, equivalence,
 the function checks on the final netlist and the six planted faults of the own
 checks, as do the slew and capacitance limits at the SRAM pins and the
 clock-pin slew limit that run 5 missed.
-The ECO of ``make eco`` was not applied to the run 10 layout.
+The ECO stage (``make eco``) did not converge on the run 10 block (run 12), so
+the layout is run 10's as the flow built it.
 Neither SDC times a capture cycle, and no test patterns have been generated
 (see Scan).

@@ -12,7 +12,21 @@ the run before it, by group, with ``--record``.
 Verdict
 -------
 
-RELEASE_VERDICT
+The release run took 50 minutes (``SIGNOFF_FLAGS=--release`` in the clean
+clone at commit ``d1cbb88``)::
+
+   SIGNOFF FAIL crx (not signed off): 30 passed; failed: clocks, electrical;
+   not applicable: frozen, levels
+
+Under the release bars an open item fails, and the two failed checks hold
+exactly the four rows of ``signoff/pending``: the ``clk_dsp`` port skew at ss,
+the slew of three output ports at ss (one at typical), and the fanout of one
+``rx_clk`` leaf. Every other check passed, DRC (42 minutes in the kit's deck),
+LVS, routing, antennas, slack in both modes at every corner, IR drop, power,
+the function checks on the RTL and both netlists, ``rebuilt`` (all nine
+committed views equal the built ones), ``faults`` (the six own checks each
+caught their planted defect) and ``record`` (the figures within 2% of
+``runs/signoff.csv``).
 
 Contents
 --------
@@ -36,7 +50,7 @@ Contents
      - ``signoff/``
    * - specification, interface, design review, integration notes
      - ``doc/``
-   * - hand-off views and checksums (``views/README.rst``)
+   * - hand-off views and checksums ("crx hand-off views")
      - ``views/``
    * - run table, run records, sign-off record, pictures
      - ``runs/``

@@ -34,7 +34,7 @@ Own clock trees
 
 The stock builder's trees (run 3: 9.28 ns insertion, 6.65 ns skew) are
 replaced by ``flow/clock_tree.tcl`` and ``flow/clock_balance.tcl``
-(doc/plan.rst, Clock trees).
+(specification, Clock trees).
 Steps judged on the run 3 placement in a scratch session, slow corner,
 placement parasitics:
 

@@ -43,7 +43,7 @@ Failed items, as the tool gave them::
 
 (the shift mode repeats the clocks and electrical items with the same figures).
 
-The structure items are the interface as specified (doc/interface.rst:
+The structure items are the interface as specified (interface specification:
 every access one aligned word, strobes ignored, responses OKAY) and are now
 listed under ``[[allow]]``. The others stand in ``signoff/pending``.
 

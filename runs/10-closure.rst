@@ -3,8 +3,8 @@ Runs 7 to 12: clock hub, SRAM pin buffers and the closure layout
 
 Run 10 is the layout of commit ``59e9533`` onwards (``FFT_WIDTH`` 11, the
 rotator's phase over a gap), built by ``make finish`` in a clean clone with
-the flow files of commit ``a7af976`` and judged by
-``make signoff-run SIGNOFF_FLAGS="--release --record"``.
+the flow files of commit ``a7af976``, recorded by group with ``--record`` and
+judged by ``make signoff-run SIGNOFF_FLAGS=--release`` (section Sign-off).
 Runs 7 to 9 were tree trials on placed databases, and runs 11 and 12 tried
 the ECO stage on the routed blocks of runs 5 and 10.
 
@@ -172,3 +172,39 @@ incrementally.
   stood at 19,340 markers at 80% after 10 minutes. It was stopped to free the
   machine for the release run, so the signed layout is run 10's as the flow
   built it, and ``make signoff`` does not use the stage.
+
+Sign-off
+--------
+
+The figures were recorded by group first (``--only`` with ``--record``, 7
+minutes, commit ``d1cbb88``), since a release run compares with the record and
+cannot write it. The release run then took 50 minutes::
+
+   PASS  lock, rebuilt, design, size, structure, equiv, bench, crossings,
+         coverage, placement, grid, antenna, parasitics, slack, corners,
+         macros, gatesim, power, constrained, sdc, exceptions, routing,
+         mutants, ir, rtl, lvs, drc, goals, faults, record
+   FAIL  electrical   9 of 19 items passed
+         slew/func/ss_100C_1v60: 3 pins over; worst scan_out[2] 1.06 ns (at most 0.75), pm_stop_ack 0.9774 ns
+         fanout/func/ss_100C_1v60: 1 pins over; worst clkbuf_leaf_3_rx_clk/X 22 (at most 20)
+         slew/func/tt_025C_1v80: 1 pins over; worst scan_out[2] 0.7757 ns (at most 0.75)
+   FAIL  clocks       27 of 28 items passed
+         port_skew/func/ss_100C_1v60/clk_dsp: 0.54292 ns (at most 0.5),
+         u_combiner.u_stream_queue.count[0]$_DFFE_PN0P_/CLK at 4.792, mean 4.249; 2 of 211 port registers over
+   SIGNOFF FAIL crx (not signed off): 30 passed; failed: clocks, electrical; not applicable: frozen, levels
+
+(the shift mode repeats the electrical items). Each failed item is a row of
+``signoff/pending``, which a run without ``--release`` reports as open.
+
+Figures::
+
+   synth_cells=49196 cell_area_um2=4.4822e+05 wire_length_um=1.8817e+06 power_mw=37.103
+   setup_slack_ns=0.58354 hold_slack_ns=0.067387 timed_endpoints=21198
+
+Own checks on the final layout: four-state reset, pulse widths (RTL,
+synthesized and final netlists), floorplan (47.8% of the L core routed),
+supplies and scan shift through all eight chains pass, and their faults fail
+as they should. The clock report fails at ss on the insertion delay and the
+``clk_dsp`` skew above and passes at ff. ``make reset-report`` at ss: recovery
++6.00 ns, removal +0.93 ns, 6.16 ns from the synchronizer to the farthest of
+2,310 reset pins.

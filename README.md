@@ -22,7 +22,8 @@ them; the met1 rails fill the rest of the L.
 **The block is not signed off.** Run 10 built the whole block in a clean
 clone (`make finish`, flow files of commit `a7af976`, RTL frozen at commit
 `a44fcc3`) and `signoff run signoff/crx.toml` judged it. Every check passes
-except four items that stand in `signoff/pending`: the `clk_dsp` port skew at
+except two, clocks and electrical, whose four failing items stand in
+`signoff/pending`: the `clk_dsp` port skew at
 ss (0.543 ns against 0.5), the slew of three output ports (worst
 `scan_out[2]`, 1.06 ns against 0.75 at ss), and the fanout of one `rx_clk`
 leaf (22 against 20). The release run's verdict is below.
@@ -106,11 +107,24 @@ section gives the cells by unit and where the excess lies.
 - Four mutants survive (two of all modules, two of control logic): two in
   the combiner's sweep and divider, one on the stream issue and one on the
   estimator's busy flag.
+- `make signoff` was not run as one command: the clean clone ran its steps
+  one by one (`make finish`, `make views`, the record by group with
+  `--record`, `make signoff-run SIGNOFF_FLAGS=--release`, the own checks), and
+  its own-checks recipe stopped after the clock report's expected failure
+  until it was made a single `make -k`.
 - Continuous integration took 51 minutes on a clean clone of commit
   `ff2b844` (empty HOME, `bash .ci/run`, passed) against an aim of 20; most of
   it is global placement and the floorplan's timing repair.
 
 ## Release
+
+Release 1.0 (release notes "Release 1.0", tag `v1.0`) is run 10's layout and its views.
+Its release run, `make signoff-run SIGNOFF_FLAGS=--release` in the clean clone
+at commit `d1cbb88`, ended `SIGNOFF FAIL crx (not signed off): 30 passed;
+failed: clocks, electrical; not applicable: frozen, levels`: the two failed
+checks hold exactly the four open rows of `signoff/pending`. DRC, LVS,
+`rebuilt`, `faults` and `record` passed. Each view is rebuilt by `make views`
+from the final database of `make finish` ("crx hand-off views").
 
 ## Use
 
@@ -131,7 +145,7 @@ Other targets: `make model` (model self-checks and case files), `make bench`,
 `FLOW_VARIANT`, default `base`), `make cts-trial` (the tree step alone on a
 placed database), `make eco` (the ECO on the routed block, into variant
 `FLOW_VARIANT-eco`), `make views` and `make views-commit` (hand-off views,
-`views/README.rst`), `make check-floorplan`, `make early`, `make image`,
+"crx hand-off views"), `make check-floorplan`, `make early`, `make image`,
 `make clock-image`, `make clock-report` (insertion, skew and clock slew of the
 final layout at both modes and corners), `make reset-report`,
 `make interface-report` (worst slack at each port group, and between

@@ -118,7 +118,8 @@ section gives the cells by unit and where the excess lies.
 
 ## Release
 
-Release 1.0 (release notes "Release 1.0", tag `v1.0`) is run 10's layout and its views.
+Release 1.0 (release notes "Release 1.0") is tag `v1.0` on commit `6805aba`:
+run 10's layout and its views.
 Its release run, `make signoff-run SIGNOFF_FLAGS=--release` in the clean clone
 at commit `d1cbb88`, ended `SIGNOFF FAIL crx (not signed off): 30 passed;
 failed: clocks, electrical; not applicable: frozen, levels`: the two failed

@@ -70,6 +70,26 @@ At ff the routed ``clk_dsp`` spans 1.56 to 1.90 ns (skew 0.34 ns).
 Pictures: ``runs/clock_tree_run5.png`` and ``runs/clock_tree_run10.png``
 (``make clock-image``, from each run's ``4_cts.odb``).
 
+``make clock-report`` on run 10, ``func`` (``shift`` gives the same figures)::
+
+   mode func corner slow
+   domain    sinks   min_ns  mean_ns   max_ns  skew_ns
+   rx_clk      219    1.085    1.110    1.132    0.048
+   clk_dsp    3852    3.954    4.322    4.892    0.938
+   CLOCK FAIL: clk_dsp skew 0.938 ns over 0.6
+   CLOCK FAIL: clk_dsp insertion 3.954 to 4.892 ns outside 3.5 +/- 0.3
+   clk_bus     241    4.292    4.317    4.344    0.052
+   CLOCK FAIL: clk_bus insertion 4.292 to 4.344 ns outside 3.5 +/- 0.3
+   clk_slp      39    1.264    1.270    1.276    0.012
+   clock network: 5543 pins, worst slew 0.596 ns at clkbuf_0_clk_slp/A (limit 0.75)
+   mode func corner fast
+   rx_clk      219    0.431    0.444    0.455    0.024
+   clk_dsp    3852    1.559    1.674    1.898    0.339
+   clk_bus     241    1.636    1.648    1.662    0.026
+   clk_slp      39    0.489    0.493    0.497    0.007
+   clock network: 5543 pins, worst slew 0.300 ns at crx_ct_clk_dsp_cmb_leaf_306/A (limit 0.75)
+   CLOCK PASS
+
 Run 10's branches after routing (flow extraction, ss)::
 
    clk_dsp.free    328 sinks  3.954  4.071  4.355   (min mean max, ns)

@@ -304,7 +304,7 @@ module crx_pulse_tb;
     end
   end
 
-  // stimulus helpers
+  // stimulus tasks
   task dsp_cycles(input integer count);
     repeat (count) @(posedge clk_dsp);
   endtask

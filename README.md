@@ -39,14 +39,15 @@ which sign-off derates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Bit-exact output against the model | every run | 10 of 10 runs pass on the RTL | signoff bench |
+| Bit-exact output against the model | every run | 10 of 10 runs pass, on the RTL and on the synthesized and final netlists | signoff bench, gatesim |
 | Loop latency (`bench_loop_cycles`) | 360 cycles | 321 | workload run |
 | Burst length (`bench_burst_cycles`) | 138 cycles | 138 | workload run |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | signoff mutants |
 | Line and branch coverage | 90% each | 99.51% and 98.36% | signoff coverage |
 | Setup at 76.8 MHz, every mode and corner, extracted | 0 | +0.584 ns | signoff slack |
 | Hold, every mode and corner, extracted | 0 | +0.067 ns (ff) | signoff slack |
-| Routing | clean | 0 router markers, rules pass | signoff routing |
+| DRC, LVS, routing | clean | pass, pass, pass (0 router markers) | release run |
+| Static IR drop per rail | 3% | 0.11% | release run, signoff ir |
 | Antennas | none | none (4 nets in run 5) | signoff antenna |
 | Slew, ss | 0.75 ns | 3 output ports over, worst 1.06 ns (415 pins in run 5) | signoff electrical, listed |
 | Capacitance | Liberty limits | none over (8 SRAM outputs in run 5) | signoff electrical |

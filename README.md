@@ -113,8 +113,8 @@ section gives the cells by unit and where the excess lies.
   `--record`, `make signoff-run SIGNOFF_FLAGS=--release`, the own checks), and
   its own-checks recipe stopped after the clock report's expected failure
   until it was made a single `make -k`.
-- Continuous integration took 51 minutes on a clean clone of commit
-  `ff2b844` (empty HOME, `bash .ci/run`, passed) against an aim of 20; most of
+- Continuous integration took 45 minutes on a clean clone of commit
+  `423c9c5` (empty HOME, `bash .ci/run`, passed) against an aim of 20; most of
   it is global placement and the floorplan's timing repair.
 
 ## Release

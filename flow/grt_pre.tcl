@@ -1,5 +1,57 @@
 source [file join [file dirname [info script]] legalize_padding.tcl]
 
+# No signal runs along the die's edge on the lowest layer of its direction.
+# Run 10's global route put six output nets (scan_out, pm_stop_ack,
+# pm_wake_ack) on met1 for up to 1.3 mm in the gcell row below the core, where
+# no cell uses met1; detailed routing kept them there, and sign-off read
+# 1.06 ns of slew at scan_out[2] against 0.75 (the flow's own extraction
+# 0.81). The strip between each edge of the L and the core's edge gets a
+# routing obstruction on met1 (horizontal edges) or met2 (vertical edges),
+# so that such runs take met3 or met4, as they did in a trial on run 10's
+# clocked block. Pins stand on met2 (south) and met3 (east) and keep their
+# access; the core's outer rail is 0.9 um away.
+proc crx_edge_strips {} {
+  set die {}
+  foreach value $::env(DIE_AREA) {
+    lappend die [ord::microns_to_dbu $value]
+  }
+  set core {}
+  foreach value $::env(CORE_AREA) {
+    lappend core [ord::microns_to_dbu $value]
+  }
+  if {[llength $die] != [llength $core] || [llength $die] < 8 || [llength $die] % 2} {
+    utl::error FLW 936 "edge strips: DIE_AREA and CORE_AREA need the same number of corners"
+  }
+  set gap [ord::microns_to_dbu 0.9]
+  set count [expr {[llength $die] / 2}]
+  set strips {}
+  for {set i 0} {$i < $count} {incr i} {
+    set j [expr {($i + 1) % $count}]
+    lassign [lrange $die [expr {2 * $i}] [expr {2 * $i + 1}]] x0 y0
+    lassign [lrange $die [expr {2 * $j}] [expr {2 * $j + 1}]] x1 y1
+    lassign [lrange $core [expr {2 * $i}] [expr {2 * $i + 1}]] cx cy
+    if {$y0 == $y1} {
+      # horizontal edge: from the die edge to just short of the core's edge
+      set inner [expr {$cy > $y0 ? $cy - $gap : $cy + $gap}]
+      lappend strips met1 [list [expr {min($x0, $x1)}] [expr {min($y0, $inner)}] \
+        [expr {max($x0, $x1)}] [expr {max($y0, $inner)}]]
+    } elseif {$x0 == $x1} {
+      set inner [expr {$cx > $x0 ? $cx - $gap : $cx + $gap}]
+      lappend strips met2 [list [expr {min($x0, $inner)}] [expr {min($y0, $y1)}] \
+        [expr {max($x0, $inner)}] [expr {max($y0, $y1)}]]
+    } else {
+      utl::error FLW 937 "edge strips: die edge $i is not upright or level"
+    }
+  }
+  return $strips
+}
+set crx_tech [ord::get_db_tech]
+foreach {layer box} [crx_edge_strips] {
+  lassign $box x0 y0 x1 y1
+  odb::dbObstruction_create [ord::get_db_block] [$crx_tech findLayer $layer] $x0 $y0 $x1 $y1
+  utl::info FLW 935 "edge strip: $layer obstructed in [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]"
+}
+
 # the platform's layer adjustment of 0.2 stays. With 0.45/0.45/0.35/0.1 the
 # placed and clocked block overflowed 241 times in global routing (in the
 # channel between the combiner bank rows, and with zero capacity in the gcell
@@ -10,3 +62,10 @@ source [file join [file dirname [info script]] legalize_padding.tcl]
 # (global-route estimate) against 0.75, and a repair behind the diodes stops on
 # inconsistent parasitics (EST-0104). Placement keeps the margin of config.mk.
 set ::env(SLEW_MARGIN) 50
+
+# clock balance on global-route parasitics, legalized like the flow's own
+# steps after global routing
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source [file join [file dirname [info script]] clock_balance_grt.tcl]

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] clock_fanout.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # port budgets count from the built tree, so read the constraints again before repair

@@ -1,0 +1,79 @@
+# Clock tree, step 3 of 3, before the flow's global route and its repairs.
+#
+# The tree step (flow/clock_balance.tcl) balances clk_dsp with placement
+# parasitics. Those read the branches within 0.38 ns of each other on run 10,
+# global routing read 0.76 ns and the routed block 0.94 ns: the combiner
+# branch ends 0.3 to 0.5 ns late once its wires are routed. So the block is
+# routed globally here, the sinks are timed on global-route parasitics, and
+# the early branches and leaves of clk_dsp are padded again the same way,
+# then clk_bus follows the mean of clk_dsp. Each padding step is legalized
+# and routed incrementally before the next measure. The flow's own global
+# route, repair and antenna steps follow this hook, so hold paths that the
+# padding shortens are repaired there.
+# Environment: the flow's (GLOBAL_ROUTE_ARGS, RESULTS_DIR) or the trial's.
+
+set crx_flow_dir [file dirname [info script]]
+set ::crx_balance_procs_only 1
+source [file join $crx_flow_dir clock_balance.tcl]
+unset ::crx_balance_procs_only
+# the tree step's pads are numbered from 0
+set ::crx_pad_count 50000
+# leaves end within this window below the latest leaf; detailed routing
+# spread run 10's clk_dsp by a further 0.18 ns after global routing
+set ::crx_grt_window 0.3
+if {![info exists ::crx_grt_args]} {
+  set ::crx_grt_args $::env(GLOBAL_ROUTE_ARGS)
+}
+
+proc crx_update_parasitics {} {
+  detailed_placement
+  global_route -end_incremental {*}$::crx_grt_args
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+global_route {*}$::crx_grt_args
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set latencies [crx_report "on global routing"]
+global_route -start_incremental
+
+# branches of clk_dsp: each padded at its root by what its latest sink lacks
+# to the latest sink of the domain, where that is more than one fast pad
+set latest 0.0
+foreach branch {clk_dsp.free clk_dsp.dp clk_dsp.cmb} {
+  set latest [expr {max($latest, [lindex [crx_stats [dict get $latencies $branch]] 3])}]
+}
+set free_root ""
+foreach inst [$::crx_block getInsts] {
+  if {[string match crx_ct_clk_dsp_free_root_* [$inst getName]]} {
+    set free_root $inst
+  }
+}
+if {$free_root eq ""} {
+  utl::error FLW 930 "clock tree: no root buffer for the free-running registers"
+}
+set root_iterm(clk_dsp.free) [$free_root findITerm A]
+set root_iterm(clk_dsp.dp) [[$::crx_block findInst u_clkrst.u_gate_dp.u_gate] findITerm CLK]
+set root_iterm(clk_dsp.cmb) [[$::crx_block findInst u_clkrst.u_gate_cmb.u_gate] findITerm CLK]
+foreach branch {clk_dsp.free clk_dsp.dp clk_dsp.cmb} {
+  lassign [crx_stats [dict get $latencies $branch]] count low mean high
+  crx_pad_branch $branch [expr {$mean + $latest - $high}] [list crx_pad_pin $root_iterm($branch)]
+}
+crx_pad_leaves clk_dsp $::crx_grt_window
+
+# clk_bus to the mean of clk_dsp
+set dsp_all {}
+dict for {branch values} [crx_latencies] {
+  if {[string match clk_dsp.* $branch]} {
+    lappend dsp_all {*}$values
+  }
+}
+crx_pad_branch clk_bus [lindex [crx_stats $dsp_all] 2] [list crx_pad_port clk_bus]
+crx_pad_leaves clk_bus $::crx_grt_window
+
+detailed_placement
+global_route -end_incremental {*}$::crx_grt_args
+estimate_parasitics -global_routing
+global_connect
+crx_report "balanced on global routing"

@@ -570,6 +570,11 @@ sides.
 
 Signal pins are on met2 and met3.
 Signals route on met1 to met4.
+The strips between the die's and the core's edges are obstructed on met1
+along level edges and on met2 along upright ones, from the global-route step
+on, so that no long run takes the lowest layer of its direction there: run 10
+routed ``scan_out[2]`` 1.25 mm on met1 below the core, and its slew at ss was
+1.06 ns against 0.75.
 
 Power
 -----
@@ -625,8 +630,22 @@ most 0.6 ns of skew within each clock domain, macro clock pins included.
 its branch, pads each ``clk_dsp`` branch at its root by what its latest sink
 lacks to the domain's latest sink, pads every early leaf into a 0.35 ns window
 below the latest leaf, and pads ``clk_bus`` at its port to the mean of
-``clk_dsp``. The constraints are read again after the tree, and timing is
-repaired against propagated clocks.
+``clk_dsp``. Any clock buffer of the stock builder's trees that drives more
+than the constraints' fanout limit of 20 is cloned first
+(``flow/clock_fanout.tcl``), and the clone takes the farther half of its
+sinks, so that every sink keeps its number of levels. The constraints are read
+again after the tree, and timing is repaired against propagated clocks.
+
+The placement estimate reads the branches closer than routing does: run 10's
+tree, balanced within 0.38 ns on it, spread over 0.76 ns on global-route
+parasitics and 0.94 ns routed. Ahead of the flow's global route,
+``flow/clock_balance_grt.tcl`` therefore routes the block globally, times
+every sink on global-route parasitics, and pads the early branches and leaves
+of ``clk_dsp`` again (a 0.3 ns window), then ``clk_bus`` to the new mean; each
+padding step is legalized and routed incrementally before the next measure.
+The flow's own global route, repairs and antenna step follow, so hold paths
+that the padding shortens are repaired there. ``scripts/grt_trial.tcl`` runs
+the step alone on a clocked database.
 
 ``scripts/clock_report.tcl`` (``make clock-report``) measures insertion, skew
 and clock-network slew on the final layout for each mode and corner and fails

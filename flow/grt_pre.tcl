@@ -8,8 +8,9 @@ source [file join [file dirname [info script]] legalize_padding.tcl]
 # 0.81). The strip between each edge of the L and the core's edge gets a
 # routing obstruction on met1 (horizontal edges) or met2 (vertical edges),
 # so that such runs take met3 or met4, as they did in a trial on run 10's
-# clocked block. Pins stand on met2 (south) and met3 (east) and keep their
-# access; the core's outer rail is 0.9 um away.
+# clocked block. Pins stand on met2 on level edges and on met3 on upright
+# ones (flow/pin_place.tcl), so they keep their own layer; the core's outer
+# rail is 0.9 um away.
 proc crx_edge_strips {} {
   set die {}
   foreach value $::env(DIE_AREA) {

@@ -46,3 +46,95 @@ of reach, two wait branches for the same timing reason as the sweep survivor,
 the default control state, the exponent limit of 15, the latency counter's
 limit of 1023, the reset scan bypass (``test_mode`` high) and the saturation of
 ``DROP_COUNT``.
+
+Survivors after run 10
+----------------------
+
+Run 10 left four survivors, two in the draw over all modules and two in
+control logic (28 of 30 and 18 of 20 caught).
+Each was followed through the RTL under the input timing of the
+specification (Symbol framing), in which ``rx_clk`` runs at no more than a
+quarter of ``clk_dsp``, so a symbol of 137 samples spans at least 548
+``clk_dsp`` cycles.
+No legal stimulus tells any of them apart at the ports, except by one latency
+that the specification leaves open, so no test was added and the testbench is
+unchanged.
+
+.. list-table:: Survivors of run 10
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Why no legal stimulus reaches it
+   * - 25, ``crx_combiner.v``, division counter bit 3 inverted
+     - The counter reads 8 where it holds 0, so the subframe division loads
+       its operands 8 cycles late and then takes its 16 steps as before.
+     - The quotient and remainder are unchanged. Only the bins at positions 0
+       and 16 wait longer in the bin queue, which never held more than two
+       entries in any run, and the last bin, the correction word and
+       ``LOOP_CYCLES`` keep their timing. A block that ends on a symbol of a
+       later subframe starts its stream 8 cycles later (twice in
+       ``acceptance``, with the same words), and a stop requested during the
+       division can be acknowledged up to 8 cycles later. The specification
+       gives no latency for either.
+   * - 26, ``crx_combiner.v``, wait for a row being halved
+     - A symbol no longer waits while the sweep of its own slot halves its
+       own row.
+     - A sweep starts at the end of a pass, after symbol 13 or on the first
+       symbol of a later subframe, and halves the rows in ascending order in
+       about 351 cycles. A row that a symbol of the same slot claims first is
+       halved by that symbol's read-modify-write instead. The next symbol
+       reaches the combiner at least 518 cycles later (548 less the wait of up
+       to 30 cycles ahead of a symbol 0 after a gap), after the sweep has
+       ended. In ``exponent``, the only run with
+       sweeps, every sweep ended at least 69 cycles before the next symbol
+       arrived.
+   * - 91, ``crx_combiner.v``, stream mask
+     - The mask in the first pipeline stage is loaded in every cycle without a
+       bin issue, not only when a stream word is issued.
+     - Equivalent. Only a stream word reads the mask further down the
+       pipeline, and it loads the mask in its own issue cycle with the same
+       value as in the RTL. The proof did not finish within its time limit.
+   * - 108, ``crx_estimator.v``, busy terms
+     - The estimator no longer holds the datapath gate open for a bin or a
+       correlation term.
+     - The latency window still holds the gate open from the start of each
+       burst until the correction update, for at most 512 cycles. The last bin
+       of a burst reached the estimator at most 300 cycles after the burst
+       started in every run, because the combiner falls behind the FFT by more
+       than a few cycles only during the division. It could fall further
+       behind only by waiting for a sweep, which has always ended by then
+       (mutant 26).
+
+The timing figures come from the ten bench runs with a monitor bound into the
+combiner and the estimator, in a build of the testbench kept outside the
+repository.
+The stream latency of mutant 25 was measured in the same way, with the
+mutation written into a copy of the combiner.
+No run ends a pass with its overflow flag set before symbol 13, so the sweep
+that a later subframe starts, and the halving of a claimed row by a symbol's
+own read-modify-write, are never exercised.
+For that case the argument rests on the RTL alone.
+
+The check was repeated on the unchanged RTL and testbench with
+``signoff run signoff/crx.toml --only bench,mutants,coverage``.
+All ten bench runs passed, and the four survivors and every figure match run 10.
+
+.. list-table:: Mutation and coverage, repeated check
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - mutants, all modules
+     - 28 of 30 caught, 3 more proved equivalent
+     - 26
+   * - mutants, control logic
+     - 18 of 20 caught
+     - 14
+   * - lines
+     - 99.51% (1,209 of 1,215)
+     - 90%
+   * - branches
+     - 98.36% (599 of 609)
+     - 90%

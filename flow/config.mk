@@ -46,6 +46,9 @@ export SYNTH_ARGS = -noabc
 # core edges lie on the site and row grid
 export DIE_AREA = 0 0 2534 0 2534 1267 1267 1267 1267 2534 0 2534
 export CORE_AREA = 10.12 10.88 2523.56 10.88 2523.56 1256.64 1256.72 1256.64 1256.72 2521.44 10.12 2521.44
+# the global-route hook reads the outline again, after the flow has cleared these
+export CRX_DIE_AREA = $(DIE_AREA)
+export CRX_CORE_AREA = $(CORE_AREA)
 export FOOTPRINT_TCL = $(CRX_FLOW)/pin_place.tcl
 export POST_FLOORPLAN_TCL = $(CRX_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(CRX_FLOW)/macro_place.tcl

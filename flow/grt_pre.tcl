@@ -13,15 +13,15 @@ source [file join [file dirname [info script]] legalize_padding.tcl]
 # rail is 0.9 um away.
 proc crx_edge_strips {} {
   set die {}
-  foreach value $::env(DIE_AREA) {
+  foreach value $::env(CRX_DIE_AREA) {
     lappend die [ord::microns_to_dbu $value]
   }
   set core {}
-  foreach value $::env(CORE_AREA) {
+  foreach value $::env(CRX_CORE_AREA) {
     lappend core [ord::microns_to_dbu $value]
   }
   if {[llength $die] != [llength $core] || [llength $die] < 8 || [llength $die] % 2} {
-    utl::error FLW 936 "edge strips: DIE_AREA and CORE_AREA need the same number of corners"
+    utl::error FLW 936 "edge strips: CRX_DIE_AREA and CRX_CORE_AREA need the same number of corners"
   }
   set gap [ord::microns_to_dbu 0.9]
   set count [expr {[llength $die] / 2}]

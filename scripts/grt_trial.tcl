@@ -16,8 +16,8 @@ set ::env(MAX_ROUTING_LAYER) met4
 set ::env(MIN_CLK_ROUTING_LAYER) met3
 source $platform/fastroute.tcl
 # the outline of flow/config.mk, for the edge strips
-set ::env(DIE_AREA) {0 0 2534 0 2534 1267 1267 1267 1267 2534 0 2534}
-set ::env(CORE_AREA) {10.12 10.88 2523.56 10.88 2523.56 1256.64 1256.72 1256.64 1256.72 2521.44 10.12 2521.44}
+set ::env(CRX_DIE_AREA) {0 0 2534 0 2534 1267 1267 1267 1267 2534 0 2534}
+set ::env(CRX_CORE_AREA) {10.12 10.88 2523.56 10.88 2523.56 1256.64 1256.72 1256.64 1256.72 2521.44 10.12 2521.44}
 set ::env(GLOBAL_ROUTE_ARGS) {-congestion_iterations 30 -congestion_report_iter_step 5}
 if {![info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
   set ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) 0

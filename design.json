@@ -88,7 +88,8 @@
       "+test=resets",
       "+test=stops",
       "+test=gap",
-      "+test=gap_reset"
+      "+test=gap_reset",
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

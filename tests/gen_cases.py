@@ -113,6 +113,7 @@ class Case:
         self.events = []
         self.off_ns = 0
         self.reference = None
+        self.cuts = []
 
     def event(self, action, value=0):
         index = len(self.stim) - 1 if self.stim else 0xFFFFFF
@@ -326,6 +327,55 @@ def exponent():
     return case
 
 
+# Every pass but the first two and the last carries symbol 0 alone, so that row 0 overflows
+# within a short run. The pass in which it overflows is cut by an early rx_sof, a radio stop
+# and a front-end reset in turn, and the halving waits for the next subframe's symbol 0.
+SWEEP_CUTS = [None, crx.ACTION_STOP, crx.ACTION_RST_RX]
+
+
+def sweep():
+    case = Case("sweep", 19.2, CHECK_ALL, seed=1111)
+    tx = Transmitter(case.rng, amplitude=1500, phase=math.pi / 4, noise=150, limit=True)
+    n_sf, n_rep = 1, 128
+    first_symbol = at(1, 0)
+
+    grid = np.zeros((crx.SYMBOLS, crx.SUBCARRIERS), dtype=complex)
+    points = qpsk(case.rng, (crx.SYMBOLS,))
+    for symbol in range(crx.SYMBOLS):
+        grid[symbol, (symbol * 7) % crx.SUBCARRIERS] = points[symbol]
+
+    case.event(crx.ACTION_BLOCK_CFG, block_cfg(n_sf, n_rep, False))
+    lead_in(case, tx, 48, {10: [(crx.ACTION_START, 0)]})
+
+    cuts = list(SWEEP_CUTS)
+    whole = {0, 1, n_rep - 1}
+    for j in range(n_rep):
+        samples = tx.subframe(grid)
+        if j in whole:
+            case.send(samples)
+            continue
+
+        case.send(samples[:first_symbol])
+        rest = samples[first_symbol:]
+        if cuts and case.model.slot_overflow[0]:
+            cut = cuts.pop(0)
+            case.cuts.append(j)
+            if cut is None:
+                # the next rx_sof follows the last sample of symbol 0 at once
+                whole.add(j + 1)
+            elif cut == crx.ACTION_STOP:
+                case.send(rest[:68], sof=False, hooks={68: [(cut, 1500)]})
+            else:
+                case.send(rest[:98], sof=False, hooks={68: [(cut, 0)]})
+        else:
+            case.send(rest[:(0, 40, 95)[j % 3]], sof=False)
+
+    if cuts:
+        raise crx.PlacementError("sweep case: %d of %d cuts left after %d subframes" % (
+            len(cuts), len(SWEEP_CUTS), n_rep))
+    return case
+
+
 def bus():
     case = Case("bus", 19.2, CHECK_ALL, seed=606)
     tx = Transmitter(case.rng, amplitude=200, offset_hz=420.0, phase=0.2, noise=40)
@@ -505,7 +555,7 @@ def gap_reset():
     return case
 
 
-CASES = [workload, acceptance, baseband, loop, exponent, bus, resets, stops, gap, gap_reset]
+CASES = [workload, acceptance, baseband, loop, exponent, bus, resets, stops, gap, gap_reset, sweep]
 
 
 def magnitude(words):
@@ -541,6 +591,9 @@ def main():
         if case.name == "exponent":
             exponents = sorted(set(w >> 33 for w in case.model.words))
             print("exponent block exponents: %s" % exponents)
+        if case.cuts:
+            print("%s passes cut after an overflow: %s (exponent %d at the end)" % (
+                case.name, ", ".join("subframe %d" % j for j in case.cuts), case.model.words[0] >> 33))
         if case.reference:
             print("%s magnitude in the model over the run without the gap: %.3f" % (
                 case.name, magnitude(case.model.words) / magnitude(case.reference.model.words)))

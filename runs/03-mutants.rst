@@ -138,3 +138,54 @@ All ten bench runs passed, and the four survivors and every figure match run 10.
    * - branches
      - 98.36% (599 of 609)
      - 90%
+
+Sweep case
+----------
+
+The ``sweep`` run now exercises the halving of a pass that ends early.
+It combines one slot (``N_SF`` = 1, ``N_rep`` = 128) from the hard-limited
+input of ``exponent``.
+The first two subframes, the last and the one after the first cut are whole.
+Every other subframe carries symbol 0 alone, followed by 0, 40 or 95 samples
+of symbol 1 before the next ``rx_sof``, so row 0 reaches the overflow level at
+its 31st repetition in about a tenth of the time of whole subframes.
+The pass in which the overflow flag is set is cut by an early ``rx_sof``
+(subframe 30), by a radio stop in symbol 1 (subframe 61) and by ``rst_rx_n``
+alone in symbol 1 (subframe 122), and the block ends at exponent 3.
+Each halving therefore starts on the next subframe's symbol 0, which claims
+row 0 and halves it in its own read-modify-write while the sweep halves rows 1
+to 13.
+
+A monitor bound into the combiner, in a build of the testbench kept outside
+the repository, gave the counts below for the ``sweep`` run.
+In the other ten runs it counted no sweep started by a later subframe and no
+claimed row, and ``exponent`` had its ten sweeps after symbol 13.
+
+.. list-table:: Combiner monitor, ``sweep`` run
+   :header-rows: 1
+
+   * - Event
+     - Count or time
+   * - sweeps started by a later subframe's first symbol
+     - 3
+   * - rows claimed by a symbol of the same slot
+     - 3, row 0 each time, one cycle after the sweep started
+   * - sweeps after symbol 13
+     - 0
+   * - cycles in which a symbol waited for a row being halved
+     - 0
+   * - sweep length
+     - 358 cycles
+   * - next symbol after the sweep ended
+     - 147 to 176 cycles
+
+``signoff run signoff/crx.toml --only bench,coverage`` passed all eleven bench
+runs on the unchanged RTL.
+The ``sweep`` run takes 1.6 ms of simulated time and about 0.5 s.
+Coverage stayed at 99.51% of lines and 98.36% of branches, because the two
+wait branches are still not reached, and mutant 26 remains without a legal
+stimulus.
+With the claimed row's own halving removed from a copy of the combiner,
+``sweep`` failed on all 168 words (word 0 read at exponent 15 against 3)
+while ``exponent`` passed.
+The mutation check was not run again.

@@ -327,9 +327,9 @@ def exponent():
     return case
 
 
-# Every pass but the first two and the last carries symbol 0 alone, so that row 0 overflows
-# within a short run. The pass in which it overflows is cut by an early rx_sof, a radio stop
-# and a front-end reset in turn, and the halving waits for the next subframe's symbol 0.
+# Most passes carry symbol 0 alone, so that row 0 overflows within a short run. The pass in
+# which it overflows is cut by an early rx_sof, a radio stop and a front-end reset in turn,
+# so the halving waits for the next subframe's symbol 0.
 SWEEP_CUTS = [None, crx.ACTION_STOP, crx.ACTION_RST_RX]
 
 

@@ -180,3 +180,6 @@ Stage names follow the flow (``3_place`` is detailed placement).
    * - D
      - lock, design, bench, mutants, coverage
      - 27 of 30 and 18 of 20 caught, 99.48% of lines and 98.24% of branches
+   * - E
+     - bench, coverage with the ``sweep`` run; then gatesim and mutants on run 10's netlists
+     - 11 of 11 runs pass on the RTL, the synthesized and the final netlist; 28 of 30 and 18 of 20 caught, the same four survivors; 99.51% of lines and 98.36% of branches

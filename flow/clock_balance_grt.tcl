@@ -73,7 +73,12 @@ crx_pad_branch clk_bus [lindex [crx_stats $dsp_all] 2] [list crx_pad_port clk_bu
 crx_pad_leaves clk_bus $::crx_grt_window
 
 detailed_placement
+global_connect
 global_route -end_incremental {*}$::crx_grt_args
 estimate_parasitics -global_routing
-global_connect
 crx_report "balanced on global routing"
+
+# The flow's repair after its own global route stopped on EST-0104 with the
+# supply connections of the pads still marked in the estimator, so the hook
+# ends on a placement estimate of every net.
+estimate_parasitics -placement

@@ -77,7 +77,7 @@ MACRO crx
   PIN dec_data[13]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met3 ;
         RECT 1265 1281.99 1267 1282.29 ;
@@ -795,7 +795,7 @@ MACRO crx
   PIN s_axi_araddr[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 608.21 0 608.49 2 ;
@@ -823,6 +823,7 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.2130 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 635.81 0 636.09 2 ;
@@ -1160,7 +1161,7 @@ MACRO crx
   PIN s_axi_rdata[25]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 1077.41 0 1077.69 2 ;
@@ -1347,7 +1348,7 @@ MACRO crx
   PIN s_axi_wdata[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1279.81 0 1280.09 2 ;
@@ -1599,7 +1600,7 @@ MACRO crx
   PIN s_axi_wdata[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1252.21 0 1252.49 2 ;
@@ -1676,7 +1677,7 @@ MACRO crx
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1632.63 0 1632.91 2 ;
@@ -1686,6 +1687,7 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.2475 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 1641.83 0 1642.11 2 ;

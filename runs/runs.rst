@@ -141,6 +141,26 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - not finished
      - 21 cells added or resized
      - not read
+   * - 13
+     - run 10's clocked block: balance on global-route parasitics, edge strips, fanout clones (``scripts/grt_trial.tcl``)
+     - global route, then the hook alone
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - about 100 clock pads, one ``rx_clk`` clone
+     - not read
+   * - 14
+     - ``base`` in a clean clone, flow files of ``0735f61`` (run record "Runs 13 and 14")
+     - GDS; views; SIGNOFF PASS
+     - +0.676 (sign-off, all modes and corners)
+     - 0
+     - +0.085 (ff)
+     - 0
+     - 0 router markers
+     - 49,196 synthesized standard cells
+     - see the run record
 
 
 .. list-table:: FFT_WIDTH trial synthesis (flow recipe of run 2, cells include the seven macros)

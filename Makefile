@@ -10,7 +10,7 @@ include scripts/clock_image.mk
 STAGE_DB ?= 3_place.odb
 
 .PHONY: all model bench gap-fault mutants coverage placed early check-floorplan check-supply check-supply-fault image reset-x reset-x-fault scan scan-fault ci \
-  signoff signoff-run own-checks clock-report clock-report-fault interface-report reset-report cts-trial eco \
+  signoff signoff-run own-checks clock-report clock-report-fault interface-report reset-report cts-trial grt-trial eco \
   unit-cells unit-cells-fault
 
 all: bench
@@ -166,6 +166,11 @@ reset-report:
 cts-trial:
 	TRIAL_DB=$(FLOW_RESULTS)/3_place.odb CRX_VIEWS=$(FLOW_WORK)/views \
 	  openroad -no_init -threads 4 -exit scripts/cts_trial.tcl 2>&1 | grep 'FLW-09\|ERROR'
+
+# the global-route hook alone on a clocked database
+grt-trial:
+	TRIAL_DB=$(FLOW_RESULTS)/4_cts.odb CRX_VIEWS=$(FLOW_WORK)/views \
+	  openroad -no_init -threads 4 -exit scripts/grt_trial.tcl 2>&1 | grep 'FLW-09\|ERROR'
 
 # ECO on the routed block (flow/eco.tcl): slew, capacitance and SRAM-input
 # antennas, from the flow's 6_final of FLOW_VARIANT into variant

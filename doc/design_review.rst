@@ -122,15 +122,15 @@ The testbench runs are named by their ``+test`` argument.
    * - F4
      - The clock hub stood at the inner corner, 1.25 mm north of the clock ports and far from the datapath's registers, so ``clk_dsp`` took 4.39 to 5.46 ns at ss with 1.07 ns of skew after routing (run 5), against 3.5 +/- 0.3 ns and 0.6 ns.
      - serious
-     - The hub and its three gates stand in the west channel of the combiner banks, with the clock ports straight below it, and no leaf sits on a macro. The insertion delay and the ``clk_dsp`` skew at ss still miss (listed as open).
-     - ``make clock-report`` on run 10: 3.95 to 4.89 ns, skew 0.94 ns at ss, 0.34 ns at ff; sign-off ``clocks``, clock-pin slew at typical clean (run record "Runs 7 to 12")
+     - The hub and its three gates stand in the west channel of the combiner banks, with the clock ports straight below it, and no leaf sits on a macro. The tree is balanced again on global-route parasitics ahead of the flow's global route. The insertion delay still misses (listed as open).
+     - ``make clock-report`` on run 14: ``clk_dsp`` 4.45 to 4.94 ns, skew 0.49 ns at ss, 0.22 ns at ff (run 10: 3.95 to 4.89 ns, skew 0.94 ns); sign-off ``clocks`` on run 14, port skew and clock-pin slew clean (run records "Runs 7 to 12" and "Runs 13 and 14")
    * - F5
      - The slew, capacitance and antenna misses of run 5 all sit on long nets that end at SRAM pins, and the flow's repair ran before the antenna diodes loaded them.
      - serious
-     - A buffer beside every SRAM signal pin, repair margins of 30% at placement and a slew margin of 50% at global routing, ahead of the diodes.
-     - sign-off ``electrical`` and ``antenna`` on run 10: capacitance and antennas clean, slew misses down from 415 pins to 3 output ports
+     - A buffer beside every SRAM signal pin, repair margins of 30% at placement and a slew margin of 50% at global routing, ahead of the diodes. The last three slew misses of run 10 were output nets routed 1.25 mm on met1 below the core, so met1 and met2 are obstructed between the die's and the core's edges. Clock buffers over the fanout limit are cloned.
+     - sign-off ``electrical`` and ``antenna`` on run 10: capacitance and antennas clean, slew misses down from 415 pins to 3 output ports; on run 14 no slew, capacitance or fanout miss
    * - F6
      - The ECO stage padded clock leaves on the routed block and did not converge, and nothing else fixed the last violations after routing.
      - minor
      - ``make eco`` repairs slew and capacitance with sign-off's output loads, splits clock nets over the fanout limit, buffers SRAM inputs with antenna violations, and routes again every net in a marker. Its clock padding is at branch roots only.
-     - not converged: run 11 stalled at 2,585 markers on run 5's block, which led to the marker rerouting, and run 12 on run 10's block was stopped at 19,340 markers in its second pass (run record "Runs 7 to 12"). Listed as open.
+     - not converged: run 11 stalled at 2,585 markers on run 5's block, which led to the marker rerouting, and run 12 on run 10's block was stopped at 19,340 markers in its second pass (run record "Runs 7 to 12"). Listed as open. Run 14 left no violation after routing for it, and ``make signoff`` does not use it.

@@ -13,54 +13,54 @@ clocks and two modes (`func` and scan `shift`).
 
 ![routed block](runs/crx_routed.png)
 
-The picture shows met1 to met4 of the routed block's GDS (run 10, drawn by
+The picture shows met1 to met4 of the routed block's GDS (run 14, drawn by
 `scripts/gds_image.py`): the sample buffer at the north-west corner, the two
 FFT delay lines below it, the four combiner banks around their cross channel
 south of the inner corner, and the signal wiring of the datapath between
 them; the met1 rails fill the rest of the L.
 
-**The block is not signed off.** Run 10 built the whole block in a clean
-clone (`make finish`, flow files of commit `a7af976`, RTL frozen at commit
-`a44fcc3`) and `signoff run signoff/crx.toml` judged it. Every check passes
-except two, clocks and electrical, whose four failing items stand in
-`signoff/pending`: the `clk_dsp` port skew at
-ss (0.543 ns against 0.5), the slew of three output ports (worst
-`scan_out[2]`, 1.06 ns against 0.75 at ss), and the fanout of one `rx_clk`
-leaf (22 against 20). The release run's verdict is below.
+**The block is signed off.** Run 14 built the whole block in a clean clone
+(`make finish`, flow files of commit `0735f61`, RTL frozen at commit
+`a44fcc3`), `make views` rebuilt the hand-off views from it (committed in
+`42c578e`), and the whole `signoff run signoff/crx.toml` in that clone at
+commit `42c578e` (`make signoff-run SIGNOFF_FLAGS=--record`, 45 minutes)
+ended `SIGNOFF PASS crx: 31 passed; not applicable: frozen, levels, record`.
+`signoff/pending` is gone. The project's own clock insertion target is still
+missed (see Open items).
 
 ## Targets and results
 
-Figures come from run 10 unless a row says otherwise: the layout of flow
-variant `base` built in a clean clone, the sign-off record of commit
-`d1cbb88` (`runs/signoff.csv`), and the project's own reports on that layout.
-Function figures come from the RTL of commit `a44fcc3` (sign-off `bench`,
-`mutants`, `coverage`). The SRAM timing rests on the kit's typical-only view,
-which sign-off derates.
+Figures come from run 14 unless a row says otherwise: the layout of flow
+variant `base` built in a clean clone, the sign-off record that its whole run
+wrote (`runs/signoff.csv`, commit `a80f8a2`), and the project's own reports on
+that layout. Function figures come from the RTL of commit `a44fcc3` with the
+testbench of commit `11978e8` (sign-off `bench`, `mutants`, `coverage`). The
+SRAM timing rests on the kit's typical-only view, which sign-off derates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Bit-exact output against the model | every run | 10 of 10 runs pass, on the RTL and on the synthesized and final netlists | signoff bench, gatesim |
+| Bit-exact output against the model | every run | 11 of 11 runs pass, on the RTL and on the synthesized and final netlists | signoff bench, gatesim |
 | Loop latency (`bench_loop_cycles`) | 360 cycles | 321 | workload run |
 | Burst length (`bench_burst_cycles`) | 138 cycles | 138 | workload run |
-| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | signoff mutants |
+| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (28 of 30 where the proof of mutant 22 ends in time) | signoff mutants |
 | Line and branch coverage | 90% each | 99.51% and 98.36% | signoff coverage |
-| Setup at 76.8 MHz, every mode and corner, extracted | 0 | +0.584 ns | signoff slack |
-| Hold, every mode and corner, extracted | 0 | +0.067 ns (ff) | signoff slack |
-| DRC, LVS, routing | clean | pass, pass, pass (0 router markers) | release run |
-| Static IR drop per rail | 3% | 0.11% | release run, signoff ir |
+| Setup at 76.8 MHz, every mode and corner, extracted | 0 | +0.676 ns | signoff slack |
+| Hold, every mode and corner, extracted | 0 | +0.085 ns (ff) | signoff slack |
+| DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | signoff drc, lvs, routing |
+| Static IR drop per rail | 3% | 0.11% | signoff ir |
 | Antennas | none | none (4 nets in run 5) | signoff antenna |
-| Slew, ss | 0.75 ns | 3 output ports over, worst 1.06 ns (415 pins in run 5) | signoff electrical, listed |
+| Slew, ss | 0.75 ns | none over (415 pins in run 5, 3 output ports in run 10) | signoff electrical |
 | Capacitance | Liberty limits | none over (8 SRAM outputs in run 5) | signoff electrical |
-| Fanout | 20 | one `rx_clk` leaf at 22 | signoff electrical, listed |
-| Clock-pin slew at typical | 150 ps | none over (8 pins in run 5) | signoff clocks |
-| Port registers near their clock's mean arrival | 0.5 ns | `clk_dsp` 0.543 ns at ss | signoff clocks, listed |
-| Power on the workload | reported | 37.1 mW | signoff power |
-| Skew within each domain, ss | 0.6 ns | `clk_dsp` 0.94 ns, `clk_bus` 0.05 ns | `make clock-report` |
-| Skew within each domain, ff | 0.6 ns | `clk_dsp` 0.34 ns, `clk_bus` 0.03 ns | `make clock-report` |
-| Insertion delay, `clk_dsp` and `clk_bus`, ss | 3.5 ns within 0.3 ns | `clk_dsp` 3.95 to 4.89 ns, `clk_bus` 4.29 to 4.34 ns | `make clock-report` |
-| Clock-network slew, ss | 0.75 ns (SDC) | 0.60 ns | `make clock-report` |
-| `clk_dsp` reset, ss | recovery within the period | recovery +6.00 ns, removal +0.93 ns, tree 6.16 ns to the farthest flip-flop | `make reset-report` |
-| Global route overflow | 0 | 0 | run 10 |
+| Fanout | 20 | none over (one `rx_clk` leaf at 22 in run 10) | signoff electrical |
+| Clock-pin slew at typical | 150 ps | none over, worst 139.5 ps (8 pins over in run 5) | signoff clocks |
+| Port registers near their clock's mean arrival | 0.5 ns | `clk_dsp` 0.191 ns at ss (0.543 ns in run 10) | signoff clocks |
+| Power on the workload | reported | 37.2 mW | signoff power |
+| Skew within each domain, ss | 0.6 ns | `clk_dsp` 0.49 ns, `clk_bus` 0.05 ns (run 10: 0.94 ns) | `make clock-report` |
+| Skew within each domain, ff | 0.6 ns | `clk_dsp` 0.22 ns, `clk_bus` 0.03 ns | `make clock-report` |
+| Insertion delay, `clk_dsp` and `clk_bus`, ss | 3.5 ns within 0.3 ns | `clk_dsp` 4.45 to 4.94 ns, `clk_bus` 4.48 to 4.53 ns (missed, listed) | `make clock-report` |
+| Clock-network slew, ss | 0.75 ns (SDC) | 0.54 ns | `make clock-report` |
+| `clk_dsp` reset, ss | recovery within the period | recovery +5.95 ns, removal +0.97 ns, tree 6.10 ns to the farthest flip-flop | `make reset-report` |
+| Global route overflow | 0 | 0 | run 14 |
 | No control output unknown after reset | pass | pass | `make reset-x` |
 | Clock pulses at the gates at least 45% of the period | pass | pass on the RTL, the synthesized and the final netlist | `make pulse` |
 | Size | about 35,000 cells (ceiling 1.5 times) | 49,203 synthesized at `FFT_WIDTH` 11 | signoff size |
@@ -77,56 +77,66 @@ section gives the cells by unit and where the excess lies.
 
 - Layout to GDS in a clean clone on the designed L floorplan at the real
   clock: placement, own clock trees from a hub in the west channel of the
-  combiner banks, buffers at every SRAM pin, global routing with no overflow,
-  detailed routing with no marker, antenna repair, fill, GDS (run 10).
-- Sign-off on run 10: DRC, LVS, routing, antennas, slack in both modes at
-  every corner, IR drop, power, capacitance, clock-pin slew and the function
-  checks on the final netlist (see the release verdict below).
-- Hand-off views of run 10 in `views/` (`make views`): LEF abstract with the
+  combiner banks, balanced again on global-route parasitics, buffers at every
+  SRAM pin, global routing with no overflow, detailed routing with no
+  violation, antenna repair, fill, GDS (run 14).
+- Whole sign-off on run 14: SIGNOFF PASS, with DRC, LVS, routing, antennas,
+  slack in both modes at every corner, IR drop, power, electrical limits,
+  clock tree and port skew, the function checks on the RTL and both
+  netlists, `rebuilt` (the nine committed views equal the ones built) and
+  `faults` (each own check caught its planted defect).
+- Hand-off views of run 14 in `views/` (`make views`): LEF abstract with the
   L outline, pin order, SDC per mode with the measured insertion delays,
   Liberty at ss, tt and ff, checksums of the GDS, netlists and SPEF.
 - Own checks on the final layout, each seen to fail on a planted defect and
   entered under `[[fault]]`: four-state reset, scan shift, clock report,
   floorplan, supplies, clock pulse widths.
 - `FFT_WIDTH` 11, the rotator's phase over a radio-off gap (review case S2,
-  `gap` and `gap_reset` runs), RTL frozen at commit `a44fcc3`.
+  `gap` and `gap_reset` runs), RTL frozen at commit `a44fcc3`. The `sweep`
+  run exercises the block exponent's halving after a pass cut short.
 
 ## Open items
 
-- The four sign-off items in `signoff/pending`, each with its cause there.
-- Clock insertion delay misses 3.5 +/- 0.3 ns at ss by 0.15 to 1.1 ns, and
-  `clk_dsp`'s skew is 0.94 ns at ss after routing; three different trees
-  (runs 5, 7 and 10) stayed above 3.8 ns. The balance is made on placement
-  parasitics, and the combiner branch ends 0.3 to 0.5 ns later once routed.
-  At ff every domain is within 0.6 ns.
+- Clock insertion delay misses 3.5 +/- 0.3 ns at ss: `clk_dsp` reaches its
+  sinks at 4.45 to 4.94 ns and `clk_bus` at 4.48 to 4.53 ns in run 14. Four
+  trees (runs 5, 7, 10 and 14) stayed above 3.8 ns at their latest sink. The
+  latest sinks sit behind the root gate, a unit gate and six levels of
+  `clkbuf_16` across the datapath's 1.7 mm spread, and the balance pads the
+  early branches up to the latest one. The skew target is met (0.49 ns at ss,
+  0.22 ns at ff), and sign-off's port skew passes with 0.19 ns.
 - `make eco` (slew and capacitance with sign-off's output loads, clock fanout,
   SRAM-input antennas, rerouting of every net in a marker) does not converge:
   it stalled at 2,585 markers on run 5's block (run 11) and was stopped at
-  19,340 markers in its second routing pass on run 10's block (run 12), so
-  `make signoff` does not use it and the three sign-off items it targets stay
-  open.
-- Four mutants survive (two of all modules, two of control logic): two in
-  the combiner's sweep and divider, one on the stream issue and one on the
-  estimator's busy flag.
+  19,340 markers in its second routing pass on run 10's block (run 12).
+  Run 14 leaves nothing for it, and `make signoff` does not use it.
+- Four mutants survive every run (two of all modules, two of control logic),
+  and a fifth (mutant 22) counts as a survivor when its equivalence proof
+  does not end within its time limit, as in run 14's sign-off. No legal
+  stimulus reaches them (run record "Runs B to D: mutation baseline and
+  survivors").
 - `make signoff` was not run as one command: the clean clone ran its steps
-  one by one (`make finish`, `make views`, the record by group with
-  `--record`, `make signoff-run SIGNOFF_FLAGS=--release`, the own checks), and
-  its own-checks recipe stopped after the clock report's expected failure
-  until it was made a single `make -k`.
+  one by one (`make finish`, `make views`, `make signoff-run
+  SIGNOFF_FLAGS=--record`, `make own-checks`), with the views committed
+  between the second and third, because `rebuilt` compares the committed
+  views with the built ones.
+- Run 14's flow stopped twice at global routing before the hook was fixed
+  (run record "Runs 13 and 14"), and its database from the tree step was kept,
+  so the layout was built in three `make finish` calls in the same clone.
 - Continuous integration took 45 minutes on a clean clone of commit
   `423c9c5` (empty HOME, `bash .ci/run`, passed) against an aim of 20; most of
-  it is global placement and the floorplan's timing repair.
+  it is global placement and the floorplan's timing repair. Later commits were
+  not run through it before this stop.
+- The views' Liberty model has no scan arcs, and its output hold is
+  optimistic by the spread of the clock-to-output arcs ("crx hand-off
+  views").
 
 ## Release
 
 Release 1.0 (release notes "Release 1.0") is tag `v1.0` on commit `6805aba`:
-run 10's layout and its views.
-Its release run, `make signoff-run SIGNOFF_FLAGS=--release` in the clean clone
-at commit `d1cbb88`, ended `SIGNOFF FAIL crx (not signed off): 30 passed;
-failed: clocks, electrical; not applicable: frozen, levels`: the two failed
-checks hold exactly the four open rows of `signoff/pending`. DRC, LVS,
-`rebuilt`, `faults` and `record` passed. Each view is rebuilt by `make views`
-from the final database of `make finish` ("crx hand-off views").
+run 10's layout and its views, whose release run failed on the four items
+that run 14 closes.
+Run 14 and its views are the signed-off layout of this README (whole sign-off
+run at commit `42c578e`, record committed in `a80f8a2`).
 
 ## Use
 
@@ -145,7 +155,8 @@ Other targets: `make model` (model self-checks and case files), `make bench`,
 `make mutants`, `make coverage`, `make gap-fault`,
 `make synth floorplan place cts route finish` (ORFS stages, variant
 `FLOW_VARIANT`, default `base`), `make cts-trial` (the tree step alone on a
-placed database), `make eco` (the ECO on the routed block, into variant
+placed database), `make grt-trial` (the global-route hook alone on a clocked
+database), `make eco` (the ECO on the routed block, into variant
 `FLOW_VARIANT-eco`), `make views` and `make views-commit` (hand-off views,
 "crx hand-off views"), `make check-floorplan`, `make early`, `make image`,
 `make clock-image`, `make clock-report` (insertion, skew and clock slew of the

@@ -9,16 +9,23 @@ The block contains seven OpenRAM macros, takes four clocks (``clk_dsp``,
 and scan ``shift``.
 It has one supply pair, fed at the ends of its met5 straps.
 
-The block is not signed off.
-The figures here come from run 10, the layout of flow variant ``base`` built
+Run 14 passes sign-off, and the block misses only the project's own insertion
+delay target (see Limitations and open items).
+The figures here come from run 14, the layout of flow variant ``base`` built
 in a clean clone from the RTL frozen at commit ``a44fcc3`` (Gaspeite-CRX
-specification, section RTL freeze) with the flow files of commit ``a7af976``.
-It was judged by ``signoff run signoff/crx.toml -D variant=base --release``,
-which passes 30 checks and fails on ``clocks`` and ``electrical`` (see
-Limitations and open items), and by the project's own reports on the same
-layout.
+specification, section RTL freeze) with the flow files of commit ``0735f61``.
+Run 14 replaces run 10, the earlier layout, and was built by a flow with
+three added steps (Gaspeite-CRX specification, sections Floorplan and Clock
+trees).
+The clock tree is balanced again on global-route parasitics before the flow's
+own global route, met1 and met2 are obstructed in the strips between the die
+and core edges, and a clock buffer over the fanout limit is cloned.
+It was judged by ``signoff run signoff/crx.toml -D variant=base --record``,
+which passes 31 checks with ``frozen``, ``levels`` and ``record`` not
+applicable, and by the project's own reports on the same layout.
+That run was made with ``--record`` and not as a release run (``--release``).
 Every table names the run and the command that made its figures.
-The top is timed with the block's hand-off views of run 10, which are
+The top is timed with the block's hand-off views of run 14, which are
 committed in ``views/``, and the folder's README ("crx hand-off views")
 describes how each view was built and checked.
 
@@ -40,7 +47,7 @@ The clock and reset pins sit on the south edge straight below the clock hub,
 which stands in the west channel of the combiner banks at about x = 470 um.
 The host bus follows east of them, then the power-manager, test and scan pins.
 
-.. list-table:: Signal pins (run 10 layout, ``views/crx_pins.csv`` from ``make views``)
+.. list-table:: Signal pins (run 14 layout, ``views/crx_pins.csv`` from ``make views``)
    :header-rows: 1
 
    * - Pins
@@ -106,6 +113,12 @@ on any obstruction over the notch.
 A placer that keeps cells out of a macro's whole ``SIZE`` also keeps them out of
 the notch, so the decoder needs a placement region of the top's own.
 
+The final database also obstructs the strip between each edge of the L and
+the core, on met1 along the level edges and on met2 along the upright ones,
+so that the block's own long runs there take met3 or met4.
+These strips lie inside the L, which the abstract already covers on met1 to
+met4, so the abstract is the same with or without them.
+
 The met5 strap ends lie on the die edge along the whole west edge and along the
 east edge of the south leg (see Supply).
 Top-level met5 at these edges must either connect to the strap of the same net
@@ -146,9 +159,9 @@ hold uncertainty.
 Any skew that the top adds between the two pins comes out of the crossing slack
 below.
 The hold slack is the binding figure, so at the fast corner the ``clk_dsp`` pin
-may lag the ``clk_bus`` pin by at most 0.040 ns and lead it by at most 0.192 ns.
+may lag the ``clk_bus`` pin by at most 0.028 ns and lead it by at most 0.253 ns.
 
-.. list-table:: Slack between clk_dsp and clk_bus (run 10 layout, ``make interface-report``, flow extraction, ``func``)
+.. list-table:: Slack between clk_dsp and clk_bus (run 14 layout, ``make interface-report``, flow extraction, ``func``)
    :header-rows: 1
 
    * - Launch to capture
@@ -158,24 +171,24 @@ may lag the ``clk_bus`` pin by at most 0.040 ns and lead it by at most 0.192 ns.
      - Hold endpoint
    * - ``clk_bus`` to ``clk_dsp``
      - ss
-     - +3.102
-     - +0.491
-     - ``u_combiner.block_nrep[9]``
+     - +3.193
+     - +0.429
+     - ``u_combiner.block_ki[0]``
    * - ``clk_dsp`` to ``clk_bus``
      - ss
-     - +7.258
-     - +0.735
-     - ``u_regs.s_axi_rdata[12]``
+     - +7.280
+     - +0.879
+     - ``u_regs.u_done.stage1``
    * - ``clk_bus`` to ``clk_dsp``
      - ff
-     - +9.444
-     - +0.040
-     - ``u_combiner.block_ki[4]``
+     - +9.452
+     - +0.028
+     - ``u_combiner.block_ki[0]``
    * - ``clk_dsp`` to ``clk_bus``
      - ff
-     - +10.660
-     - +0.192
-     - ``u_regs.s_axi_rdata[12]``
+     - +10.630
+     - +0.253
+     - ``u_regs.u_done.stage1``
 
 ``rx_clk`` may stop between any two edges, and the power manager raises
 ``pm_stop_req`` after it has stopped (Gaspeite-CRX specification, section
@@ -202,7 +215,7 @@ corner.
 The front-end inputs in ``func`` are the exception, because their budget counts
 from the ``rx_clk`` pin.
 
-.. list-table:: Clock arrival at the registers (run 10, sign-off timing, ``func`` and ``shift`` alike)
+.. list-table:: Clock arrival at the registers (run 14, sign-off timing, ``func`` and ``shift`` alike)
    :header-rows: 1
 
    * - Clock
@@ -213,82 +226,82 @@ from the ``rx_clk`` pin.
      - Reference (ns)
    * - ``clk_dsp``
      - ss
-     - 3.921
-     - 4.249
-     - 4.811
-     - 4.249
+     - 4.370
+     - 4.585
+     - 4.831
+     - 4.585
    * - ``clk_dsp``
      - tt
-     - 2.205
-     - 2.351
-     - 2.644
-     - 2.351
+     - 2.400
+     - 2.532
+     - 2.709
+     - 2.532
    * - ``clk_dsp``
      - ff
-     - 1.449
-     - 1.544
-     - 1.730
-     - 1.544
+     - 1.578
+     - 1.663
+     - 1.791
+     - 1.663
    * - ``clk_bus``
      - ss
-     - 4.115
-     - 4.141
-     - 4.168
-     - 4.141
+     - 4.282
+     - 4.309
+     - 4.336
+     - 4.310
    * - ``clk_bus``
      - tt
-     - 2.308
-     - 2.322
-     - 2.338
-     - 2.322
+     - 2.400
+     - 2.415
+     - 2.431
+     - 2.415
    * - ``clk_bus``
      - ff
-     - 1.544
-     - 1.554
-     - 1.566
-     - 1.554
+     - 1.603
+     - 1.614
+     - 1.625
+     - 1.614
    * - ``rx_clk``
      - ss
-     - 1.064
-     - 1.090
-     - 1.114
+     - 1.070
+     - 1.099
+     - 1.131
+     - 1.094
+   * - ``rx_clk``
+     - tt
+     - 0.604
+     - 0.622
+     - 0.642
+     - 0.621
+   * - ``rx_clk``
+     - ff
+     - 0.410
+     - 0.422
+     - 0.436
+     - 0.422
+   * - ``clk_slp``
+     - ss
+     - 1.076
+     - 1.082
      - 1.087
-   * - ``rx_clk``
-     - tt
-     - 0.601
-     - 0.618
-     - 0.633
-     - 0.617
-   * - ``rx_clk``
-     - ff
-     - 0.409
-     - 0.420
-     - 0.430
-     - 0.420
-   * - ``clk_slp``
-     - ss
-     - 1.294
-     - 1.300
-     - 1.306
-     - 1.300
+     - 1.082
    * - ``clk_slp``
      - tt
-     - 0.725
-     - 0.730
-     - 0.734
-     - 0.729
+     - 0.602
+     - 0.606
+     - 0.609
+     - 0.606
    * - ``clk_slp``
      - ff
-     - 0.480
-     - 0.484
-     - 0.487
-     - 0.483
+     - 0.395
+     - 0.398
+     - 0.400
+     - 0.398
 
 The table counts the block's 4,323 registers.
 ``make clock-report`` also counts the SRAM clock pins and uses the flow's own
 extraction, and it gives the figures below for the same layout.
 
-.. list-table:: Clock insertion delay with the SRAM clock pins (run 10 layout, ``make clock-report``, ``func`` and ``shift`` alike)
+.. list-table:: Clock insertion delay with the SRAM clock pins (run 14 layout, ``make clock-report``, ``func`` and ``shift`` alike)
    :header-rows: 1
 
    * - Clock
@@ -301,62 +314,65 @@ extraction, and it gives the figures below for the same layout.
    * - ``clk_dsp``
      - slow
      - 3,852
-     - 3.954
-     - 4.322
-     - 4.892
-     - 0.938
+     - 4.445
+     - 4.679
+     - 4.940
+     - 0.494
    * - ``clk_dsp``
      - fast
      - 3,852
-     - 1.559
-     - 1.674
-     - 1.898
-     - 0.339
+     - 1.694
+     - 1.802
+     - 1.918
+     - 0.224
    * - ``clk_bus``
      - slow
      - 241
-     - 4.292
-     - 4.317
-     - 4.344
-     - 0.052
+     - 4.475
+     - 4.503
+     - 4.529
+     - 0.054
    * - ``clk_bus``
      - fast
      - 241
-     - 1.636
-     - 1.648
-     - 1.662
-     - 0.026
+     - 1.703
+     - 1.717
+     - 1.730
+     - 0.027
    * - ``rx_clk``
      - slow
      - 219
-     - 1.085
-     - 1.110
-     - 1.132
-     - 0.048
+     - 1.089
+     - 1.117
+     - 1.149
+     - 0.060
    * - ``rx_clk``
      - fast
      - 219
-     - 0.431
-     - 0.444
-     - 0.455
-     - 0.024
+     - 0.433
+     - 0.447
+     - 0.463
+     - 0.030
    * - ``clk_slp``
      - slow
      - 39
-     - 1.264
-     - 1.270
-     - 1.276
-     - 0.012
+     - 1.071
+     - 1.077
+     - 1.082
+     - 0.010
    * - ``clk_slp``
      - fast
      - 39
-     - 0.489
-     - 0.493
-     - 0.497
+     - 0.420
+     - 0.423
+     - 0.426
      - 0.007
 
-Run 10 misses the planned insertion delay and the planned ``clk_dsp`` skew at
-ss (see Limitations and open items).
+Run 14 meets the planned skew of 0.6 ns in every domain at ss and ff, and
+misses the planned insertion delay at ss (see Limitations and open items).
+The second balance on global-route parasitics cut the ``clk_dsp`` skew at ss
+from 0.938 ns on run 10 to 0.494 ns, and moved its insertion at ss from 3.954
+to 4.892 ns on run 10 up to 4.445 to 4.940 ns.
 The header of ``views/crx_func.sdc`` and ``views/crx_shift.sdc`` lists the
 arrival of each clock at every corner with sign-off's extraction, and the
 Liberty models in ``views/`` carry the insertion in their arcs.
@@ -381,12 +397,12 @@ same time, because the block forms the joint reset from both.
 
 The ``clk_dsp`` reset tree is buffered by the flow from wherever its
 synchronizer is placed.
-``make reset-report`` times its 2,310 reset pins on run 10 with the flow's
-extraction, and the latest (``u_fft.out_i[7]``) is reached 6.159 ns after the
-synchronizer's output at ss and 2.357 ns after it at ff.
+``make reset-report`` times its 2,310 reset pins on run 14 with the flow's
+extraction, and the latest (``u_rotator.step[3].full.y_q[0]``) is reached
+6.104 ns after the synchronizer's output at ss and 2.337 ns after it at ff.
 Recovery and removal pass at every corner.
 
-.. list-table:: Reset timing inside the block (run 10, sign-off timing, ``func``)
+.. list-table:: Reset timing inside the block (run 14, sign-off timing, ``func``)
    :header-rows: 1
 
    * - Check
@@ -394,13 +410,13 @@ Recovery and removal pass at every corner.
      - tt (ns)
      - ff (ns)
    * - recovery, worst
-     - +5.768
-     - +8.905
-     - +10.143
+     - +5.680
+     - +8.854
+     - +10.109
    * - removal, worst
-     - +0.456
-     - +0.231
-     - +0.143
+     - +0.488
+     - +0.249
+     - +0.154
 
 In ``shift`` the test controls route each reset straight from its pin, past its
 synchronizer, so all four reset pins must be held high for the whole shift.
@@ -472,8 +488,8 @@ a ``sky130_fd_sc_hd__buf_2`` driving every other input and 10 fF on every
 output.
 An input driven more weakly, or an output that sees more load, needs a buffer
 next to the pin in the top.
-Even at 10 fF, ``scan_out[2]`` and ``pm_stop_ack`` exceed the 0.75 ns slew
-limit at ss in run 10 (see Limitations and open items).
+At 10 fF no pin of run 14 exceeds the 0.75 ns slew limit at any corner
+(sign-off ``electrical``).
 
 .. list-table:: Budgets in ``func`` (constraints/crx_func.sdc and signoff/crx.toml)
    :header-rows: 1
@@ -564,10 +580,10 @@ The scan ports carry no data in operation, which is why their budget is only
 The slack left at each group of ports shows how much of a budget the block
 does not need.
 The decoder stream has the least in ``func``.
-Sign-off's own extraction gives +1.189 ns on ``dec_ready`` at ss, against
-+1.341 ns with the flow's extraction below.
+Sign-off's own extraction gives +1.087 ns on ``dec_ready`` at ss, against
++1.372 ns with the flow's extraction below.
 
-.. list-table:: Worst slack at the ports (run 10 layout, ``make interface-report``, flow extraction)
+.. list-table:: Worst slack at the ports (run 14 layout, ``make interface-report``, flow extraction)
    :header-rows: 1
 
    * - Ports
@@ -576,54 +592,54 @@ Sign-off's own extraction gives +1.189 ns on ``dec_ready`` at ss, against
      - ``shift`` setup, ss (ns)
      - ``shift`` hold, ff (ns)
    * - front end
-     - +267.433
-     - +0.106
-     - +33.602
-     - +0.512
+     - +267.394
+     - +0.102
+     - +33.594
+     - +0.494
    * - ``dec_ready``
-     - +1.341
-     - +0.250
-     - +32.410
-     - +0.250
+     - +1.372
+     - +0.243
+     - +32.441
+     - +0.243
    * - decoder outputs
-     - +2.826
-     - +0.511
-     - +33.895
-     - +0.511
+     - +2.809
+     - +0.499
+     - +33.878
+     - +0.499
    * - host inputs
-     - +8.802
-     - +0.085
-     - +35.041
-     - +0.085
+     - +8.767
+     - +0.103
+     - +35.006
+     - +0.103
    * - host outputs, ``irq``
-     - +9.300
-     - +0.245
-     - +35.539
-     - +0.245
+     - +9.544
+     - +0.243
+     - +35.783
+     - +0.243
    * - ``scan_in``
-     - +7.431
-     - +0.198
-     - +34.778
-     - +0.198
+     - +7.478
+     - +0.030
+     - +34.840
+     - +0.030
    * - ``scan_out``
-     - +7.194
-     - +0.439
-     - +34.668
-     - +0.439
+     - +7.000
+     - +0.355
+     - +34.672
+     - +0.355
    * - resets
-     - +10.914
+     - +10.826
      - not checked
      - held
      - held
    * - power-manager requests
-     - +10.189
+     - +10.192
      - not checked
-     - +47.168
+     - +47.171
      - not checked
    * - power-manager outputs
-     - +10.889
+     - +10.963
      - not checked
-     - +47.868
+     - +47.942
      - not checked
 
 Supply
@@ -641,7 +657,7 @@ chip's grid feeds the block.
 The straps of the north leg stop 1.6 um short of the notch edge (x = 1,265.4 um),
 so they have no feed point on the notch side.
 
-.. list-table:: Supply connection points (run 10 layout, met5 straps of ``views/crx.lef``)
+.. list-table:: Supply connection points (run 14 layout, met5 straps of ``views/crx.lef``)
    :header-rows: 1
 
    * - Net
@@ -662,7 +678,7 @@ edge, as the ideal sources of the IR-drop analysis.
 The drop that the chip's grid adds on the way to these points comes on top of
 the figures below.
 
-.. list-table:: Static IR drop and power (run 10, sign-off ``ir`` and ``power``)
+.. list-table:: Static IR drop and power (run 14, sign-off ``ir`` and ``power``)
    :header-rows: 1
 
    * - Figure
@@ -675,7 +691,7 @@ the figures below.
      - 0.109% (1.96 mV) at the same place
      - 3%
    * - power on the workload run, tt
-     - 37.1 mW, of which 31.6 mW in the SRAMs
+     - 37.2 mW, of which 31.6 mW in the SRAMs
      - reported
 
 The SRAMs' power comes only from their Liberty views and the 4 mW that
@@ -699,7 +715,7 @@ The SRAM address and mask pins are held to the SDC's 0.75 ns slew limit in
 place of the 0.04 ns of their own view, which no kit cell meets at ss.
 
 Every slack on a path through an SRAM is an estimate, and sign-off says so.
-In run 10 the worst setup paths at tt (+3.003 ns) and ff (+3.830 ns) are reads
+In run 14 the worst setup paths at tt (+3.050 ns) and ff (+3.852 ns) are reads
 from combiner bank 1.
 
 Scan
@@ -709,7 +725,7 @@ Every flip-flop is a scan flip-flop, and eight chains are stitched by location
 after global placement.
 No chain mixes clocks or ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains (run 10 layout, ``make scan STAGE_DB=6_final.odb``)
+.. list-table:: Scan chains (run 14 layout, ``make scan STAGE_DB=6_final.odb``)
    :header-rows: 1
 
    * - Chain
@@ -767,7 +783,7 @@ resets high, and drives the 20 MHz (50 ns) scan clock on every clock pin.
 ``test_mode`` opens every clock gate and routes each reset straight from its
 pin.
 The four trees are not balanced against each other (``rx_clk`` and ``clk_slp``
-arrive about 3 ns before ``clk_dsp`` at ss), which does no harm in shift
+arrive about 3.5 ns before ``clk_dsp`` at ss), which does no harm in shift
 because no chain crosses domains.
 All four clock pins can therefore be driven from one source, as the scan check
 does.
@@ -777,12 +793,12 @@ A full load of the longest chain takes 765 cycles, 38.25 us at 20 MHz.
 through the scan data pins, the port buffers and the hold-repair delay cells
 (``scripts/scan_chains.tcl``), then shifts a pseudo-random pattern through all
 eight chains of the netlist in Icarus with the kit's cell models.
-On the run 10 layout it passed in about 3 minutes.
-With the scan enable of one flip-flop (``u_fft.count[2]``) tied low
-(``make scan-fault``) it fails on the same layout with 501 mismatches in
-chain 3.
+On the run 14 layout it passed, and its run time was not read on run 14.
+With the scan enable of one flip-flop (``u_fft.count[2]``) tied low, as
+``make scan-fault`` and sign-off's ``faults`` check do, it fails on the same
+layout with 501 mismatches in chain 3.
 
-In run 10 the ``shift`` mode has +18.237 ns of setup slack at ss and +0.067 ns
+In run 14 the ``shift`` mode has +18.337 ns of setup slack at ss and +0.085 ns
 of hold slack at ff (sign-off timing).
 Neither SDC times a capture cycle (``test_mode`` high and ``scan_en`` low), and
 no test patterns have been generated.
@@ -790,10 +806,13 @@ no test patterns have been generated.
 Limitations and open items
 --------------------------
 
-The open items of run 10 are the rows of ``signoff/pending`` and the project's
-own clock targets that the layout misses.
+The open items of run 14 are the project's own insertion delay target, which
+the layout misses, the ECO stage and the limits of the Liberty models.
+The four sign-off items that were open on run 10 (the ``clk_dsp`` port skew at
+ss, the output slew at ss and at tt, and the fanout of one ``rx_clk`` leaf)
+pass on run 14, and ``signoff/pending`` no longer exists.
 
-.. list-table:: Open items with their figures (run 10 layout)
+.. list-table:: Open items with their figures (run 14 layout)
    :header-rows: 1
 
    * - Item
@@ -801,48 +820,37 @@ own clock targets that the layout misses.
      - Limit
      - Cause
      - Source
-   * - ``clk_dsp`` port skew at ss
-     - 0.543 ns at ``u_combiner.u_stream_queue.count[0]``, 2 of 211 port registers over
-     - 0.5 ns from the port registers' mean
-     - The combiner branch ends 0.3 to 0.5 ns later than the free-running and datapath branches after routing, while the placement estimate that balanced them put all three within 0.38 ns.
-     - sign-off ``clocks``
-   * - output slew at ss
-     - 3 output ports over, worst ``scan_out[2]`` at 1.06 ns and ``pm_stop_ack`` at 0.98 ns
-     - 0.75 ns
-     - The flow's constraints put no load on the outputs, while sign-off puts 10 fF on each, so the flow's repair never sized their drivers.
-     - sign-off ``electrical``
-   * - output slew at tt
-     - ``scan_out[2]`` at 0.78 ns
-     - 0.75 ns
-     - as at ss
-     - sign-off ``electrical``
-   * - clock fanout, every mode and corner
-     - ``clkbuf_leaf_3_rx_clk`` drives 22 registers
-     - 20
-     - ``rx_clk`` is built by the stock tree builder, whose clustering ignores the fanout limit of the constraints.
-     - sign-off ``electrical``
    * - clock insertion delay at ss
-     - ``clk_dsp`` 3.954 to 4.892 ns, ``clk_bus`` 4.292 to 4.344 ns
+     - ``clk_dsp`` 4.445 to 4.940 ns, ``clk_bus`` 4.475 to 4.529 ns
      - 3.5 +/- 0.3 ns
-     - The datapath's 2,557 sinks spread over 1.7 mm, so a port buffer, two clock gates and six ``clkbuf_16`` levels of 0.45 to 0.7 ns each precede them, and the free-running and combiner branches are padded up to the datapath. ``clk_bus`` is padded at its port to the mean of ``clk_dsp``.
-     - ``make clock-report``
-   * - ``clk_dsp`` skew at ss
-     - 0.938 ns (0.339 ns at ff)
-     - 0.6 ns
-     - The branches were balanced on placement parasitics, and once routed the combiner branch, whose leaves sit along the bank edges, arrives at 4.370 to 4.892 ns, later than the free-running branch (3.954 to 4.355 ns) and the datapath branch (4.039 to 4.558 ns).
-     - ``make clock-report``
+     - As built, before any padding, the datapath branch (2,557 sinks) already ends at 4.699 ns on the flow's placement estimate, and the other ``clk_dsp`` branches are padded up to it. On global-route parasitics the combiner branch then ended latest (4.892 ns), so the free-running and datapath branches were padded again up to it. ``clk_bus`` is padded at its port to the mean of ``clk_dsp``.
+     - ``make clock-report``, branches from the flow's clock tree and global-route logs
+   * - ECO stage
+     - did not converge on the run 10 block (run 12), not run on run 14
+     -
+     - Detailed routing of the changed block stopped on a pin without access point, and the second pass still stood at 19,340 markers when it was stopped.
+     - run record "Runs 7 to 12: clock hub, SRAM pin buffers and the closure layout"
+   * - output hold in the Liberty models
+     - read up to 1.823 ns (ss), 0.996 ns (tt) and 0.655 ns (ff) better than the block without derates
+     -
+     - Liberty gives each output one clock-to-output arc, the latest, so hold at the outputs is read too well by the spread between the earliest and latest clock-to-output.
+     - ``views/crx_arcs.rst`` (``make views``)
+   * - handshake and reset ports in the Liberty models
+     - differ from the block by up to 5.133 ns (ss), 2.753 ns (tt) and 1.798 ns (ff)
+     -
+     - These ports have no clock and are bounded with ``-ignore_clock_latency``, while the models hold the clock insertion inside their arcs.
+     - ``views/crx_arcs.rst`` (``make views``)
+   * - scan in the Liberty models
+     - no arcs for ``scan_en`` and ``test_mode``, and none of ``shift``
+     -
+     - The models are written for ``func``, where both test controls are held low, so shift at the chip level must be timed on the block with ``views/crx_shift.sdc``.
+     - ``make views``
 
-The branch arrivals are those of the flow's extraction at ss, and the run
-record "Runs 7 to 12: clock hub, SRAM pin buffers and the closure layout"
-traces the causes.
-
-Sign-off fails on run 10 only on the first four items.
-Each of them stands in ``signoff/pending``, which a release run does not accept.
-The other 30 checks pass, among them DRC, LVS, antennas, IR drop, equivalence,
-the function checks on the final netlist and the six planted faults of the own
-checks, as do the slew and capacitance limits at the SRAM pins and the
-clock-pin slew limit that run 5 missed.
-The ECO stage (``make eco``) did not converge on the run 10 block (run 12), so
-the layout is run 10's as the flow built it.
+Sign-off passes on run 14 in all 31 checks that apply, among them DRC, LVS,
+antennas, IR drop, equivalence, the function checks on the final netlist and
+the six planted faults of the own checks.
+The slew, capacitance and fanout limits pass at every corner, and the
+``clk_dsp`` port skew at ss is 0.191 ns against its limit of 0.5 ns.
+The ECO stage is not used, so the layout is run 14's as the flow built it.
 Neither SDC times a capture cycle, and no test patterns have been generated
 (see Scan).

@@ -126,6 +126,11 @@ section gives the cells by unit and where the excess lies.
   `423c9c5` (empty HOME, `bash .ci/run`, passed) against an aim of 20; most of
   it is global placement and the floorplan's timing repair. Later commits were
   not run through it before this stop.
+- The crossing between `clk_bus` and `clk_dsp` leaves the top little room:
+  at ff the `clk_dsp` pin may lag the `clk_bus` pin by at most 0.028 ns
+  (hold of `clk_bus` to `clk_dsp` on the flow's extraction, `make
+  interface-report`), down from 0.040 ns in run 10 (integration notes,
+  section Clocks).
 - The views' Liberty model has no scan arcs, and its output hold is
   optimistic by the spread of the clock-to-output arcs ("crx hand-off
   views").

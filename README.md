@@ -140,10 +140,9 @@ section gives the cells by unit and where the excess lies.
 Release 1.0 (release notes "Release 1.0") is tag `v1.0` on commit `6805aba`:
 run 10's layout and its views, whose release run failed on the four items
 that run 14 closes.
-Release 1.1 (release notes "Release 1.1") is tag `v1.1` on commit `b6d06b2`:
-run 14 and its views, the
-signed-off layout of this README (whole sign-off run at commit `42c578e`,
-record committed in `a80f8a2`).
+Release 1.1 (release notes "Release 1.1") is tag `v1.1` on commit
+`b6d06b2`: run 14 and its views, the signed-off layout of this README (whole
+sign-off run at commit `42c578e`, record committed in `a80f8a2`).
 
 ## Use
 

@@ -122,10 +122,10 @@ section gives the cells by unit and where the excess lies.
 - Run 14's flow stopped twice at global routing before the hook was fixed
   (run record "Runs 13 and 14"), and its database from the tree step was kept,
   so the layout was built in three `make finish` calls in the same clone.
-- Continuous integration took 45 minutes on a clean clone of commit
-  `423c9c5` (empty HOME, `bash .ci/run`, passed) against an aim of 20; most of
-  it is global placement and the floorplan's timing repair. Later commits were
-  not run through it before this stop.
+- Continuous integration took 42 minutes on a clean clone of commit
+  `a7c0ed0` (empty HOME, `bash .ci/run`, passed) against an aim of 20; most
+  of it is global placement and the floorplan's timing repair. Later commits
+  touch only documents.
 - The crossing between `clk_bus` and `clk_dsp` leaves the top little room:
   at ff the `clk_dsp` pin may lag the `clk_bus` pin by at most 0.028 ns
   (hold of `clk_bus` to `clk_dsp` on the flow's extraction, `make

@@ -19,8 +19,12 @@ unset ::crx_balance_procs_only
 # the tree step's pads are numbered from 0
 set ::crx_pad_count 50000
 # leaves end within this window below the latest leaf; detailed routing
-# spread run 10's clk_dsp by a further 0.18 ns after global routing
-set ::crx_grt_window 0.3
+# spread run 10's clk_dsp by a further 0.18 ns after global routing, and
+# run 15's by 0.16 ns, its earliest sink falling 0.22 ns (3.424 to 3.203 ns
+# at ss) against 0.06 ns for its latest. With 0.3 ns that earliest sink was
+# 3 ps above the target's lower bound of 3.2 ns; 0.25 ns raises the early
+# leaves by 50 ps and leaves the latest sink where it is.
+set ::crx_grt_window 0.25
 if {![info exists ::crx_grt_args]} {
   set ::crx_grt_args $::env(GLOBAL_ROUTE_ARGS)
 }

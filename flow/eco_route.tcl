@@ -1,5 +1,5 @@
 # Routing ECO on the finished block: the nets of the router's last markers are
-# routed again, with nothing else changed.
+# routed again, with diodes where they break the antenna rules.
 #
 # Run 15 ended detailed routing with four met1 shorts against VSS on two nets
 # from input buffers in the south row. The edge strips of flow/grt_pre.tcl
@@ -113,6 +113,20 @@ if {[dict size $nets]} {
       odb::dbWire_destroy $wire
     }
     global_route -end_incremental
+  }
+  # Rerouted nets can break the antenna rules again (run 15's ECO: 27 nets
+  # at sign-off), so diodes are repaired and the block routed again, in the
+  # flow's own rounds (its detail_route step, MAX_REPAIR_ANTENNAS_ITER_DRT).
+  for {set round 1} {$round <= 5} {incr round} {
+    set violations [check_antennas]
+    utl::info FLW 978 "route eco: antenna round $round, $violations nets in violation"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas
+    if {[catch {detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1} message]} {
+      utl::error FLW 979 "route eco: detailed routing after antenna repair failed: $message"
+    }
   }
   set markers 0
   set drc [open $::env(ECO_REPORTS)/5_route_drc_eco.rpt]

@@ -10,7 +10,7 @@ include scripts/clock_image.mk
 STAGE_DB ?= 3_place.odb
 
 .PHONY: all model bench gap-fault mutants coverage placed early check-floorplan check-supply check-supply-fault image reset-x reset-x-fault scan scan-fault ci \
-  route-eco signoff signoff-run own-checks clock-report clock-report-fault clock-stages interface-report reset-report cts-trial grt-trial eco \
+  route-eco patch-eco signoff signoff-run own-checks clock-report clock-report-fault clock-stages interface-report reset-report cts-trial grt-trial eco \
   unit-cells unit-cells-fault
 
 all: bench
@@ -222,12 +222,28 @@ route-eco:
 	  FLOW_VARIANT=$(ECO_VARIANT) FFT_WIDTH=$(FFT_WIDTH) NUM_CORES=8 do-6_report do-gds
 	$(GDS_TIME) $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 
-# the whole block from RTL to GDS with the routing ECO, then the views, the sign-off command and the
-# project's own checks on the ECO variant. make eco is not part of it: its detailed routing did not
-# converge (runs 11 and 12).
+# patch ECO on the finished block (flow/eco_patch.tcl): each notch that the router's last report marks
+# within one net filled with that net's metal, from the flow's 6_final of FLOW_VARIANT into variant
+# FLOW_VARIANT-eco, then its final report and GDS
+patch-eco:
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_DRC=$(FLOW_WORK)/reports/sky130hd/crx/$(FLOW_VARIANT)/5_route_drc.rpt \
+	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  openroad -no_init -threads 1 -exit flow/eco_patch.tcl > $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/patch_eco.log 2>&1
+	grep 'FLW-096' $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/patch_eco.log
+	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	  FLOW_VARIANT=$(ECO_VARIANT) FFT_WIDTH=$(FFT_WIDTH) NUM_CORES=8 do-6_report do-gds
+	$(GDS_TIME) $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+
+# the whole block from RTL to GDS with the patch ECO, then the views, the sign-off command and the
+# project's own checks on the ECO variant. make eco and make route-eco are not part of it: the first
+# did not converge (runs 11 and 12), and the second routes the whole block again (run 15).
 signoff:
 	$(MAKE) finish
-	$(MAKE) route-eco
+	$(MAKE) patch-eco
 	$(MAKE) views FLOW_VARIANT=$(ECO_VARIANT)
 	$(MAKE) -k signoff-run own-checks FLOW_VARIANT=$(ECO_VARIANT)
 

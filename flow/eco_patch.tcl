@@ -90,6 +90,7 @@ foreach marker $markers {
 }
 
 dict for {name boxes} $patches {
+  set boxes [lsort -unique $boxes]
   set net [$block findNet $name]
   set encoder [odb::dbWireEncoder]
   $encoder append [$net getWire]

@@ -1,4 +1,4 @@
-# crx abstract, written by scripts/views_layout.tcl from 6_final.odb of flow variant base
+# crx abstract, written by scripts/views_layout.tcl from 6_final.odb of flow variant base-eco
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -23,7 +23,7 @@ MACRO crx
   PIN clk_dsp
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.8520 ;
+    ANTENNAGATEAREA 0.6195 ;
     PORT
       LAYER met2 ;
         RECT 460.55 0 460.83 2 ;
@@ -33,6 +33,7 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.8520 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 478.95 0 479.23 2 ;
@@ -77,7 +78,7 @@ MACRO crx
   PIN dec_data[13]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met3 ;
         RECT 1265 1281.99 1267 1282.29 ;
@@ -95,7 +96,7 @@ MACRO crx
   PIN dec_data[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met3 ;
         RECT 1265 1301.03 1267 1301.33 ;
@@ -122,7 +123,7 @@ MACRO crx
   PIN dec_data[18]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met3 ;
         RECT 1265 1329.59 1267 1329.89 ;
@@ -176,7 +177,7 @@ MACRO crx
   PIN dec_data[23]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met3 ;
         RECT 1265 1377.19 1267 1377.49 ;
@@ -266,7 +267,7 @@ MACRO crx
   PIN dec_data[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1373.65 1265 1373.93 1267 ;
@@ -302,7 +303,7 @@ MACRO crx
   PIN dec_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 1410.45 1265 1410.73 1267 ;
@@ -356,7 +357,7 @@ MACRO crx
   PIN dec_exp[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1336.85 1265 1337.13 1267 ;
@@ -383,7 +384,7 @@ MACRO crx
   PIN dec_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1281.65 1265 1281.93 1267 ;
@@ -546,6 +547,7 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.1260 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met3 ;
         RECT 0 2161.23 2 2161.53 ;
@@ -555,6 +557,7 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.1260 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met3 ;
         RECT 0 2168.03 2 2168.33 ;
@@ -768,7 +771,7 @@ MACRO crx
   PIN s_axi_araddr[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 580.61 0 580.89 2 ;
@@ -796,6 +799,7 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.2475 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 608.21 0 608.49 2 ;
@@ -804,7 +808,7 @@ MACRO crx
   PIN s_axi_araddr[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 617.41 0 617.69 2 ;
@@ -813,7 +817,8 @@ MACRO crx
   PIN s_axi_araddr[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.2475 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 626.61 0 626.89 2 ;
@@ -822,8 +827,7 @@ MACRO crx
   PIN s_axi_araddr[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
-    ANTENNADIFFAREA 0.4347 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 635.81 0 636.09 2 ;
@@ -1161,7 +1165,7 @@ MACRO crx
   PIN s_axi_rdata[25]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1077.41 0 1077.69 2 ;
@@ -1348,7 +1352,7 @@ MACRO crx
   PIN s_axi_wdata[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1279.81 0 1280.09 2 ;
@@ -1357,7 +1361,7 @@ MACRO crx
   PIN s_axi_wdata[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1289.01 0 1289.29 2 ;
@@ -1366,7 +1370,7 @@ MACRO crx
   PIN s_axi_wdata[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1298.21 0 1298.49 2 ;
@@ -1375,7 +1379,7 @@ MACRO crx
   PIN s_axi_wdata[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1307.41 0 1307.69 2 ;
@@ -1411,7 +1415,7 @@ MACRO crx
   PIN s_axi_wdata[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1344.21 0 1344.49 2 ;
@@ -1429,7 +1433,7 @@ MACRO crx
   PIN s_axi_wdata[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1187.81 0 1188.09 2 ;
@@ -1447,7 +1451,7 @@ MACRO crx
   PIN s_axi_wdata[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1371.81 0 1372.09 2 ;
@@ -1465,7 +1469,7 @@ MACRO crx
   PIN s_axi_wdata[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1390.21 0 1390.49 2 ;
@@ -1483,7 +1487,7 @@ MACRO crx
   PIN s_axi_wdata[25]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.4950 ;
     PORT
       LAYER met2 ;
         RECT 1408.61 0 1408.89 2 ;
@@ -1492,7 +1496,7 @@ MACRO crx
   PIN s_axi_wdata[26]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 1417.81 0 1418.09 2 ;
@@ -1510,7 +1514,7 @@ MACRO crx
   PIN s_axi_wdata[28]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1436.21 0 1436.49 2 ;
@@ -1546,7 +1550,7 @@ MACRO crx
   PIN s_axi_wdata[31]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1463.81 0 1464.09 2 ;
@@ -1555,7 +1559,7 @@ MACRO crx
   PIN s_axi_wdata[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1206.21 0 1206.49 2 ;
@@ -1564,7 +1568,7 @@ MACRO crx
   PIN s_axi_wdata[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1215.41 0 1215.69 2 ;
@@ -1573,7 +1577,7 @@ MACRO crx
   PIN s_axi_wdata[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1224.61 0 1224.89 2 ;
@@ -1600,7 +1604,7 @@ MACRO crx
   PIN s_axi_wdata[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1252.21 0 1252.49 2 ;
@@ -1609,7 +1613,7 @@ MACRO crx
   PIN s_axi_wdata[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1261.41 0 1261.69 2 ;

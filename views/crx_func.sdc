@@ -1,5 +1,5 @@
 # crx constraints for mode func, written by scripts/views_sdc.py from constraints/crx_func.sdc
-# and 6_final.odb of flow variant base
+# and 6_final.odb of flow variant base-eco
 
 # clocks
 create_clock -name clk_dsp -period 13.021 [get_ports clk_dsp]
@@ -12,16 +12,24 @@ create_clock -name clk_slp -period 30517.6 [get_ports clk_slp]
 # and late, from which the port budgets of the block count
 #
 # clock    ss_100C_1v60                 tt_025C_1v80                 ff_n40C_1v95
-# clk_bus  4.496 4.525 4.552 4.309      2.520 2.536 2.552 2.415      1.683 1.695 1.706 1.614
-# clk_dsp  4.589 4.814 5.072 4.585      2.520 2.659 2.844 2.532      1.657 1.746 1.880 1.663
-# clk_slp  1.130 1.136 1.141 1.082      0.632 0.636 0.640 0.606      0.415 0.418 0.420 0.398
-# rx_clk   1.123 1.153 1.188 1.099      0.634 0.653 0.674 0.622      0.431 0.443 0.458 0.422
+# clk_bus  3.438 3.480 3.522 3.314      1.933 1.958 1.983 1.865      1.291 1.308 1.325 1.246
+# clk_dsp  3.257 3.546 3.885 3.377      1.769 1.949 2.135 1.856      1.169 1.285 1.391 1.223
+# clk_slp  1.104 1.108 1.113 1.055      0.617 0.620 0.623 0.590      0.406 0.408 0.410 0.388
+# rx_clk   1.114 1.159 1.202 1.104      0.628 0.656 0.681 0.625      0.426 0.446 0.463 0.425
 
 set_clock_uncertainty -setup 0.39 [get_clocks clk_dsp]
 set_clock_uncertainty -setup 0.781 [get_clocks clk_bus]
 set_clock_uncertainty -setup 15.62 [get_clocks rx_clk]
 set_clock_uncertainty -setup 915.5 [get_clocks clk_slp]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# clk_dsp and clk_bus come from one PLL, but the top's trees may put their
+# pins up to 0.15 ns apart in either direction. the crossing paths carry that
+# skew on top of the clocks' own uncertainty
+set_clock_uncertainty -setup 0.931 -from [get_clocks clk_dsp] -to [get_clocks clk_bus]
+set_clock_uncertainty -setup 0.54 -from [get_clocks clk_bus] -to [get_clocks clk_dsp]
+set_clock_uncertainty -hold 0.2 -from [get_clocks clk_dsp] -to [get_clocks clk_bus]
+set_clock_uncertainty -hold 0.2 -from [get_clocks clk_bus] -to [get_clocks clk_dsp]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -223,15 +223,18 @@ route-eco:
 	$(GDS_TIME) $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 
 # patch ECO on the finished block (flow/eco_patch.tcl): each notch that the router's last report marks
-# within one net filled with that net's metal, from the flow's 6_final of FLOW_VARIANT into variant
-# FLOW_VARIANT-eco, then its final report and GDS
+# within one net filled with that net's metal, and the drivers of PATCH_RESIZE resized in place, from
+# the flow's 6_final of FLOW_VARIANT into variant FLOW_VARIANT-eco, then its final report and GDS.
+# drivers resized in place, as pairs of instance and master: run 17's _66660_ drove 350 um after a
+# detour in detailed routing, 0.953 ns of slew at ss in sign-off against 0.75
+PATCH_RESIZE = _66660_ sky130_fd_sc_hd__inv_6
 patch-eco:
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_DRC=$(FLOW_WORK)/reports/sky130hd/crx/$(FLOW_VARIANT)/5_route_drc.rpt \
-	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_RESIZE='$(PATCH_RESIZE)' \
 	  openroad -no_init -threads 1 -exit flow/eco_patch.tcl > $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/patch_eco.log 2>&1
 	grep 'FLW-096' $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/patch_eco.log
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \

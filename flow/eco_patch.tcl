@@ -9,7 +9,8 @@
 # of 0.3 um. Routing the net alone again, with its neighbours held, gave the
 # same notch, and so did run 15's reroute of the whole block. The notch is
 # filled with metal of the same net, as wide as the pin it meets.
-# Environment: ECO_DB, ECO_DRC (the router's last report), ECO_OUT.
+# Environment: ECO_DB, ECO_DRC (the router's last report), ECO_OUT, ECO_RESIZE
+# (pairs of instance and master).
 
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
@@ -105,6 +106,124 @@ dict for {name boxes} $patches {
       [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
   }
   $encoder end
+}
+
+# drivers resized in place, with the fill cells beside them giving the room
+#
+# In run 17 detailed routing took _66660_ (inv_1) 350 um round a congested
+# channel to its two loads, and sign-off read 0.953 ns of slew there at ss.
+# inv_6 starts at the same site, its pins cover the wires' existing access
+# points, and the fill_8 to its right leaves room for it, so the wires stay
+# as they are.
+proc crx_pin_boxes {inst mterm} {
+  set orient [$inst getOrient]
+  set bbox [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      switch -- $orient {
+        R0 {}
+        MX {lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1}
+        MY {lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1}
+        R180 {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        default {utl::error FLW 965 "patch eco: orientation $orient of [$inst getName]"}
+      }
+      lappend boxes [list [expr {[$bbox xMin] + $x0}] [expr {[$bbox yMin] + $y0}] \
+        [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}]]
+    }
+  }
+  return $boxes
+}
+
+proc crx_inside {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set resize [expr {[info exists ::env(ECO_RESIZE)] ? $::env(ECO_RESIZE) : ""}]
+set db [ord::get_db]
+foreach {inst_name master_name} $resize {
+  set inst [$block findInst $inst_name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 966 "patch eco: no instance $inst_name or master $master_name"
+  }
+  set old_master [$inst getMaster]
+  set bbox [$inst getBBox]
+  set x_end [expr {[$bbox xMin] + [$master getWidth]}]
+
+  # every via that lands on a pin of the instance must land on the new pin too
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set old_boxes [crx_pin_boxes $inst [$iterm getMTerm]]
+    set new_mterm [$master findMTerm [[$iterm getMTerm] getName]]
+    if {$new_mterm eq "NULL"} {
+      utl::error FLW 967 "patch eco: $master_name has no pin [[$iterm getMTerm] getName]"
+    }
+    set itr [odb::dbWirePathItr]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          continue
+        }
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {![crx_inside $old_boxes $x $y]} {
+          continue
+        }
+        $inst swapMaster $master
+        set new_boxes [crx_pin_boxes $inst $new_mterm]
+        $inst swapMaster $old_master
+        if {![crx_inside $new_boxes $x $y]} {
+          utl::error FLW 968 "patch eco: the via of [$net getName] at ($x, $y) misses pin [$new_mterm getName] of $master_name"
+        }
+      }
+    }
+  }
+
+  # only fill cells in the way
+  set fillers {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMin] != [$bbox yMin] || [$other_box xMax] <= [$bbox xMax] || [$other_box xMin] >= $x_end} {
+      continue
+    }
+    if {![string match sky130_fd_sc_hd__fill_* [[$other getMaster] getName]]} {
+      utl::error FLW 969 "patch eco: [$other getName] stands where $master_name would reach"
+    }
+    lappend fillers $other
+  }
+  foreach filler $fillers {
+    odb::dbInst_destroy $filler
+  }
+  $inst swapMaster $master
+  utl::info FLW 957 "patch eco: $inst_name [$old_master getName] -> $master_name, [llength $fillers] fill cells taken out"
+}
+if {[llength $resize]} {
+  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+  check_placement
+  global_connect
 }
 
 write_db $::env(ECO_OUT)

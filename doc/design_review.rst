@@ -139,20 +139,20 @@ The testbench runs are named by their ``+test`` argument.
      - The clock insertion delay missed 3.5 +/- 0.3 ns at ss in runs 5, 7, 10 and 14 (4.45 to 4.94 ns in run 14). The interface budgets count from the block's mean clock arrival, so with the decoder's and the host bus's trees at 3.5 ns the top would lose about 1.2 ns of the decoder's 5.2 ns and the host bus's 13.0 ns. Every upper level of the tree was a star of up to 1.8 mm at 0.55 to 0.7 ns, and the port buffer and gates took 1.5 ns before the branch trees.
      - serious
      - The trees are planned by stage delay (specification, section Clock trees): the gates stand at the port with no port buffer, each upper net holds at most 1 mm of wire, far groups are reached by repeaters, and the global-route balance takes the tree step's root pads off the latest branch.
-     - ``make clock-report`` on run 15's routed block, flow extraction: ``clk_dsp`` 3.20 to 3.69 ns and ``clk_bus`` 3.41 to 3.48 ns at ss, skew 0.49 ns at ss and 0.20 ns at ff, CLOCK PASS in both modes at both corners; ``make clock-stages`` (run record "Runs 15 and 16"). Not yet signed off: run 15's routing left ten shorts, and after the routing ECO the earliest sink reads 3.195 ns.
+     - ``make clock-report`` on run 17, the release 1.2 layout, flow extraction: ``clk_dsp`` 3.213 to 3.755 ns and ``clk_bus`` 3.436 to 3.518 ns at ss, skew 0.54 ns at ss and 0.28 ns at ff, CLOCK PASS in both modes at both corners; ``make clock-stages`` (run record "Runs 17 and 18"). Sign-off's extraction reads the earliest ``clk_dsp`` sink about 0.1 ns earlier, under the lower bound (listed as open).
    * - F8
      - The ``clk_dsp`` pin could lag the ``clk_bus`` pin by at most 0.028 ns at ff before a crossing path failed hold, which no top-level tree can hold.
      - serious
      - The constraints add 0.15 ns of pin skew in either direction to the setup and hold uncertainty of every path between the two clocks, so the flow repairs those paths at both corners and sign-off judges them with it. The views' SDC carries the same lines.
-     - ``make interface-report`` on run 15, flow extraction: hold +0.157 ns and +0.158 ns at ff across the crossing with the 0.15 ns in (run record "Runs 15 and 16"). Sign-off ``slack`` has not yet run on run 15.
+     - ``make interface-report`` on run 17, flow extraction: hold +0.169 ns and +0.121 ns at ff across the crossing with the 0.15 ns in (run record "Runs 17 and 18"); sign-off ``slack`` on run 17 with the same constraints, hold +0.079 ns at ff over the whole block.
    * - F9
      - The Liberty models had no scan arcs, and their output hold was read from the latest clock-to-output, optimistic by the spread between the earliest and latest.
      - serious
      - One model per corner holds both modes, conditioned on ``test_mode`` and ``scan_en``, with minimum arcs from the earliest and maximum arcs from the latest clock-to-output. ``make views-check`` compares every arc with the block's own timing.
-     - ``make views`` and ``make views-check-fault`` on run 14's layout: model and block within 2 ps on every synchronous port ("crx hand-off views", section Trial on run 14). On run 15's routed block (views not committed) every arc lies within 0.002 ns of the block at all corners in both modes, and runs 15 and 16 give the same views. The committed views are still run 14's earlier ones.
+     - ``make views`` and ``make views-check-fault`` on run 14's layout: model and block within 2 ps on every synchronous port ("crx hand-off views", section Trial on run 14). On run 17 every arc lies within 0.002 ns of the block at all corners in both modes (``views/crx_arcs.rst``), the clock-to-output spread carried by the earliest arcs is up to 2.012 ns at ss, and run 18 gives the same views file for file.
    * - F10
      - A clean ``make signoff`` of release 1.1 failed on ``rebuilt``: the GDS carries its build time in its BGNLIB and BGNSTR records, so its checksum changed with every build.
      - serious
      - ``make finish`` sets those dates to zero (``scripts/gds_time.py``), and ``make gds-time-fault`` shows the step refusing a cut-off stream.
-     - runs 15 and 16, two clean builds of the same flow inputs, give the same GDS, DEF and netlist byte for byte (run record "Runs 15 and 16")
+     - runs 15 and 16, and runs 17 and 18, each two clean builds of the same flow inputs, give the same GDS, DEF and views byte for byte (run records "Runs 15 and 16" and "Runs 17 and 18")
 

@@ -163,6 +163,7 @@ foreach {inst_name master_name} $resize {
     utl::error FLW 966 "patch eco: no instance $inst_name or master $master_name"
   }
   set old_master [$inst getMaster]
+  set pads($inst_name) {}
   set bbox [$inst getBBox]
   set x_end [expr {[$bbox xMin] + [$master getWidth]}]
 
@@ -198,6 +199,16 @@ foreach {inst_name master_name} $resize {
         if {![crx_inside $new_boxes $x $y]} {
           utl::error FLW 968 "patch eco: the via of [$net getName] at ($x, $y) misses pin [$new_mterm getName] of $master_name"
         }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          utl::error FLW 959 "patch eco: the via of [$net getName] at ($x, $y) on $inst_name is not a technology via"
+        }
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] eq [$tech findLayer li1]} {
+            lappend pads($inst_name) [$net getName] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+              [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}] $new_boxes
+          }
+        }
       }
     }
   }
@@ -219,6 +230,43 @@ foreach {inst_name master_name} $resize {
   }
   $inst swapMaster $master
   utl::info FLW 957 "patch eco: $inst_name [$old_master getName] -> $master_name, [llength $fillers] fill cells taken out"
+
+  # A via's li1 pad that stands off the new pin's edge leaves a notch of
+  # li1 against the pin's next shape (run 17: 0.13 um between the output pad
+  # and the bar of inv_6's Y, against 0.17 um). Such gaps are filled.
+  set li1 [$tech findLayer li1]
+  set spacing [ord::microns_to_dbu 0.17]
+  foreach {net_name x0 y0 x1 y1 boxes} $pads($inst_name) {
+    set fills {}
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 < $x1 && $bx1 > $x0 && $by0 >= $y1 && $by0 - $y1 < $spacing} {
+        lappend fills [list [expr {max($x0, $bx0)}] $y1 [expr {min($x1, $bx1)}] $by0]
+      } elseif {$bx0 < $x1 && $bx1 > $x0 && $by1 <= $y0 && $y0 - $by1 < $spacing} {
+        lappend fills [list [expr {max($x0, $bx0)}] $by1 [expr {min($x1, $bx1)}] $y0]
+      } elseif {$by0 < $y1 && $by1 > $y0 && $bx0 >= $x1 && $bx0 - $x1 < $spacing} {
+        lappend fills [list $x1 [expr {max($y0, $by0)}] $bx0 [expr {min($y1, $by1)}]]
+      } elseif {$by0 < $y1 && $by1 > $y0 && $bx1 <= $x0 && $x0 - $bx1 < $spacing} {
+        lappend fills [list $bx1 [expr {max($y0, $by0)}] $x0 [expr {min($y1, $by1)}]]
+      }
+    }
+    if {![llength $fills]} {
+      continue
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder append [[$block findNet $net_name] getWire]
+    foreach fill $fills {
+      lassign $fill fx0 fy0 fx1 fy1
+      set x [expr {($fx0 + $fx1) / 2}]
+      set y [expr {($fy0 + $fy1) / 2}]
+      $encoder newPath $li1 ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect [expr {$fx0 - $x}] [expr {$fy0 - $y}] [expr {$fx1 - $x}] [expr {$fy1 - $y}]
+      utl::info FLW 958 [format "patch eco: %s filled on li1 from (%.3f, %.3f) to (%.3f, %.3f)" $net_name \
+        [ord::dbu_to_microns $fx0] [ord::dbu_to_microns $fy0] [ord::dbu_to_microns $fx1] [ord::dbu_to_microns $fy1]]
+    }
+    $encoder end
+  }
 }
 if {[llength $resize]} {
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -226,6 +226,17 @@ The patch ECO now also resizes the instances of ``PATCH_RESIZE`` in place
    [INFO FLW-0957] patch eco: _66660_ sky130_fd_sc_hd__inv_1 -> sky130_fd_sc_hd__inv_6, 1 fill cells taken out
    [INFO DPL-0001] Placed 1 filler instances.
 
+The second whole run on the resized block (views committed in ``c53d536``)
+passed ``electrical``, but sign-off's ``routing`` check found one li1
+spacing marker on ``_21521_`` at (1147.665, 762.260).
+The output via of the old ``inv_1`` stands at the edge of ``inv_6``'s output
+finger, and its li1 pad lies 0.13 um below the finger's cross bar, a notch
+under the li1 spacing of 0.17 um.
+That run was stopped, and the step now fills such a gap between a via's pad
+and the new pin with li1 of the same net (commit ``77ebf5e``)::
+
+   [INFO FLW-0958] patch eco: _21521_ filled on li1 from (1147.615, 762.195) to (1147.785, 762.325)
+
 The flow has no repair after detailed routing, so a detour of this kind
 shows only at sign-off; the list in the Makefile names the one instance of
 run 17.

@@ -9,25 +9,37 @@ The block contains seven OpenRAM macros, takes four clocks (``clk_dsp``,
 and scan ``shift``.
 It has one supply pair, fed at the ends of its met5 straps.
 
-Run 14 passes sign-off, and the block misses only the project's own insertion
-delay target (see Limitations and open items).
-The figures here come from run 14, the layout of flow variant ``base`` built
-in a clean clone from the RTL frozen at commit ``a44fcc3`` (Gaspeite-CRX
-specification, section RTL freeze) with the flow files of commit ``0735f61``.
-Run 14 replaces run 10, the earlier layout, and was built by a flow with
-three added steps (Gaspeite-CRX specification, sections Floorplan and Clock
-trees).
-The clock tree is balanced again on global-route parasitics before the flow's
-own global route, met1 and met2 are obstructed in the strips between the die
-and core edges, and a clock buffer over the fanout limit is cloned.
-It was judged by ``signoff run signoff/crx.toml -D variant=base --record``,
-which passes 31 checks with ``frozen``, ``levels`` and ``record`` not
-applicable, and by the project's own reports on the same layout.
-That run was made with ``--record`` and not as a release run (``--release``).
+Run 17 is the layout of release 1.2, flow variant ``base-eco``.
+The whole block was built by ``make finish`` in a clean clone from commit
+``9f72c3c``, with the RTL frozen at commit ``a44fcc3`` (Gaspeite-CRX
+specification, section RTL freeze), and then by ``make patch-eco`` of commit
+``5e920ae``.
+The patch ECO adds one met4 shape of ``u_fft.macro_data32[11]``, which fills a
+notch within that net that the router left at pin ``dout1[11]`` of the FFT's
+32-word SRAM.
+Run 18, a second clean clone built the same way, gave the same GDS and DEF
+byte for byte.
+
+Run 17 replaces run 14, the layout of release 1.1.
+Its clock trees are planned by stage delay (Gaspeite-CRX specification,
+section Clock trees), and it meets the project's insertion delay target on
+``make clock-report``, which run 14 missed.
+The constraints now hold 0.15 ns of pin skew between ``clk_dsp`` and
+``clk_bus`` (see Clocks), and the met1 edge strips reach the core's outer
+rail (see Keep-outs).
+The figures here come from the project's own reports on run 17 (``make
+clock-report``, ``make clock-stages``, ``make interface-report`` and ``make
+reset-report``) and from its hand-off views.
 Every table names the run and the command that made its figures.
-The top is timed with the block's hand-off views of run 14, which are
-committed in ``views/``, and the folder's README ("crx hand-off views")
-describes how each view was built and checked.
+The layout is judged by the whole sign-off run on the same variant
+(``make signoff-run FLOW_VARIANT=base-eco SIGNOFF_FLAGS=--record``), which
+ends SIGNOFF_FIGURE(verdict).
+
+The top is timed with the block's hand-off views of run 17, built by ``make
+views FLOW_VARIANT=base-eco`` and copied into ``views/`` by ``make
+views-commit``.
+The folder's README ("crx hand-off views") describes how each view is built
+and checked.
 
 Outline and pins
 ----------------
@@ -43,11 +55,13 @@ Every signal pin sits on the die edge and reaches 2 um into the die.
 Pins on met2 are 0.28 um wide and pins on met3 are 0.30 um high, each centred
 on a track of its layer.
 
-The clock and reset pins sit on the south edge straight below the clock hub,
-which stands in the west channel of the combiner banks at about x = 470 um.
+The clock and reset pins sit on the south edge at about x = 470 um.
+The ``clk_dsp`` root gate and both unit gates stand in the first rows of the
+core straight above them.
 The host bus follows east of them, then the power-manager, test and scan pins.
+Every pin is where run 14 had it.
 
-.. list-table:: Signal pins (run 14 layout, ``views/crx_pins.csv`` from ``make views``)
+.. list-table:: Signal pins (run 17 layout, ``crx_pins.csv`` from ``make views FLOW_VARIANT=base-eco``)
    :header-rows: 1
 
    * - Pins
@@ -116,6 +130,8 @@ the notch, so the decoder needs a placement region of the top's own.
 The final database also obstructs the strip between each edge of the L and
 the core, on met1 along the level edges and on met2 along the upright ones,
 so that the block's own long runs there take met3 or met4.
+The met1 strips reach the outer edge of the core's outer rail, so no met1 gap
+is left between a strip and the rail.
 These strips lie inside the L, which the abstract already covers on met1 to
 met4, so the abstract is the same with or without them.
 
@@ -152,16 +168,24 @@ Clocks
      - always on
 
 Every rising edge of ``clk_bus`` must coincide with a rising edge of
-``clk_dsp`` at the block's pins.
-Paths between the two clocks are timed as synchronous paths, and the block's
-constraints already hold 3% of each period as setup uncertainty and 50 ps as
-hold uncertainty.
-Any skew that the top adds between the two pins comes out of the crossing slack
-below.
-The hold slack is the binding figure, so at the fast corner the ``clk_dsp`` pin
-may lag the ``clk_bus`` pin by at most 0.028 ns and lead it by at most 0.253 ns.
+``clk_dsp`` at the block's pins, within 0.15 ns in either direction.
+Paths between the two clocks are timed as synchronous paths.
+Both constraint files add the 0.15 ns of pin skew to the uncertainty of every
+crossing path, in setup and hold and in both directions, on top of the
+clocks' own 3% of the capturing period for setup and 50 ps for hold.
+In ``func`` the setup uncertainty is 0.931 ns from ``clk_dsp`` to ``clk_bus``
+and 0.54 ns from ``clk_bus`` to ``clk_dsp``, and in ``shift`` it is 1.65 ns
+both ways.
+The hold uncertainty is 0.2 ns both ways in both modes.
 
-.. list-table:: Slack between clk_dsp and clk_bus (run 14 layout, ``make interface-report``, flow extraction, ``func``)
+The top may therefore let the ``clk_dsp`` and ``clk_bus`` pins differ by up to
+0.15 ns in either direction, at every corner.
+The crossing slack below already allows for that skew, and what is left is
+the block's margin, not part of the tolerance.
+A top that leaves more than 0.15 ns between the two pins must time the
+crossing paths flat, with the block's netlist and parasitics.
+
+.. list-table:: Slack between clk_dsp and clk_bus (run 17 layout, ``make interface-report``, flow extraction, ``func``)
    :header-rows: 1
 
    * - Launch to capture
@@ -171,24 +195,24 @@ may lag the ``clk_bus`` pin by at most 0.028 ns and lead it by at most 0.253 ns.
      - Hold endpoint
    * - ``clk_bus`` to ``clk_dsp``
      - ss
-     - +3.193
-     - +0.429
-     - ``u_combiner.block_ki[0]``
+     - +2.441
+     - +0.891
+     - ``u_combiner.block_ki[2]``
    * - ``clk_dsp`` to ``clk_bus``
      - ss
-     - +7.280
-     - +0.879
-     - ``u_regs.u_done.stage1``
+     - +7.516
+     - +1.051
+     - ``u_regs.s_axi_rdata[15]``
    * - ``clk_bus`` to ``clk_dsp``
      - ff
-     - +9.452
-     - +0.028
-     - ``u_combiner.block_ki[0]``
+     - +9.042
+     - +0.169
+     - ``u_combiner.block_nrep[1]``
    * - ``clk_dsp`` to ``clk_bus``
      - ff
-     - +10.630
-     - +0.253
-     - ``u_regs.u_done.stage1``
+     - +10.594
+     - +0.121
+     - ``u_regs.s_axi_rdata[8]``
 
 ``rx_clk`` may stop between any two edges, and the power manager raises
 ``pm_stop_req`` after it has stopped (Gaspeite-CRX specification, section
@@ -215,7 +239,7 @@ corner.
 The front-end inputs in ``func`` are the exception, because their budget counts
 from the ``rx_clk`` pin.
 
-.. list-table:: Clock arrival at the registers (run 14, sign-off timing, ``func`` and ``shift`` alike)
+.. list-table:: Clock arrival at the registers and SRAM clock pins (run 17 layout, header of ``crx_func.sdc`` and ``crx_shift.sdc`` from ``make views FLOW_VARIANT=base-eco``, ``func`` and ``shift`` alike)
    :header-rows: 1
 
    * - Clock
@@ -226,82 +250,85 @@ from the ``rx_clk`` pin.
      - Reference (ns)
    * - ``clk_dsp``
      - ss
-     - 4.370
-     - 4.585
-     - 4.831
-     - 4.585
+     - 3.257
+     - 3.546
+     - 3.885
+     - 3.377
    * - ``clk_dsp``
      - tt
-     - 2.400
-     - 2.532
-     - 2.709
-     - 2.532
+     - 1.769
+     - 1.949
+     - 2.135
+     - 1.856
    * - ``clk_dsp``
      - ff
-     - 1.578
-     - 1.663
-     - 1.791
-     - 1.663
+     - 1.169
+     - 1.285
+     - 1.391
+     - 1.223
    * - ``clk_bus``
      - ss
-     - 4.282
-     - 4.309
-     - 4.336
-     - 4.310
+     - 3.438
+     - 3.480
+     - 3.522
+     - 3.314
    * - ``clk_bus``
      - tt
-     - 2.400
-     - 2.415
-     - 2.431
-     - 2.415
+     - 1.933
+     - 1.958
+     - 1.983
+     - 1.865
    * - ``clk_bus``
      - ff
-     - 1.603
-     - 1.614
-     - 1.625
-     - 1.614
+     - 1.291
+     - 1.308
+     - 1.325
+     - 1.246
    * - ``rx_clk``
      - ss
-     - 1.070
-     - 1.099
-     - 1.131
-     - 1.094
+     - 1.114
+     - 1.159
+     - 1.202
+     - 1.104
    * - ``rx_clk``
      - tt
-     - 0.604
-     - 0.622
-     - 0.642
-     - 0.621
+     - 0.628
+     - 0.656
+     - 0.681
+     - 0.625
    * - ``rx_clk``
      - ff
+     - 0.426
+     - 0.446
+     - 0.463
+     - 0.425
+   * - ``clk_slp``
+     - ss
+     - 1.104
+     - 1.108
+     - 1.113
+     - 1.055
+   * - ``clk_slp``
+     - tt
+     - 0.617
+     - 0.620
+     - 0.623
+     - 0.590
+   * - ``clk_slp``
+     - ff
+     - 0.406
+     - 0.408
      - 0.410
-     - 0.422
-     - 0.436
-     - 0.422
-   * - ``clk_slp``
-     - ss
-     - 1.076
-     - 1.082
-     - 1.087
-     - 1.082
-   * - ``clk_slp``
-     - tt
-     - 0.602
-     - 0.606
-     - 0.609
-     - 0.606
-   * - ``clk_slp``
-     - ff
-     - 0.395
-     - 0.398
-     - 0.400
-     - 0.398
+     - 0.388
 
-The table counts the block's 4,323 registers.
-``make clock-report`` also counts the SRAM clock pins and uses the flow's own
-extraction, and it gives the figures below for the same layout.
+Earliest, mean and latest are taken over the late rising edge at every
+register and SRAM clock pin, with sign-off's extraction of each corner and the
+constraints' 5% late derate.
+The reference is the mean register arrival midway between early and late.
+``make clock-report`` times the same sinks with the flow's own extraction, and
+it judges the project's targets.
 
-.. list-table:: Clock insertion delay with the SRAM clock pins (run 14 layout, ``make clock-report``, ``func`` and ``shift`` alike)
+.. list-table:: Clock insertion delay (run 17 layout, ``make clock-report``, flow extraction, ``func`` and ``shift`` alike)
    :header-rows: 1
 
    * - Clock
@@ -314,68 +341,84 @@ extraction, and it gives the figures below for the same layout.
    * - ``clk_dsp``
      - slow
      - 3,852
-     - 4.445
-     - 4.679
-     - 4.940
-     - 0.494
+     - 3.213
+     - 3.453
+     - 3.755
+     - 0.543
    * - ``clk_dsp``
      - fast
      - 3,852
-     - 1.694
-     - 1.802
-     - 1.918
-     - 0.224
+     - 1.197
+     - 1.317
+     - 1.479
+     - 0.282
    * - ``clk_bus``
      - slow
      - 241
-     - 4.475
-     - 4.503
-     - 4.529
-     - 0.054
+     - 3.436
+     - 3.477
+     - 3.518
+     - 0.082
    * - ``clk_bus``
      - fast
      - 241
-     - 1.703
-     - 1.717
-     - 1.730
-     - 0.027
+     - 1.321
+     - 1.341
+     - 1.360
+     - 0.039
    * - ``rx_clk``
      - slow
      - 219
-     - 1.089
-     - 1.117
-     - 1.149
-     - 0.060
+     - 1.084
+     - 1.128
+     - 1.166
+     - 0.082
    * - ``rx_clk``
      - fast
      - 219
-     - 0.433
-     - 0.447
-     - 0.463
-     - 0.030
+     - 0.430
+     - 0.451
+     - 0.470
+     - 0.041
    * - ``clk_slp``
      - slow
      - 39
-     - 1.071
-     - 1.077
-     - 1.082
-     - 0.010
+     - 1.051
+     - 1.054
+     - 1.058
+     - 0.008
    * - ``clk_slp``
      - fast
      - 39
-     - 0.420
-     - 0.423
-     - 0.426
-     - 0.007
+     - 0.411
+     - 0.413
+     - 0.415
+     - 0.004
 
-Run 14 meets the planned skew of 0.6 ns in every domain at ss and ff, and
-misses the planned insertion delay at ss (see Limitations and open items).
-The second balance on global-route parasitics cut the ``clk_dsp`` skew at ss
-from 0.938 ns on run 10 to 0.494 ns, and moved its insertion at ss from 3.954
-to 4.892 ns on run 10 up to 4.445 to 4.940 ns.
-The header of ``views/crx_func.sdc`` and ``views/crx_shift.sdc`` lists the
-arrival of each clock at every corner with sign-off's extraction, and the
-Liberty models in ``views/`` carry the insertion in their arcs.
+Run 17 meets the planned skew of 0.6 ns in every domain at ss and ff, and the
+planned insertion delay of 3.5 +/- 0.3 ns at ss for ``clk_dsp`` and
+``clk_bus``.
+``make clock-report`` passes in both modes at both corners, with a worst
+clock-network slew of 0.483 ns at ss against the limit of 0.75 ns.
+Run 14 reached the ``clk_dsp`` sinks at 4.445 to 4.940 ns at ss.
+With sign-off's extraction the latest ``clk_dsp`` pin at ss is at 3.885 ns,
+0.085 ns above the target's upper bound (see Limitations and open items).
+
+The root gate and both unit gates of ``clk_dsp`` stand beside the port on the
+south edge with no port buffer in front of them.
+Each branch has its own tree, every net of its upper levels carries at most
+1 mm of wire with repeaters, and the trees are balanced again on global-route
+parasitics before the flow's own global route.
+At ss the latest sink of each branch is reached at 3.515 ns on the
+free-running ``clk_dsp`` branch, 3.755 ns on the datapath branch, 3.631 ns on
+the combiner branch and 3.518 ns on ``clk_bus`` (``make clock-stages``, flow
+extraction).
+``clk_bus`` is padded at its port, by two delay cells of about 0.9 ns each,
+to the mean of ``clk_dsp``.
+
+The Liberty models carry the insertion in their arcs, and their
+``max_clock_tree_path`` and ``min_clock_tree_path`` groups give it for each
+clock.
 
 Resets
 ------
@@ -397,26 +440,36 @@ same time, because the block forms the joint reset from both.
 
 The ``clk_dsp`` reset tree is buffered by the flow from wherever its
 synchronizer is placed.
-``make reset-report`` times its 2,310 reset pins on run 14 with the flow's
-extraction, and the latest (``u_rotator.step[3].full.y_q[0]``) is reached
-6.104 ns after the synchronizer's output at ss and 2.337 ns after it at ff.
-Recovery and removal pass at every corner.
+``make reset-report`` times its 2,310 reset pins on run 17 with the flow's
+extraction.
+At ss the latest (``u_rx_fifo.rd_bin[2]``) is reached 5.526 ns after the
+synchronizer's output, and at ff the latest (``u_fft.count[6]``) 2.143 ns after
+it.
+Recovery and removal pass at ss and ff.
 
-.. list-table:: Reset timing inside the block (run 14, sign-off timing, ``func``)
+.. list-table:: Reset timing of the clk_dsp reset (run 17 layout, ``make reset-report``, flow extraction, ``func``)
    :header-rows: 1
 
    * - Check
-     - ss (ns)
-     - tt (ns)
-     - ff (ns)
-   * - recovery, worst
-     - +5.680
-     - +8.854
-     - +10.109
-   * - removal, worst
-     - +0.488
-     - +0.249
-     - +0.154
+     - Corner
+     - Worst slack (ns)
+     - Endpoint
+   * - recovery
+     - ss
+     - +6.394
+     - ``u_rx_fifo.g_sync[2].u_wr_to_rd.stage1``
+   * - recovery
+     - ff
+     - +10.173
+     - ``u_fft.count[6]``
+   * - removal
+     - ss
+     - +0.748
+     - ``u_estimator.integral[7]``
+   * - removal
+     - ff
+     - +0.309
+     - ``u_rotator.step[4].full.x_q[10]``
 
 In ``shift`` the test controls route each reset straight from its pin, past its
 synchronizer, so all four reset pins must be held high for the whole shift.
@@ -488,8 +541,8 @@ a ``sky130_fd_sc_hd__buf_2`` driving every other input and 10 fF on every
 output.
 An input driven more weakly, or an output that sees more load, needs a buffer
 next to the pin in the top.
-At 10 fF no pin of run 14 exceeds the 0.75 ns slew limit at any corner
-(sign-off ``electrical``).
+At 10 fF the worst output slew of run 17 is SIGNOFF_FIGURE(port_slew)
+against the limit of 0.75 ns (sign-off ``electrical``).
 
 .. list-table:: Budgets in ``func`` (constraints/crx_func.sdc and signoff/crx.toml)
    :header-rows: 1
@@ -579,11 +632,12 @@ The scan ports carry no data in operation, which is why their budget is only
 
 The slack left at each group of ports shows how much of a budget the block
 does not need.
-The decoder stream has the least in ``func``.
-Sign-off's own extraction gives +1.087 ns on ``dec_ready`` at ss, against
-+1.372 ns with the flow's extraction below.
+``dec_ready`` has the least in ``func``, +0.576 ns at ss with the flow's
+extraction (run 14: +1.372 ns).
+Sign-off's own extraction gives SIGNOFF_FIGURE(dec_ready_setup_ss) on
+``dec_ready`` at ss.
 
-.. list-table:: Worst slack at the ports (run 14 layout, ``make interface-report``, flow extraction)
+.. list-table:: Worst slack at the ports (run 17 layout, ``make interface-report``, flow extraction)
    :header-rows: 1
 
    * - Ports
@@ -592,55 +646,76 @@ Sign-off's own extraction gives +1.087 ns on ``dec_ready`` at ss, against
      - ``shift`` setup, ss (ns)
      - ``shift`` hold, ff (ns)
    * - front end
-     - +267.394
-     - +0.102
-     - +33.594
-     - +0.494
+     - +266.943
+     - +0.091
+     - +33.106
+     - +0.495
    * - ``dec_ready``
-     - +1.372
-     - +0.243
-     - +32.441
-     - +0.243
+     - +0.576
+     - +0.531
+     - +31.645
+     - +0.531
    * - decoder outputs
-     - +2.809
-     - +0.499
-     - +33.878
-     - +0.499
+     - +3.235
+     - +0.285
+     - +34.304
+     - +0.285
    * - host inputs
-     - +8.767
-     - +0.103
-     - +35.006
-     - +0.103
+     - +8.946
+     - +0.074
+     - +35.185
+     - +0.074
    * - host outputs, ``irq``
-     - +9.544
-     - +0.243
-     - +35.783
-     - +0.243
+     - +9.539
+     - +0.262
+     - +35.778
+     - +0.262
    * - ``scan_in``
-     - +7.478
-     - +0.030
-     - +34.840
-     - +0.030
+     - +7.551
+     - +0.226
+     - +35.062
+     - +0.226
    * - ``scan_out``
-     - +7.000
-     - +0.355
-     - +34.672
-     - +0.355
+     - +7.471
+     - +0.350
+     - +34.649
+     - +0.350
    * - resets
-     - +10.826
+     - +10.855
      - not checked
      - held
      - held
    * - power-manager requests
-     - +10.192
+     - +10.282
      - not checked
-     - +47.171
+     - +47.261
      - not checked
    * - power-manager outputs
-     - +10.963
+     - +11.083
      - not checked
-     - +47.942
+     - +48.062
      - not checked
+
+Each corner has one Liberty model (``crx_ss_100C_1v60.lib``,
+``crx_tt_025C_1v80.lib``, ``crx_ff_n40C_1v95.lib``) whose cell carries the
+arcs of both modes.
+The ``func`` arcs hold under ``!test_mode&!scan_en`` and the ``shift`` arcs
+under ``test_mode&scan_en``, and the case analysis of the mode's SDC turns the
+other mode's arcs off.
+With ``test_mode`` or ``scan_en`` left free both modes' arcs stay on, and each
+check takes the worse of the two.
+Every output has a maximum arc from its latest clock-to-output and minimum
+arcs from its earliest, so a chip-level STA takes the latest for setup and
+the earliest for hold.
+The scan ports carry their ``shift`` arcs against their chain's clock.
+Each corner's model was written in a session of its own, from the mode's
+constraints without ``set_driving_cell``, so its arcs start at the bare pin
+and the top's own drivers are counted once.
+The SDCs in the views keep the drivers and loads of the constraints.
+On run 17 the model agrees with the block without derates within 0.002 ns on
+every synchronous port, in both modes at every corner (``crx_arcs.rst``).
+The model leaves out the block's derates, so the chip's own derates apply to
+its arcs.
 
 Supply
 ------
@@ -657,7 +732,7 @@ chip's grid feeds the block.
 The straps of the north leg stop 1.6 um short of the notch edge (x = 1,265.4 um),
 so they have no feed point on the notch side.
 
-.. list-table:: Supply connection points (run 14 layout, met5 straps of ``views/crx.lef``)
+.. list-table:: Supply connection points (run 17 layout, met5 straps of ``crx.lef`` from ``make views FLOW_VARIANT=base-eco``)
    :header-rows: 1
 
    * - Net
@@ -678,25 +753,26 @@ edge, as the ideal sources of the IR-drop analysis.
 The drop that the chip's grid adds on the way to these points comes on top of
 the figures below.
 
-.. list-table:: Static IR drop and power (run 14, sign-off ``ir`` and ``power``)
+.. list-table:: Static IR drop and power (run 17, sign-off ``ir`` and ``power`` of ``make signoff-run FLOW_VARIANT=base-eco``)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - ``VDD`` drop, worst
-     - 0.105% (1.89 mV) at ``u_fft.u_delay32`` (855.37, 1,781.79 um)
+     - SIGNOFF_FIGURE(ir_vdd)
      - 3%
    * - ``VSS`` drop, worst
-     - 0.109% (1.96 mV) at the same place
+     - SIGNOFF_FIGURE(ir_vss)
      - 3%
    * - power on the workload run, tt
-     - 37.2 mW, of which 31.6 mW in the SRAMs
+     - SIGNOFF_FIGURE(power_tt)
      - reported
 
 The SRAMs' power comes only from their Liberty views and the 4 mW that
 sign-off counts for each SRAM, so both figures are estimates.
-The worst drop lies in the north leg, which is fed from the west edge alone.
+The north leg is fed from the west edge alone, and run 14's worst drop lay
+there.
 
 SRAM timing
 -----------
@@ -715,8 +791,9 @@ The SRAM address and mask pins are held to the SDC's 0.75 ns slew limit in
 place of the 0.04 ns of their own view, which no kit cell meets at ss.
 
 Every slack on a path through an SRAM is an estimate, and sign-off says so.
-In run 14 the worst setup paths at tt (+3.050 ns) and ff (+3.852 ns) are reads
-from combiner bank 1.
+No report of run 17 names the worst SRAM paths.
+The figures are run 14's, whose worst setup paths at tt (+3.050 ns) and ff
+(+3.852 ns) were reads from combiner bank 1.
 
 Scan
 ----
@@ -725,7 +802,7 @@ Every flip-flop is a scan flip-flop, and eight chains are stitched by location
 after global placement.
 No chain mixes clocks or ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains (run 14 layout, ``make scan STAGE_DB=6_final.odb``)
+.. list-table:: Scan chains (run 17 layout, scan stitch step of ``make finish``, ``flow/scan_stitch.tcl``)
    :header-rows: 1
 
    * - Chain
@@ -782,9 +859,9 @@ To shift, the tester holds ``test_mode`` and ``scan_en`` high and all four
 resets high, and drives the 20 MHz (50 ns) scan clock on every clock pin.
 ``test_mode`` opens every clock gate and routes each reset straight from its
 pin.
-The four trees are not balanced against each other (``rx_clk`` and ``clk_slp``
-arrive about 3.5 ns before ``clk_dsp`` at ss), which does no harm in shift
-because no chain crosses domains.
+The four trees are not balanced against each other (in run 17 ``rx_clk`` and
+``clk_slp`` arrive about 2.4 ns before ``clk_dsp`` at ss), which does no harm
+in shift because no chain crosses domains.
 All four clock pins can therefore be driven from one source, as the scan check
 does.
 A full load of the longest chain takes 765 cycles, 38.25 us at 20 MHz.
@@ -793,26 +870,32 @@ A full load of the longest chain takes 765 cycles, 38.25 us at 20 MHz.
 through the scan data pins, the port buffers and the hold-repair delay cells
 (``scripts/scan_chains.tcl``), then shifts a pseudo-random pattern through all
 eight chains of the netlist in Icarus with the kit's cell models.
-On the run 14 layout it passed, and its run time was not read on run 14.
-With the scan enable of one flip-flop (``u_fft.count[2]``) tied low, as
-``make scan-fault`` and sign-off's ``faults`` check do, it fails on the same
-layout with 501 mismatches in chain 3.
+On the run 14 layout it passed, and with the scan enable of one flip-flop
+(``u_fft.count[2]``) tied low, as ``make scan-fault`` and sign-off's
+``faults`` check do, it failed on the same layout with 501 mismatches in
+chain 3.
+Its result on run 17 was not available for these notes.
 
-In run 14 the ``shift`` mode has +18.337 ns of setup slack at ss and +0.085 ns
-of hold slack at ff (sign-off timing).
+In run 17 the ``shift`` mode has SIGNOFF_FIGURE(shift_setup_ss) of setup slack
+at ss and SIGNOFF_FIGURE(shift_hold_ff) of hold slack at ff (sign-off timing),
+against +18.337 ns and +0.085 ns in run 14.
 Neither SDC times a capture cycle (``test_mode`` high and ``scan_en`` low), and
 no test patterns have been generated.
 
 Limitations and open items
 --------------------------
 
-The open items of run 14 are the project's own insertion delay target, which
-the layout misses, the ECO stage and the limits of the Liberty models.
-The four sign-off items that were open on run 10 (the ``clk_dsp`` port skew at
-ss, the output slew at ss and at tt, and the fanout of one ``rx_clk`` leaf)
-pass on run 14, and ``signoff/pending`` no longer exists.
+The open items of run 17 are the clock insertion read with sign-off's
+extraction, the timing ECO stage and the limits of the Liberty models at the
+handshake, reset and test-control pins.
+Three items of run 14 are closed.
+The insertion delay target is met on ``make clock-report``.
+Each output of the Liberty models now has its earliest clock-to-output arc
+beside the latest, so hold at the outputs is read as the block has it,
+with a spread of up to 2.012 ns (``dec_data[20]``, ss) between the two.
+The scan ports now carry their ``shift`` arcs.
 
-.. list-table:: Open items with their figures (run 14 layout)
+.. list-table:: Open items with their figures (run 17 layout)
    :header-rows: 1
 
    * - Item
@@ -820,37 +903,34 @@ pass on run 14, and ``signoff/pending`` no longer exists.
      - Limit
      - Cause
      - Source
-   * - clock insertion delay at ss
-     - ``clk_dsp`` 4.445 to 4.940 ns, ``clk_bus`` 4.475 to 4.529 ns
+   * - clock insertion delay at ss with sign-off's extraction
+     - ``clk_dsp`` 3.257 to 3.885 ns, ``clk_bus`` 3.438 to 3.522 ns
      - 3.5 +/- 0.3 ns
-     - As built, before any padding, the datapath branch (2,557 sinks) already ends at 4.699 ns on the flow's placement estimate, and the other ``clk_dsp`` branches are padded up to it. On global-route parasitics the combiner branch then ended latest (4.892 ns), so the free-running and datapath branches were padded again up to it. ``clk_bus`` is padded at its port to the mean of ``clk_dsp``.
-     - ``make clock-report``, branches from the flow's clock tree and global-route logs
-   * - ECO stage
-     - did not converge on the run 10 block (run 12), not run on run 14
+     - The target is judged by ``make clock-report`` on the flow's extraction, where ``clk_dsp`` ends at 3.755 ns. With sign-off's extraction at ss the latest ``clk_dsp`` pin lies 0.085 ns above the bound.
+     - header of ``crx_func.sdc`` (``make views FLOW_VARIANT=base-eco``)
+   * - timing ECO stage (``make eco``)
+     - did not converge on the run 10 block (run 12), not run on run 17
      -
-     - Detailed routing of the changed block stopped on a pin without access point, and the second pass still stood at 19,340 markers when it was stopped.
+     - Detailed routing of the changed block stopped on a pin without access point, and the second pass still stood at 19,340 markers when it was stopped. Run 17 uses only the patch ECO, which fills one met4 notch.
      - run record "Runs 7 to 12: clock hub, SRAM pin buffers and the closure layout"
-   * - output hold in the Liberty models
-     - read up to 1.823 ns (ss), 0.996 ns (tt) and 0.655 ns (ff) better than the block without derates
-     -
-     - Liberty gives each output one clock-to-output arc, the latest, so hold at the outputs is read too well by the spread between the earliest and latest clock-to-output.
-     - ``views/crx_arcs.rst`` (``make views``)
    * - handshake and reset ports in the Liberty models
-     - differ from the block by up to 5.133 ns (ss), 2.753 ns (tt) and 1.798 ns (ff)
+     - the model less the block reads -3.161 to +3.161 ns (ss), -1.770 to +1.769 ns (tt) and -1.189 to +1.189 ns (ff) on the handshakes, and +0.881 to +4.097 ns (ss), +0.477 to +2.165 ns (tt) and +0.317 to +1.400 ns (ff) on the resets
      -
      - These ports have no clock and are bounded with ``-ignore_clock_latency``, while the models hold the clock insertion inside their arcs.
-     - ``views/crx_arcs.rst`` (``make views``)
-   * - scan in the Liberty models
-     - no arcs for ``scan_en`` and ``test_mode``, and none of ``shift``
+     - ``crx_arcs.rst`` (``make views FLOW_VARIANT=base-eco``)
+   * - test controls in the Liberty models
+     - no arcs for ``test_mode`` and ``scan_en``
      -
-     - The models are written for ``func``, where both test controls are held low, so shift at the chip level must be timed on the block with ``views/crx_shift.sdc``.
-     - ``make views``
+     - Both modes hold the two pins by case analysis. Their timing belongs to a capture cycle, which neither SDC times.
+     - ``crx_*.lib`` (``make views FLOW_VARIANT=base-eco``)
 
-Sign-off passes on run 14 in all 31 checks that apply, among them DRC, LVS,
-antennas, IR drop, equivalence, the function checks on the final netlist and
-the six planted faults of the own checks.
-The slew, capacitance and fanout limits pass at every corner, and the
-``clk_dsp`` port skew at ss is 0.191 ns against its limit of 0.5 ns.
-The ECO stage is not used, so the layout is run 14's as the flow built it.
+In the whole sign-off run on run 17 the worst slack over both modes and every
+corner is SIGNOFF_FIGURE(setup_worst) for setup and SIGNOFF_FIGURE(hold_worst)
+for hold, with the 0.15 ns of pin skew in the constraints.
+The slew, capacitance and fanout limits give SIGNOFF_FIGURE(electrical), and
+the ``clk_dsp`` port skew at ss is SIGNOFF_FIGURE(port_skew_ss) against its
+limit of 0.5 ns.
+The layout is the one the flow built, apart from the one met4 fill of the
+patch ECO.
 Neither SDC times a capture cycle, and no test patterns have been generated
 (see Scan).

@@ -13,10 +13,13 @@ Run 17 is the layout of release 1.2, flow variant ``base-eco``.
 The whole block was built by ``make finish`` in a clean clone from commit
 ``9f72c3c``, with the RTL frozen at commit ``a44fcc3`` (Gaspeite-CRX
 specification, section RTL freeze), and then by ``make patch-eco`` of commit
-``5e920ae``.
+``77ebf5e``.
 The patch ECO adds one met4 shape of ``u_fft.macro_data32[11]``, which fills a
 notch within that net that the router left at pin ``dout1[11]`` of the FFT's
 32-word SRAM.
+It also resizes ``_66660_`` in place from ``inv_1`` to ``inv_6``, whose output
+net detailed routing had taken 350 um round a congested channel, and fills
+with li1 the notch that the old output via leaves against the new pin.
 Run 18, a second clean clone built the same way, gave the same GDS and DEF
 byte for byte.
 
@@ -33,7 +36,8 @@ reset-report``) and from its hand-off views.
 Every table names the run and the command that made its figures.
 The layout is judged by the whole sign-off run on the same variant
 (``make signoff-run FLOW_VARIANT=base-eco SIGNOFF_FLAGS=--record``), which
-ends SIGNOFF_FIGURE(verdict).
+ends ``SIGNOFF PASS crx: 31 passed; not applicable: frozen, levels, record``
+(record committed in ``cbf30fe``).
 
 The top is timed with the block's hand-off views of run 17, built by ``make
 views FLOW_VARIANT=base-eco`` and copied into ``views/`` by ``make
@@ -401,8 +405,10 @@ planned insertion delay of 3.5 +/- 0.3 ns at ss for ``clk_dsp`` and
 ``make clock-report`` passes in both modes at both corners, with a worst
 clock-network slew of 0.483 ns at ss against the limit of 0.75 ns.
 Run 14 reached the ``clk_dsp`` sinks at 4.445 to 4.940 ns at ss.
-With sign-off's extraction the latest ``clk_dsp`` pin at ss is at 3.885 ns,
-0.085 ns above the target's upper bound (see Limitations and open items).
+With sign-off's extraction and without the 5% derate, the same sinks read
+3.102 to 3.700 ns at ss (the header's late figures divided by 1.05), so the
+earliest ``clk_dsp`` pin lies 0.1 ns under the target's lower bound there (see
+Limitations and open items).
 
 The root gate and both unit gates of ``clk_dsp`` stand beside the port on the
 south edge with no port buffer in front of them.
@@ -541,8 +547,8 @@ a ``sky130_fd_sc_hd__buf_2`` driving every other input and 10 fF on every
 output.
 An input driven more weakly, or an output that sees more load, needs a buffer
 next to the pin in the top.
-At 10 fF the worst output slew of run 17 is SIGNOFF_FIGURE(port_slew)
-against the limit of 0.75 ns (sign-off ``electrical``).
+At 10 fF no pin of run 17 exceeds the 0.75 ns slew limit at any corner
+(sign-off ``electrical``, worst 0.133 ns at ss on an SRAM address pin).
 
 .. list-table:: Budgets in ``func`` (constraints/crx_func.sdc and signoff/crx.toml)
    :header-rows: 1
@@ -634,7 +640,7 @@ The slack left at each group of ports shows how much of a budget the block
 does not need.
 ``dec_ready`` has the least in ``func``, +0.576 ns at ss with the flow's
 extraction (run 14: +1.372 ns).
-Sign-off's own extraction gives SIGNOFF_FIGURE(dec_ready_setup_ss) on
+Sign-off's own extraction gives +0.406 ns on
 ``dec_ready`` at ss.
 
 .. list-table:: Worst slack at the ports (run 17 layout, ``make interface-report``, flow extraction)
@@ -760,19 +766,19 @@ the figures below.
      - Value
      - Limit
    * - ``VDD`` drop, worst
-     - SIGNOFF_FIGURE(ir_vdd)
+     - 0.105% (1.89 mV)
      - 3%
    * - ``VSS`` drop, worst
-     - SIGNOFF_FIGURE(ir_vss)
+     - 0.109% (1.96 mV)
      - 3%
    * - power on the workload run, tt
-     - SIGNOFF_FIGURE(power_tt)
+     - 37.5 mW, 31.6 mW of it in the SRAMs
      - reported
 
 The SRAMs' power comes only from their Liberty views and the 4 mW that
 sign-off counts for each SRAM, so both figures are estimates.
-The north leg is fed from the west edge alone, and run 14's worst drop lay
-there.
+The north leg is fed from the west edge alone, and the worst drop of run 17
+lies there, at the FFT's 32-word SRAM (855.37, 1781.79).
 
 SRAM timing
 -----------
@@ -791,9 +797,9 @@ The SRAM address and mask pins are held to the SDC's 0.75 ns slew limit in
 place of the 0.04 ns of their own view, which no kit cell meets at ss.
 
 Every slack on a path through an SRAM is an estimate, and sign-off says so.
-No report of run 17 names the worst SRAM paths.
-The figures are run 14's, whose worst setup paths at tt (+3.050 ns) and ff
-(+3.852 ns) were reads from combiner bank 1.
+In run 17 the worst setup paths at tt (+2.911 ns) and ff (+3.811 ns) are
+reads from combiner bank 1 (``dout0[31]`` to ``u_combiner.s3_word[31]``,
+sign-off ``slack``).
 
 Scan
 ----
@@ -874,10 +880,11 @@ On the run 14 layout it passed, and with the scan enable of one flip-flop
 (``u_fft.count[2]``) tied low, as ``make scan-fault`` and sign-off's
 ``faults`` check do, it failed on the same layout with 501 mismatches in
 chain 3.
-Its result on run 17 was not available for these notes.
+On run 17 (``make scan FLOW_VARIANT=base-eco STAGE_DB=6_final.odb``, part
+of ``make own-checks``) it passed through all eight chains.
 
-In run 17 the ``shift`` mode has SIGNOFF_FIGURE(shift_setup_ss) of setup slack
-at ss and SIGNOFF_FIGURE(shift_hold_ff) of hold slack at ff (sign-off timing),
+In run 17 the ``shift`` mode has +18.027 ns of setup slack
+at ss and +0.079 ns of hold slack at ff (sign-off timing),
 against +18.337 ns and +0.085 ns in run 14.
 Neither SDC times a capture cycle (``test_mode`` high and ``scan_en`` low), and
 no test patterns have been generated.
@@ -904,14 +911,14 @@ The scan ports now carry their ``shift`` arcs.
      - Cause
      - Source
    * - clock insertion delay at ss with sign-off's extraction
-     - ``clk_dsp`` 3.257 to 3.885 ns, ``clk_bus`` 3.438 to 3.522 ns
+     - ``clk_dsp`` 3.102 to 3.700 ns, ``clk_bus`` 3.274 to 3.354 ns (the header's late arrivals of 3.257 to 3.885 ns and 3.438 to 3.522 ns without the 5% late derate)
      - 3.5 +/- 0.3 ns
-     - The target is judged by ``make clock-report`` on the flow's extraction, where ``clk_dsp`` ends at 3.755 ns. With sign-off's extraction at ss the latest ``clk_dsp`` pin lies 0.085 ns above the bound.
+     - The target is judged by ``make clock-report`` on the flow's extraction, where ``clk_dsp`` reads 3.213 to 3.755 ns. Sign-off's extraction gives the early ``clk_dsp`` sinks about 0.1 ns less delay, so the earliest lies under the lower bound there.
      - header of ``crx_func.sdc`` (``make views FLOW_VARIANT=base-eco``)
    * - timing ECO stage (``make eco``)
      - did not converge on the run 10 block (run 12), not run on run 17
      -
-     - Detailed routing of the changed block stopped on a pin without access point, and the second pass still stood at 19,340 markers when it was stopped. Run 17 uses only the patch ECO, which fills one met4 notch.
+     - Detailed routing of the changed block stopped on a pin without access point, and the second pass still stood at 19,340 markers when it was stopped. Run 17 uses only the patch ECO, which fills one met4 notch and resizes one driver in place.
      - run record "Runs 7 to 12: clock hub, SRAM pin buffers and the closure layout"
    * - handshake and reset ports in the Liberty models
      - the model less the block reads -3.161 to +3.161 ns (ss), -1.770 to +1.769 ns (tt) and -1.189 to +1.189 ns (ff) on the handshakes, and +0.881 to +4.097 ns (ss), +0.477 to +2.165 ns (tt) and +0.317 to +1.400 ns (ff) on the resets
@@ -925,12 +932,13 @@ The scan ports now carry their ``shift`` arcs.
      - ``crx_*.lib`` (``make views FLOW_VARIANT=base-eco``)
 
 In the whole sign-off run on run 17 the worst slack over both modes and every
-corner is SIGNOFF_FIGURE(setup_worst) for setup and SIGNOFF_FIGURE(hold_worst)
+corner is +0.406 ns (``func``, ss, ``dec_ready``) for setup and +0.079 ns (ff, ``s_axi_wdata[12]``)
 for hold, with the 0.15 ns of pin skew in the constraints.
-The slew, capacitance and fanout limits give SIGNOFF_FIGURE(electrical), and
-the ``clk_dsp`` port skew at ss is SIGNOFF_FIGURE(port_skew_ss) against its
+No pin breaks the slew, capacitance or fanout limits at any corner, and
+the ``clk_dsp`` port skew at ss is 0.237 ns against its
 limit of 0.5 ns.
-The layout is the one the flow built, apart from the one met4 fill of the
-patch ECO.
+The layout is the one the flow built, apart from the patch ECO's met4 fill,
+its in-place resize of ``_66660_`` and the li1 fill beside that cell's output
+via.
 Neither SDC times a capture cycle, and no test patterns have been generated
 (see Scan).

@@ -252,3 +252,19 @@ and after ``make patch-eco`` and ``make views FLOW_VARIANT=base-eco`` its
 views and ``SHA256SUMS`` equal run 17's file for file.
 The views check passed on both (``VIEWS ARCS PASS: 57 rows, the model within
 0.01 ns of the block where judged``).
+
+Sign-off
+--------
+
+The third whole run, on the block with the resize and its li1 fill (views
+committed in ``ea4b342``), took 41 minutes and ended ``SIGNOFF PASS crx: 31
+passed; not applicable: frozen, levels, record``; its record is
+``runs/signoff.csv`` (commit ``cbf30fe``).
+Setup is +0.406 ns (``func``, ss, ``dec_ready`` to
+``u_combiner.port_addr[1]``) and hold +0.079 ns (ff, ``s_axi_wdata[12]`` to
+``u_regs.write_data[12]``), with the 0.15 ns of pin skew between ``clk_dsp``
+and ``clk_bus`` in the constraints. No pin is over the slew limit (worst
+0.133 ns at ss), DRC ran 236 rules of the kit's deck in 45 minutes with no
+marker, and the router's checker found no violation.
+The own checks (``make own-checks FLOW_VARIANT=base-eco``) passed on run 18
+after the same patch ECO, and each fault target failed as it should.

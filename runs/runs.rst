@@ -181,6 +181,26 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - 10 met1 shorts on two nets
      - 49,203 in the synthesis report
      - the same DEF, netlist and GDS as run 15
+   * - 17
+     - ``base`` in a clean clone at ``9f72c3c`` (edge strips to the rail, leaf window 0.25 ns), then ``base-eco`` by ``make patch-eco`` (run record "Runs 17 and 18")
+     - GDS; one met4 notch filled and one driver resized in place by the patch ECO
+     - +0.406 (sign-off, ss, first whole run)
+     - not read
+     - +0.079 (sign-off, ff, with 0.15 ns of pin skew between ``clk_dsp`` and ``clk_bus``)
+     - 0
+     - 3 markers on one net (one notch) before the patch ECO
+     - 49,203 in the synthesis report
+     - release 1.2 layout
+   * - 18
+     - ``base`` in a second clean clone of the same commit, then ``base-eco``
+     - the same GDS and DEF as run 17, and the same views after the patch ECO
+     - not read
+     - not read
+     - not read
+     - 0
+     - the same 3 markers
+     - 49,203 in the synthesis report
+     - the release run's clone
 
 
 .. list-table:: FFT_WIDTH trial synthesis (flow recipe of run 2, cells include the seven macros)

@@ -19,26 +19,25 @@ FFT delay lines below it, the four combiner banks around their cross channel
 south of the inner corner, and the signal wiring of the datapath between
 them; the met1 rails fill the rest of the L.
 
-**Release 1.1 is the signed-off release; release 1.2 is in sign-off.**
-Run 17, the layout of release 1.2, was built by `make finish` in a clean
-clone of commit `9f72c3c` and finished by `make patch-eco` (flow variant
-`base-eco`); run 18, a second clean clone, gave the same GDS, DEF and views
-byte for byte. Its clock trees meet the insertion target on `make
-clock-report` (`clk_dsp` 3.21 to 3.76 ns, `clk_bus` 3.44 to 3.52 ns at ss),
-and its crossing between `clk_dsp` and `clk_bus` holds with 0.15 ns of pin
-skew. The first whole sign-off run on it ended `SIGNOFF FAIL crx (not signed
-off): 30 passed; failed: electrical` (one net at 0.953 ns of slew after a
-routing detour); the patch ECO now resizes that net's driver in place and
-fills the li1 notch that the resize left, and the whole run on the result is
-the next step (run record "Runs 17 and 18").
-Release 1.1 (run 14, tag `v1.1`) passed the whole sign-off but misses the
-insertion target at 4.45 to 4.94 ns.
+**Release 1.2 is signed off.** Run 17 was built by `make finish` in a clean
+clone of commit `9f72c3c` and finished by `make patch-eco` (commit
+`77ebf5e`, flow variant `base-eco`); `make views` rebuilt the hand-off views
+from it (committed in `ea4b342`), and the whole `signoff run
+signoff/crx.toml` in that clone (`make signoff-run FLOW_VARIANT=base-eco
+SIGNOFF_FLAGS=--record`, 41 minutes) ended `SIGNOFF PASS crx: 31 passed; not
+applicable: frozen, levels, record`, with its record committed in
+`cbf30fe`. Run 18, a second clean clone of the same commit, gave the same
+GDS, DEF and views byte for byte. The release run (`--release`) in the clone of run 18 had not ended at this commit.
+Its clock trees meet the insertion target on `make clock-report` (`clk_dsp`
+3.21 to 3.76 ns, `clk_bus` 3.44 to 3.52 ns at ss; release 1.1: 4.45 to 4.94
+ns), and the crossing between `clk_dsp` and `clk_bus` holds with 0.15 ns of
+pin skew in either direction.
 
 ## Targets and results
 
 Figures come from run 17, the release 1.2 layout, unless a row says
 otherwise: flow variant `base-eco` built in a clean clone, the whole sign-off
-run on it (its first whole run, before the in-place resize, unless a row says otherwise), and the project's own reports on that layout.
+run on it (commit `cbf30fe`), and the project's own reports on that layout.
 Function figures come from the RTL of commit `a44fcc3` with the testbench of
 commit `11978e8` (sign-off `bench`, `mutants`, `coverage`). The SRAM timing
 rests on the kit's typical-only view, which sign-off derates.
@@ -48,14 +47,14 @@ rests on the kit's typical-only view, which sign-off derates.
 | Bit-exact output against the model | every run | 11 of 11 runs pass, on the RTL and on the synthesized and final netlists | signoff bench, gatesim |
 | Loop latency (`bench_loop_cycles`) | 360 cycles | 321 | workload run |
 | Burst length (`bench_burst_cycles`) | 138 cycles | 138 | workload run |
-| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | signoff mutants |
+| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (28 of 30 where the proof of mutant 22 ends in time) | signoff mutants |
 | Line and branch coverage | 90% each | 99.51% and 98.36% | signoff coverage |
 | Setup at 76.8 MHz, every mode and corner, extracted | 0 | +0.406 ns (ss, `dec_ready`) | signoff slack |
 | Hold, every mode and corner, extracted, with 0.15 ns of skew between `clk_dsp` and `clk_bus` | 0 | +0.079 ns (ff) | signoff slack |
-| DRC, LVS, routing | clean | pass, pass, pass on the notch-filled block (run 17 left one met4 notch for the patch ECO) | signoff drc, lvs, routing |
+| DRC, LVS, routing | clean | pass, pass, pass (0 router violations after the patch ECO) | signoff drc, lvs, routing |
 | Static IR drop per rail | 3% | 0.11% | signoff ir |
 | Antennas | none | none | signoff antenna |
-| Slew, ss | 0.75 ns | 3 pins of one net at 0.953 ns before the in-place resize of its driver (listed in Open items) | signoff electrical |
+| Slew, ss | 0.75 ns | none over, worst 0.133 ns (3 pins of one net at 0.953 ns before the patch ECO's resize) | signoff electrical |
 | Capacitance | Liberty limits | none over | signoff electrical |
 | Fanout | 20 | none over | signoff electrical |
 | Clock-pin slew at typical | 150 ps | none over, worst 126.3 ps | signoff clocks |
@@ -87,6 +86,13 @@ section gives the cells by unit and where the excess lies.
   again on global-route parasitics, buffers at every SRAM pin, global
   routing with no overflow, detailed routing, antenna repair, fill, GDS, and
   the patch ECO of `make patch-eco` (run 17).
+- Whole sign-off on run 17: SIGNOFF PASS, with DRC, LVS, routing, antennas,
+  slack in both modes at every corner with the 0.15 ns of pin skew, IR drop,
+  power, electrical limits, clock tree and port skew, the function checks on
+  the RTL and both netlists, `rebuilt` (the nine committed views equal the
+  ones built) and `faults` (each own check caught its planted defect). The
+  own checks pass on the same layout (`make own-checks
+  FLOW_VARIANT=base-eco` in the clone of run 18).
 - Clock insertion: every `clk_dsp` and `clk_bus` sink at 3.21 to 3.76 ns at
   ss on `make clock-report` (run 14: 4.45 to 4.94 ns), with the gates at the
   `clk_dsp` port, upper nets held to 1 mm of wire with repeaters, and whole
@@ -112,8 +118,6 @@ section gives the cells by unit and where the excess lies.
 
 ## Open items
 
-- Release 1.2 is not yet signed off: the whole sign-off run on run 17 with
-  the resize and the li1 fill has not ended (see above).
 - Insertion with sign-off's extraction: the views' SDC header gives
   `clk_dsp` late arrivals of 3.257 to 3.885 ns at ss with the constraints'
   5% late derate, about 3.10 to 3.70 ns without it, so the earliest sink lies
@@ -158,7 +162,9 @@ Release 1.1 (release notes "Release 1.1") is tag `v1.1` on commit
 `42c578e`, record committed in `a80f8a2`). A clean `make signoff` of release
 1.1 fails on `rebuilt` (its GDS carried its build time) and on the own clock
 report (release notes "Release 1.1", section A clean build).
-Release 1.2 (release notes "Release 1.2") is not yet made.
+Release 1.2 (release notes "Release 1.2") is tag `v1.2`: run 17 and its
+views, signed off (whole sign-off run in the clone of run 17, record
+committed in `cbf30fe`). The release run in the clone of run 18 had not ended at this commit, and the tag is not yet set.
 
 ## Use
 

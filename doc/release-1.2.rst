@@ -33,8 +33,14 @@ passed.
 The own checks (``make own-checks FLOW_VARIANT=base-eco``) passed on run 18,
 whose layout equals run 17's.
 
-The release run (``--release``) in the clone of run 18 had not ended when
-these notes were committed.
+The release run, ``make signoff-run FLOW_VARIANT=base-eco
+SIGNOFF_FLAGS=--release`` in the clone of run 18 at commit ``cbf30fe``, ended::
+
+   SIGNOFF PASS crx: 32 passed; not applicable: frozen, levels
+
+Its ``record`` check found all 18 figures of ``runs/signoff.csv`` again, and
+its ``rebuilt`` check found the views built from run 18's own layout equal to
+the committed ones, so the release rebuilds from committed files.
 
 Two earlier whole runs on run 17 failed and led to the final patch ECO (run
 record "Runs 17 and 18", section Slew after routing): the first on

@@ -27,7 +27,7 @@ signoff/crx.toml` in that clone (`make signoff-run FLOW_VARIANT=base-eco
 SIGNOFF_FLAGS=--record`, 41 minutes) ended `SIGNOFF PASS crx: 31 passed; not
 applicable: frozen, levels, record`, with its record committed in
 `cbf30fe`. Run 18, a second clean clone of the same commit, gave the same
-GDS, DEF and views byte for byte. The release run (`--release`) in the clone of run 18 had not ended at this commit.
+GDS, DEF and views byte for byte. The release run, `make signoff-run FLOW_VARIANT=base-eco SIGNOFF_FLAGS=--release` in the clone of run 18 at commit `cbf30fe`, ended `SIGNOFF PASS crx: 32 passed; not applicable: frozen, levels`, with the record check passing on all 18 figures and `rebuilt` on all nine views.
 Its clock trees meet the insertion target on `make clock-report` (`clk_dsp`
 3.21 to 3.76 ns, `clk_bus` 3.44 to 3.52 ns at ss; release 1.1: 4.45 to 4.94
 ns), and the crossing between `clk_dsp` and `clk_bus` holds with 0.15 ns of
@@ -164,7 +164,7 @@ Release 1.1 (release notes "Release 1.1") is tag `v1.1` on commit
 report (release notes "Release 1.1", section A clean build).
 Release 1.2 (release notes "Release 1.2") is tag `v1.2`: run 17 and its
 views, signed off (whole sign-off run in the clone of run 17, record
-committed in `cbf30fe`). The release run in the clone of run 18 had not ended at this commit, and the tag is not yet set.
+committed in `cbf30fe`). Its release run passed in the clone of run 18 at commit `cbf30fe` (`SIGNOFF PASS crx: 32 passed; not applicable: frozen, levels`).
 
 ## Use
 

@@ -10,7 +10,7 @@ include scripts/clock_image.mk
 STAGE_DB ?= 3_place.odb
 
 .PHONY: all model bench gap-fault mutants coverage placed early check-floorplan check-supply check-supply-fault image reset-x reset-x-fault scan scan-fault ci \
-  route-eco patch-eco signoff signoff-run own-checks clock-report clock-report-fault clock-stages interface-report reset-report cts-trial grt-trial eco \
+  signoff signoff-run own-checks clock-report clock-power clock-report-fault clock-stages interface-report reset-report cts-trial grt-trial eco \
   unit-cells unit-cells-fault
 
 all: bench
@@ -129,19 +129,27 @@ FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 CLOCK_MODES = func shift
 CLOCK_CORNERS = slow fast
-CLOCK_REPORT = CRX_VIEWS=$(FLOW_WORK)/views CLOCK_SPEF=$(FINAL_SPEF) openroad -no_init -threads 4 -exit scripts/clock_report.tcl
+CLOCK_EXTRACTIONS = signoff flow
+CLOCK_REPORT = CRX_VIEWS=$(FLOW_WORK)/views CLOCK_SPEF=$(FINAL_SPEF) CLOCK_OUT=$(SIGNOFF_OUT)/clock \
+  openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 clock-report:
 	mkdir -p $(SIGNOFF_OUT)/clock
-	status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) $(CLOCK_REPORT) > $(SIGNOFF_OUT)/clock/$$mode-$$corner.log 2>&1 || status=1; \
-	  grep -v '^\[' $(SIGNOFF_OUT)/clock/$$mode-$$corner.log | grep -v 'STA-\|OpenROAD\|Features\|license'; \
-	done; done; exit $$status
+	status=0; for extraction in $(CLOCK_EXTRACTIONS); do for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  log=$(SIGNOFF_OUT)/clock/$$mode-$$corner-$$extraction.log; \
+	  CLOCK_EXTRACTION=$$extraction CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) $(CLOCK_REPORT) > $$log 2>&1 || status=1; \
+	  grep -v '^\[' $$log | grep -v 'STA-\|OpenROAD\|Features\|license'; \
+	done; done; done; exit $$status
+
+# power of the clock network on sign-off's workload, by kind of cell, from
+# sign-off's own power report of FLOW_VARIANT
+clock-power:
+	python3 scripts/clock_power.py $(SIGNOFF_OUT)/full/power/instances.tsv
 
 # the same check must fail with four delay cells in front of one leaf buffer
 clock-report-fault:
 	mkdir -p build/clock_fault
 	CHECK_DB=$(FINAL_DB) FAULT_DB=build/clock_fault/fault.odb openroad -no_init -threads 1 -exit tests/faults/clock_leaf_delay.tcl
-	! CLOCK_MODE=func CLOCK_CORNER=fast CLOCK_DB=build/clock_fault/fault.odb $(CLOCK_REPORT)
+	! CLOCK_EXTRACTION=flow CLOCK_MODE=func CLOCK_CORNER=fast CLOCK_DB=build/clock_fault/fault.odb $(CLOCK_REPORT)
 
 # stage delays of the clk_dsp and clk_bus trees at ss by level, and the stages to each branch's latest
 # sink: on the final layout with its SPEF, or with CLOCK_STAGES_DB=4_cts.odb on placement parasitics
@@ -182,71 +190,32 @@ grt-trial:
 	TRIAL_DB=$(FLOW_RESULTS)/4_cts.odb CRX_VIEWS=$(FLOW_WORK)/views \
 	  openroad -no_init -threads 4 -exit scripts/grt_trial.tcl 2>&1 | grep 'FLW-09\|ERROR'
 
-# ECO on the routed block (flow/eco.tcl): slew, capacitance and SRAM-input
-# antennas, from the flow's 6_final of FLOW_VARIANT into variant
-# FLOW_VARIANT-eco, then its final report and GDS
+# ECO on the routed block (flow/eco.tcl), from the flow's 6_final of FLOW_VARIANT
+# into variant FLOW_VARIANT-eco, then its final report and GDS: notches within
+# one net filled, drivers over a limit resized in place and the clock leaves'
+# delay cells swapped, all on sign-off's extraction and without new wiring
 ECO_VARIANT = $(FLOW_VARIANT)-eco
-# clock branches padded at their roots, as pairs of branch and cell count
-ECO_ROOT_PADS ?=
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/crx/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)
 eco:
-	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  ECO_REPORTS=$(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) CRX_VIEWS=$(FLOW_WORK)/views \
-	  ECO_LOG=$(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/eco.log ECO_ROOT_PADS='$(ECO_ROOT_PADS)' \
-	  CRX_FLOW_SDC=flow/flow.sdc CRX_FUNC_SDC=constraints/crx_func.sdc \
-	  openroad -no_init -threads 8 -exit flow/eco.tcl > $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/eco.log 2>&1
-	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	  FLOW_VARIANT=$(ECO_VARIANT) FFT_WIDTH=$(FFT_WIDTH) NUM_CORES=8 do-6_report do-gds
-	$(GDS_TIME) $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
-
-# routing ECO on the finished block (flow/eco_route.tcl): the nets of the router's last markers routed again
-# with the met1 gap between the level edge strips and the core's rail closed, from the flow's 6_final of
-# FLOW_VARIANT into variant FLOW_VARIANT-eco, then its final report and GDS
-ECO_DIE_AREA = $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
-ECO_CORE_AREA = $(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk)
-route-eco:
-	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_DRC=$(FLOW_WORK)/reports/sky130hd/crx/$(FLOW_VARIANT)/5_route_drc.rpt \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) \
-	  ECO_LOG=$(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/route_eco.log CRX_DIE_AREA="$(ECO_DIE_AREA)" CRX_CORE_AREA="$(ECO_CORE_AREA)" \
-	  openroad -no_init -threads 8 -exit flow/eco_route.tcl > $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/route_eco.log 2>&1
-	grep 'FLW-097' $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/route_eco.log
+	  CRX_VIEWS=$(FLOW_WORK)/views CRX_FUNC_SDC=constraints/crx_func.sdc \
+	  openroad -no_init -threads 4 -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || (tail -20 $(ECO_LOGS)/eco.log; exit 1)
+	grep 'FLW-09[67]' $(ECO_LOGS)/eco.log
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	  FLOW_VARIANT=$(ECO_VARIANT) FFT_WIDTH=$(FFT_WIDTH) NUM_CORES=8 do-6_report do-gds
 	$(GDS_TIME) $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 
-# patch ECO on the finished block (flow/eco_patch.tcl): each notch that the router's last report marks
-# within one net filled with that net's metal, and the drivers of PATCH_RESIZE resized in place, from
-# the flow's 6_final of FLOW_VARIANT into variant FLOW_VARIANT-eco, then its final report and GDS.
-# drivers resized in place, as pairs of instance and master: run 17's _66660_ drove 350 um after a
-# detour in detailed routing, 0.953 ns of slew at ss in sign-off against 0.75
-PATCH_RESIZE = _66660_ sky130_fd_sc_hd__inv_6
-patch-eco:
-	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_DRC=$(FLOW_WORK)/reports/sky130hd/crx/$(FLOW_VARIANT)/5_route_drc.rpt \
-	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_RESIZE='$(PATCH_RESIZE)' \
-	  openroad -no_init -threads 1 -exit flow/eco_patch.tcl > $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/patch_eco.log 2>&1
-	grep 'FLW-096' $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)/patch_eco.log
-	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	  FLOW_VARIANT=$(ECO_VARIANT) FFT_WIDTH=$(FFT_WIDTH) NUM_CORES=8 do-6_report do-gds
-	$(GDS_TIME) $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
-
-# the whole block from RTL to GDS with the patch ECO, then the views, the sign-off command and the
-# project's own checks on the ECO variant. make eco and make route-eco are not part of it: the first
-# did not converge (runs 11 and 12), and the second routes the whole block again (run 15).
+# the whole block from RTL to GDS with the ECO, then the views, the sign-off
+# command and the project's own checks on the ECO variant
 signoff:
 	$(MAKE) finish
-	$(MAKE) patch-eco
+	$(MAKE) eco
 	$(MAKE) views FLOW_VARIANT=$(ECO_VARIANT)
 	$(MAKE) -k signoff-run own-checks FLOW_VARIANT=$(ECO_VARIANT)
 
@@ -257,4 +226,4 @@ signoff-run:
 
 own-checks:
 	$(MAKE) -k reset-x reset-x-fault clock-report clock-report-fault pulse pulse-fault \
-	  check-floorplan check-supply check-supply-fault scan gds-time-fault STAGE_DB=6_final.odb
+	  check-floorplan check-supply check-supply-fault scan gds-time-fault clock-power STAGE_DB=6_final.odb

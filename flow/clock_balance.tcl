@@ -41,7 +41,7 @@ set ::crx_roots [dict create \
 # a cell that passes the clock on unchanged: the tree builder's buffers and inverters, and the pads
 proc crx_is_tree_cell {inst} {
   set name [[$inst getMaster] getName]
-  return [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s50)_} $name]
+  return [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_} $name]
 }
 
 proc crx_branch_of_net {net} {
@@ -204,8 +204,57 @@ proc crx_leaves {} {
   return $result
 }
 
-# pad the early leaves of a domain, in front of their leaf buffer, into a
-# window below its latest leaf; delays of one pad cell as measured here at ss
+# Pad cells and their delay at ss into a clkbuf_16 leaf buffer. Run 17's
+# leaves took chains of up to five clkbuf_2 (484 of its 730 pads), so a leaf
+# now takes the one to three cells whose sum comes closest. The delay cells
+# share one footprint and pin spots, so the ECO on the routed block can swap
+# one for another without touching the wiring.
+set ::crx_pad_menu {
+  sky130_fd_sc_hd__clkbuf_2 0.23
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.43
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.57
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.90
+}
+
+# fewest cells whose delays sum closest to missing, and never above limit
+proc crx_pad_choice {missing limit} {
+  set best {}
+  set best_error $missing
+  set entries {}
+  foreach {master delay} $::crx_pad_menu {
+    lappend entries [list $master $delay]
+  }
+  set count [llength $entries]
+  set combinations [list {}]
+  for {set size 1} {$size <= 3} {incr size} {
+    set longer {}
+    foreach combination $combinations {
+      set start [expr {[llength $combination] ? [lindex $combination end] : 0}]
+      for {set i $start} {$i < $count} {incr i} {
+        lappend longer [concat $combination $i]
+      }
+    }
+    set combinations $longer
+    foreach combination $combinations {
+      set sum 0.0
+      set masters {}
+      foreach i $combination {
+        lassign [lindex $entries $i] master delay
+        set sum [expr {$sum + $delay}]
+        lappend masters $master
+      }
+      set error [expr {abs($missing - $sum)}]
+      if {$sum <= $limit && $error < $best_error - 0.01} {
+        set best $masters
+        set best_error $error
+      }
+    }
+  }
+  return $best
+}
+
+# pad the early leaves of a domain, in front of their leaf buffer, towards
+# the middle of a window below its latest leaf
 proc crx_pad_leaves {domain window} {
   for {set pass 1} {$pass <= $::crx_leaf_passes} {incr pass} {
     set leaves [crx_leaves]
@@ -218,24 +267,24 @@ proc crx_pad_leaves {domain window} {
     }
     set low [expr {$latest - $window}]
     set padded 0
+    set cells 0
     dict for {leaf entry} $leaves {
       lassign $entry leaf_domain mean
       if {$leaf_domain ne $domain || $mean >= $low - 0.02} {
         continue
       }
-      set missing [expr {$low + 0.05 - $mean}]
-      set slow [expr {int($missing / 0.9)}]
-      set fast [expr {int(round(($missing - 0.9 * $slow) / 0.155))}]
-      set input [[$::crx_block findInst $leaf] findITerm A]
-      for {set i 0} {$i < $slow} {incr i} {
-        crx_pad_pin $input sky130_fd_sc_hd__clkdlybuf4s50_2
+      set masters [crx_pad_choice [expr {$latest - $window / 2 - $mean}] [expr {$latest - 0.02 - $mean}]]
+      if {![llength $masters]} {
+        continue
       }
-      for {set i 0} {$i < $fast} {incr i} {
-        crx_pad_pin $input sky130_fd_sc_hd__clkbuf_2
+      set input [[$::crx_block findInst $leaf] findITerm A]
+      foreach master [lsort -decreasing $masters] {
+        crx_pad_pin $input $master
+        incr cells
       }
       incr padded
     }
-    utl::info FLW 929 [format "clock tree: %s pass %d, latest leaf %.3f ns, %d leaves padded" $domain $pass $latest $padded]
+    utl::info FLW 929 [format "clock tree: %s pass %d, latest leaf %.3f ns, %d leaves padded with %d cells" $domain $pass $latest $padded $cells]
     if {$padded == 0} {
       return
     }
@@ -283,10 +332,9 @@ proc crx_groups {level} {
 
 # pad whole groups of a domain ahead of their level's buffer, so that the
 # latest sink of each group comes within margin of the domain's latest. One
-# pad chain at a mid buffer serves up to twelve leaves. Each pad is counted at
-# the upper end of its delay at ss, since a group padded past the latest sink
-# delays the whole domain: nominal delays did so by 0.67 ns on run 14's
-# placement.
+# pad at a mid buffer serves up to twelve leaves. The pads never add more than
+# is missing, since a group padded past the latest sink delays the whole
+# domain: nominal delays did so by 0.67 ns on run 14's placement.
 proc crx_pad_groups {domain level margin} {
   set groups [crx_groups $level]
   set latest 0.0
@@ -300,17 +348,16 @@ proc crx_pad_groups {domain level margin} {
   dict for {group entry} $groups {
     lassign $entry group_domain high
     set missing [expr {$latest - $margin - $high}]
-    if {$group_domain ne $domain || $missing < 0.155} {
+    if {$group_domain ne $domain || $missing < 0.23} {
       continue
     }
-    set slow [expr {int($missing / 1.0)}]
-    set fast [expr {int(($missing - 1.0 * $slow) / 0.19)}]
-    set input [[$::crx_block findInst $group] findITerm A]
-    for {set i 0} {$i < $slow} {incr i} {
-      crx_pad_pin $input sky130_fd_sc_hd__clkdlybuf4s50_2
+    set masters [crx_pad_choice $missing $missing]
+    if {![llength $masters]} {
+      continue
     }
-    for {set i 0} {$i < $fast} {incr i} {
-      crx_pad_pin $input sky130_fd_sc_hd__clkbuf_2
+    set input [[$::crx_block findInst $group] findITerm A]
+    foreach master [lsort -decreasing $masters] {
+      crx_pad_pin $input $master
     }
     incr padded
   }
@@ -332,7 +379,12 @@ proc crx_pad_branch {branch target padder} {
   # where its whole delay is missing, single buffers to the nearest step
   # unless crx_pad_steps asks for whole ones
   if {![info exists ::crx_pad_steps]} {
-    set ::crx_pad_steps {sky130_fd_sc_hd__clkdlybuf4s50_2 0.9 1.0 sky130_fd_sc_hd__clkbuf_2 0.155 0.5}
+    set ::crx_pad_steps {
+      sky130_fd_sc_hd__clkdlybuf4s50_2 0.9 1.0
+      sky130_fd_sc_hd__clkdlybuf4s25_1 0.5 1.0
+      sky130_fd_sc_hd__clkdlybuf4s15_1 0.4 1.0
+      sky130_fd_sc_hd__clkbuf_2 0.155 0.5
+    }
   }
   foreach {master step share} $::crx_pad_steps {
     for {set i 0} {$i < 20} {incr i} {

@@ -19,12 +19,11 @@ unset ::crx_balance_procs_only
 # the tree step's pads are numbered from 0
 set ::crx_pad_count 50000
 # leaves end within this window below the latest leaf; detailed routing
-# spread run 10's clk_dsp by a further 0.18 ns after global routing, and
-# run 15's by 0.16 ns, its earliest sink falling 0.22 ns (3.424 to 3.203 ns
-# at ss) against 0.06 ns for its latest. With 0.3 ns that earliest sink was
-# 3 ps above the target's lower bound of 3.2 ns; 0.25 ns raises the early
-# leaves by 50 ps and leaves the latest sink where it is.
-set ::crx_grt_window 0.25
+# spread run 10's clk_dsp by a further 0.18 ns after global routing, run 15's
+# by 0.16 ns and run 17's by 0.26 ns, mostly by lowering the earliest sinks.
+# The early leaves are padded towards the middle of the window, and the ECO
+# on the routed block tunes their delay cells on sign-off's extraction.
+set ::crx_grt_window 0.2
 if {![info exists ::crx_grt_args]} {
   set ::crx_grt_args $::env(GLOBAL_ROUTE_ARGS)
 }
@@ -81,7 +80,12 @@ for {set i 0} {$i < 10} {incr i} {
 # branches of clk_dsp: each padded at its root by what its latest sink lacks
 # to the latest sink of the domain, in whole pads counted at their upper delay,
 # since a pad past the latest sink delays the whole domain
-set ::crx_pad_steps {sky130_fd_sc_hd__clkdlybuf4s50_2 1.0 1.0 sky130_fd_sc_hd__clkbuf_2 0.21 1.0}
+set ::crx_pad_steps {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 1.0 1.0
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.6 1.0
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.45 1.0
+  sky130_fd_sc_hd__clkbuf_2 0.21 1.0
+}
 set latest 0.0
 foreach branch {clk_dsp.free clk_dsp.dp clk_dsp.cmb} {
   set latest [expr {max($latest, [lindex [crx_stats [dict get $latencies $branch]] 3])}]

@@ -1,262 +1,498 @@
-# ECO on the routed block, from its extracted parasitics at the slow corner.
-#
-# Long nets that the flow's repair left over the slew or capacitance limit are
-# repaired with a margin, SRAM inputs that check_antennas flags get a buffer
-# right at the pin, only new and resized cells are legalized, and routing is
-# incremental. Run 6 also padded early clock leaves here: the pads beside the
-# leaves shorted with the clock nets above them and detailed routing stalled at
-# 572 markers, so clock balance stays in the tree step of the flow.
-# Environment: ECO_DB (6_final.odb), ECO_SPEF, ECO_OUT (6_1_fill.odb of a new
-# variant), ECO_REPORTS, ECO_LOG (this session's log), CRX_VIEWS, CRX_FLOW_SDC.
+# ECO on the routed block, on parasitics extracted with the kit's slow-corner
+# rules as sign-off extracts them. Every change keeps the wiring: a notch that
+# the router leaves within one net is filled with that net's metal, a driver
+# over a slew or capacitance limit takes a stronger cell of the same function
+# on the same sites, and the delay cells ahead of the clock leaves are swapped
+# within one footprint to bring every clk_dsp and clk_bus sink into the
+# insertion window. Nothing is routed again. A change that would need new
+# wiring is not made, and the stage then fails.
+# Environment: ECO_DB, ECO_DRC (the router's last report), ECO_OUT,
+# ECO_REPORTS, CRX_VIEWS, CRX_FUNC_SDC.
 
-set flow_dir [file dirname [info script]]
-set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rounds 4
+set window_low 3.29
+set window_high 3.71
 
 read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set db [ord::get_db]
+
+# router markers
+if {![file readable $::env(ECO_DRC)]} {
+  utl::error FLW 960 "eco: cannot read $::env(ECO_DRC)"
+}
+set markers {}
+set report [open $::env(ECO_DRC)]
+while {[gets $report line] >= 0} {
+  if {[regexp {^violation type: (.*)$} $line -> type]} {
+    set sources {}
+  } elseif {[regexp {^\s*srcs:(.*)$} $line -> text]} {
+    set sources [regexp -all -inline {\S+} $text]
+  } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+    lappend markers [list $type $sources $layer [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]]
+  } elseif {[string trim $line] ne ""} {
+    utl::error FLW 970 "eco: unread line in the router's report: $line"
+  }
+}
+close $report
+utl::info FLW 961 "eco: [llength $markers] router markers"
+
+# pin shapes of an instance in die coordinates
+proc crx_pin_boxes {inst mterm {layer ""}} {
+  set orient [$inst getOrient]
+  set bbox [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {$layer ne "" && [$box getTechLayer] ne $layer} {
+        continue
+      }
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      switch -- $orient {
+        R0 {}
+        MX {lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1}
+        MY {lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1}
+        R180 {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        default {utl::error FLW 965 "eco: orientation $orient of [$inst getName]"}
+      }
+      lappend boxes [list [expr {[$bbox xMin] + $x0}] [expr {[$bbox yMin] + $y0}] \
+        [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}]]
+    }
+  }
+  return $boxes
+}
+
+proc crx_inside {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc crx_add_rect {net layer x0 y0 x1 y1} {
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $x $y
+  $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+  $encoder end
+}
+
+# notches within one net, filled as wide as the pin they meet
+foreach marker $markers {
+  lassign $marker type sources layer_name box
+  if {$type ne "Metal Spacing" || [llength $sources] != 1 || ![string match net:* [lindex $sources 0]]} {
+    utl::error FLW 962 "eco: marker '$type' of $sources at $box is not a notch within one net"
+  }
+  set net [$block findNet [string range [lindex $sources 0] 4 end]]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    utl::error FLW 963 "eco: no signal net for $sources"
+  }
+  set layer [$tech findLayer $layer_name]
+  lassign $box x0 y0 x1 y1
+  foreach iterm [$net getITerms] {
+    foreach pin_box [crx_pin_boxes [$iterm getInst] [$iterm getMTerm] $layer] {
+      lassign $pin_box px0 py0 px1 py1
+      if {($py0 == $y1 || $py1 == $y0) && $px0 < $x1 && $px1 > $x0} {
+        set x0 [expr {min($x0, $px0)}]
+        set x1 [expr {max($x1, $px1)}]
+      } elseif {($px0 == $x1 || $px1 == $x0) && $py0 < $y1 && $py1 > $y0} {
+        set y0 [expr {min($y0, $py0)}]
+        set y1 [expr {max($y1, $py1)}]
+      }
+    }
+  }
+  crx_add_rect $net $layer $x0 $y0 $x1 $y1
+  utl::info FLW 964 [format "eco: %s filled on %s from (%.3f, %.3f) to (%.3f, %.3f)" [$net getName] $layer_name \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+}
+
+# sign-off's extraction: the kit's maximum rules and its cut resistances,
+# which the flow's own extraction of the written block must not keep
+set cuts {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+set kept_cuts {}
+foreach {layer ohms} $cuts {
+  set cut [$tech findLayer $layer]
+  lappend kept_cuts $cut [$cut getResistance]
+  $cut setResistance $ohms
+}
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $rules
+file mkdir $::env(ECO_REPORTS)
+set spef $::env(ECO_REPORTS)/eco_slow.spef
+write_spef $spef
+foreach {cut ohms} $kept_cuts {
+  $cut setResistance $ohms
+}
+
 read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $::env(CRX_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 read_liberty $::env(CRX_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 set ::clock_tree_built 1
-read_sdc $::env(CRX_FLOW_SDC)
+read_sdc $::env(CRX_FUNC_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-read_spef $::env(ECO_SPEF)
+read_spef $spef
 
-set block [ord::get_db_block]
-set before [dict create]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# the insertion window holds the physical delay, without the derates
+unset_timing_derate
 
-remove_fillers
-set_routing_layers -signal met1-met4
-set_routing_layers -clock met3-met4
-set_global_routing_layer_adjustment met1-met4 0.2
-global_route -start_incremental
-
-# An early branch of clk_dsp is padded at its root, one clkbuf_2 a step, as
-# ECO_ROOT_PADS asks ("free 2" and so on): a few cells beside a root buffer or
-# gate, where pads beside leaves shorted with the clock nets above them (run 6).
-if {[info exists ::env(ECO_ROOT_PADS)] && $::env(ECO_ROOT_PADS) ne ""} {
-  set ::crx_balance_procs_only 1
-  source $flow_dir/clock_balance.tcl
-  set ::crx_pad_count 90000
-  foreach {branch count} $::env(ECO_ROOT_PADS) {
-    switch $branch {
-      free {
-        set root ""
-        foreach inst [$block getInsts] {
-          if {[string match crx_ct_clk_dsp_free_root_* [$inst getName]]} {
-            set root [$inst findITerm A]
+# Resize in place. Every via that lands on a pin of the cell must land on
+# the same pin of the new cell, and only fill cells may stand where it grows.
+proc crx_resize {inst master {apply 1}} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set old_master [$inst getMaster]
+  set bbox [$inst getBBox]
+  set x_end [expr {[$bbox xMin] + [$master getWidth]}]
+  set pads {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set old_boxes [crx_pin_boxes $inst [$iterm getMTerm]]
+    set new_mterm [$master findMTerm [[$iterm getMTerm] getName]]
+    if {$new_mterm eq "NULL"} {
+      return "no pin [[$iterm getMTerm] getName]"
+    }
+    $inst swapMaster $master
+    set new_boxes [crx_pin_boxes $inst $new_mterm]
+    $inst swapMaster $old_master
+    set itr [odb::dbWirePathItr]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          continue
+        }
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {![crx_inside $old_boxes $x $y]} {
+          continue
+        }
+        if {![crx_inside $new_boxes $x $y]} {
+          return "via of [$net getName] misses the new pin"
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          return "via of [$net getName] is not a technology via"
+        }
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] eq [$tech findLayer li1]} {
+            lappend pads $net [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+              [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}] $new_boxes
           }
         }
       }
-      dp { set root [[$block findInst u_clkrst.u_gate_dp.u_gate] findITerm CLK] }
-      cmb { set root [[$block findInst u_clkrst.u_gate_cmb.u_gate] findITerm CLK] }
-      bus { set root port }
-      default { utl::error FLW 955 "eco: unknown clock branch $branch" }
     }
-    if {$root eq ""} {
-      utl::error FLW 956 "eco: no root for clock branch $branch"
+  }
+
+  set fillers {}
+  if {$x_end > [$bbox xMax]} {
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other eq $inst || [$other_box yMin] != [$bbox yMin] || [$other_box xMax] <= [$bbox xMax] || [$other_box xMin] >= $x_end} {
+        continue
+      }
+      if {![string match sky130_fd_sc_hd__fill_* [[$other getMaster] getName]]} {
+        return "[$other getName] stands where it would grow"
+      }
+      lappend fillers $other
     }
-    for {set i 0} {$i < $count} {incr i} {
-      if {$root eq "port"} {
-        crx_pad_port clk_bus sky130_fd_sc_hd__clkbuf_2
-      } else {
-        crx_pad_pin $root sky130_fd_sc_hd__clkbuf_2
+  }
+  if {!$apply} {
+    return ""
+  }
+  foreach filler $fillers {
+    odb::dbInst_destroy $filler
+  }
+  $inst swapMaster $master
+
+  # A via's li1 pad that stands off the new pin's edge leaves a notch of li1
+  # against the pin's next shape (run 17: 0.13 um between the output pad and
+  # the bar of inv_6's Y, against 0.17 um), so such gaps are filled.
+  set li1 [$tech findLayer li1]
+  set spacing [ord::microns_to_dbu 0.17]
+  foreach {net x0 y0 x1 y1 boxes} $pads {
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      set fill {}
+      if {$bx0 < $x1 && $bx1 > $x0 && $by0 >= $y1 && $by0 - $y1 < $spacing} {
+        set fill [list [expr {max($x0, $bx0)}] $y1 [expr {min($x1, $bx1)}] $by0]
+      } elseif {$bx0 < $x1 && $bx1 > $x0 && $by1 <= $y0 && $y0 - $by1 < $spacing} {
+        set fill [list [expr {max($x0, $bx0)}] $by1 [expr {min($x1, $bx1)}] $y0]
+      } elseif {$by0 < $y1 && $by1 > $y0 && $bx0 >= $x1 && $bx0 - $x1 < $spacing} {
+        set fill [list $x1 [expr {max($y0, $by0)}] $bx0 [expr {min($y1, $by1)}]]
+      } elseif {$by0 < $y1 && $by1 > $y0 && $bx1 <= $x0 && $x0 - $bx1 < $spacing} {
+        set fill [list $bx1 [expr {max($y0, $by0)}] $x0 [expr {min($y1, $by1)}]]
+      }
+      if {[llength $fill] && [lindex $fill 0] < [lindex $fill 2] && [lindex $fill 1] < [lindex $fill 3]} {
+        crx_add_rect $net $li1 {*}$fill
       }
     }
-    utl::info FLW 957 "eco: clk_dsp.$branch padded at its root with $count clkbuf_2"
   }
+  return ""
 }
 
-# antennas that the flow's repair left (it adds no second diode to a net):
-# a buffer right at the macro input cuts the long wire into it
-check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas_before.log
-set report [open $::env(ECO_REPORTS)/eco_antennas_before.log]
-set net_name ""
-set buffered 0
-while {[gets $report line] >= 0} {
-  if {[regexp {^Net: (\S+)} $line -> net_name]} {
-    continue
+# stronger cells of the same function: the same name with a larger drive suffix
+proc crx_stronger {master} {
+  if {![regexp {^(.*)_(\d+)$} [$master getName] -> base drive]} {
+    return {}
   }
-  if {$net_name ne "" && [regexp {^\s+Pin:\s+(\S+)/(\S+) \((\S+)\)} $line -> inst_name pin_name master]} {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
-      set iterm [$inst findITerm $pin_name]
-      lassign [$iterm getAvgXY] ok px py
-      set box [$inst getBBox]
-      set margin [ord::microns_to_dbu 4.0]
-      set moves [list [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $margin}] $py] \
-        [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $margin}] $py] \
-        [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $margin}]] \
-        [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $margin}]]]
-      lassign [lindex [lsort -integer -index 0 $moves] 0] distance bx by
-      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins [string map {[ \\[ ] \\]} $inst_name/$pin_name]] \
-        -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] \
-        -buffer_name crx_eco_antenna_$buffered -net_name crx_eco_antenna_net_$buffered
-      incr buffered
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $base]_(\\d+)\$" [$candidate getName] -> other] && $other > $drive} {
+        lappend found [list $other $candidate]
+      }
     }
-    set net_name ""
   }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
-close $report
-utl::info FLW 951 "eco: $buffered SRAM inputs buffered against antenna violations"
 
-# slew and capacitance with a margin for the difference between extractions,
-# with the output loads that sign-off puts on the ports (10 fF)
-set_load 0.010 [all_outputs]
-repair_design -slew_margin 10 -cap_margin 10
-
-# a clock net over the fanout limit, which repair_design leaves alone, hands
-# the half of its sinks farther from its driver to a clkbuf_4 of their own
-set max_fanout 20
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] <= $max_fanout} {
-    continue
-  }
-  lassign [$driver getAvgXY] ok dx dy
-  set far {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] ok x y
-    lappend far [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}]]
-  }
-  set far [lrange [lsort -integer -decreasing -index 1 $far] 0 [expr {[llength $loads] / 2 - 1}]]
-  set sx 0
-  set sy 0
+# pins over a limit, from the timer's own report
+proc crx_electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
   set pins {}
-  foreach entry $far {
-    set iterm [lindex $entry 0]
-    lassign [$iterm getAvgXY] ok x y
-    incr sx $x
-    incr sy $y
-    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-  set count [llength $far]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pins \
-    -location [list [ord::dbu_to_microns [expr {$sx / $count}]] [ord::dbu_to_microns [expr {$sy / $count}]]] \
-    -buffer_name crx_eco_fanout_[$net getName] -net_name crx_eco_fanout_net_[$net getName]
-  utl::info FLW 958 "eco: [$net getName] drove [llength $loads] sinks, $count moved behind a clkbuf_4"
-}
-
-
-# only new and resized cells move
-set new_insts {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict exists $masters $name]
-      && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend new_insts $inst
-  } elseif {[dict exists $before $name]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend new_insts $inst
-  }
-}
-source $flow_dir/legalize_padding.tcl
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst $new_insts {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_connect
-utl::info FLW 950 "eco: [llength $new_insts] cells added or resized"
-
-# nets whose pins changed lose their old wires
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-}
-global_route -end_incremental
-
-# wires of the given nets go, and global routing gives them new guides
-proc crx_eco_reroute {nets reason} {
-  global_route -start_incremental
-  set destroyed 0
-  foreach net $nets {
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  global_route -end_incremental
-  utl::info FLW 952 "eco: wires of $destroyed nets removed ($reason)"
-  return $destroyed
-}
-
-# The router can stop on a pin of an untouched net that lost its access point
-# (DRT-1231), and it does not move untouched wires that short with new ones
-# (run 11 stalled at 2,585 markers). Either way those nets are routed again.
-proc crx_eco_route {} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    set report $::env(ECO_REPORTS)/eco_route_drc_$attempt.rpt
-    if {[catch {detailed_route -droute_end_iter 20 -verbose 1 -output_drc $report} message]} {
-      set log_text [read [open $::env(ECO_LOG)]]
-      set nets {}
-      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL"} {
-          lappend nets [$iterm getNet]
-        }
-      }
-      if {[crx_eco_reroute $nets "pins without access point"] == 0} {
-        utl::error FLW 953 "eco: detailed routing failed: $message"
-      }
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
       continue
     }
-    set nets {}
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        lappend nets [$block findNet $name]
+    if {![regexp {^\s*(\S+)} $line -> name]} {
+      utl::error FLW 971 "eco: unread line in the limit report: $line"
+    }
+    set found [get_pins -quiet $name]
+    if {[llength $found] != 1} {
+      set found [get_ports -quiet $name]
+    }
+    if {[llength $found] != 1} {
+      utl::error FLW 971 "eco: unread line in the limit report: $line"
+    }
+    lappend pins $found
+  }
+  return $pins
+}
+
+# the cell that drives a pin's or a port's net
+proc crx_driver_inst {pin} {
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      return [[sta::sta_to_db_pin $driver] getInst]
+    }
+  }
+  return ""
+}
+
+proc crx_fix_electrical {} {
+  set changes 0
+  set failed {}
+  set done [dict create]
+  foreach pin [crx_electrical_violators] {
+    set inst [crx_driver_inst $pin]
+    if {$inst eq "" || [[$inst getMaster] getType] eq "BLOCK"} {
+      lappend failed "[get_full_name $pin] (no cell to resize)"
+      continue
+    }
+    if {[dict exists $done [$inst getName]]} {
+      continue
+    }
+    dict set done [$inst getName] 1
+    set from [[$inst getMaster] getName]
+    set reasons {}
+    set resized 0
+    foreach master [crx_stronger [$inst getMaster]] {
+      set reason [crx_resize $inst $master]
+      if {$reason eq ""} {
+        utl::info FLW 972 "eco: [$inst getName] $from -> [$master getName] for [get_full_name $pin]"
+        incr changes
+        set resized 1
+        break
+      }
+      lappend reasons "[$master getName]: $reason"
+    }
+    if {!$resized} {
+      lappend failed "[get_full_name $pin] at [$inst getName] ($from; [join $reasons {, }])"
+    }
+  }
+  return [list $changes $failed]
+}
+
+# clock sinks by leaf buffer, and the delay cells ahead of each leaf alone
+set ::crx_tunable {
+  sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+
+proc crx_leaf_sinks {} {
+  set result [dict create]
+  set sinks [all_registers -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[string match clk* [get_property $pin name]]} {
+          lappend sinks $pin
+        }
       }
     }
-    close $file
-    set nets [lsort -unique $nets]
-    if {[llength $nets] == 0} {
-      return
-    }
-    crx_eco_reroute $nets "nets in markers"
   }
-  utl::error FLW 954 "eco: detailed routing left markers after 6 attempts"
+  foreach pin $sinks {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^crx_ct_(clk_dsp|clk_bus)} [[$driver getInst] getName] -> domain]} {
+        if {[string match crx_ct_*_leaf_* [[$driver getInst] getName]]} {
+          dict lappend result [[$driver getInst] getName] $pin
+        }
+      }
+    }
+  }
+  return $result
 }
-crx_eco_route
-if {[check_antennas]} {
-  repair_antennas
-  crx_eco_route
+
+proc crx_leaf_pads {leaf} {
+  set pads {}
+  set iterm [$leaf findITerm A]
+  while {1} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match crx_clk_pad_* [$driver getName]] || [llength [$net getITerms]] != 2} {
+      return $pads
+    }
+    if {[[$driver getMaster] getName] in $::crx_tunable} {
+      lappend pads $driver
+    }
+    set iterm [$driver findITerm A]
+  }
 }
+
+proc crx_span {pins} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      utl::error FLW 973 "eco: no clock arrival at [get_full_name $pin]"
+    }
+    set arrival [expr {[$path arrival] * 1e9}]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [list $low $high]
+}
+
+# One step a leaf: the swap of one of its delay cells that best centres the
+# leaf, taken only where it brings the leaf closer to the window.
+proc crx_tune_clock {window_low window_high} {
+  set swaps 0
+  set outside 0
+  set untunable {}
+  sta::find_timing_cmd 1
+  dict for {leaf_name pins} [crx_leaf_sinks] {
+    lassign [crx_span $pins] low high
+    set miss [expr {max(0.0, $window_low - $low) + max(0.0, $high - $window_high)}]
+    if {$miss == 0.0} {
+      continue
+    }
+    set leaf [[ord::get_db_block] findInst $leaf_name]
+    set pads [crx_leaf_pads $leaf]
+    if {![llength $pads]} {
+      lappend untunable [format "%s %.3f to %.3f" $leaf_name $low $high]
+      incr outside
+      continue
+    }
+    set best ""
+    set best_miss $miss
+    foreach pad $pads {
+      set current [$pad getMaster]
+      foreach name $::crx_tunable {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq $current} {
+          continue
+        }
+        if {[crx_resize $pad $master 0] ne ""} {
+          continue
+        }
+        $pad swapMaster $master
+        lassign [crx_span $pins] new_low new_high
+        set new_miss [expr {max(0.0, $window_low - $new_low) + max(0.0, $new_high - $window_high)}]
+        if {$new_miss < $best_miss - 0.005} {
+          set best [list $pad $master]
+          set best_miss $new_miss
+        }
+        $pad swapMaster $current
+      }
+    }
+    if {$best eq ""} {
+      lappend untunable [format "%s %.3f to %.3f" $leaf_name $low $high]
+      incr outside
+      continue
+    }
+    lassign $best pad master
+    set from [[$pad getMaster] getName]
+    crx_resize $pad $master
+    lassign [crx_span $pins] new_low new_high
+    utl::info FLW 974 [format "eco: %s %s -> %s, leaf %s %.3f to %.3f ns, now %.3f to %.3f" [$pad getName] \
+      $from [$master getName] $leaf_name $low $high $new_low $new_high]
+    incr swaps
+    if {$best_miss > 0.0} {
+      incr outside
+    }
+  }
+  return [list $swaps $outside $untunable]
+}
+
+set converged 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  lassign [crx_fix_electrical] resized failed
+  lassign [crx_tune_clock $window_low $window_high] swaps outside untunable
+  utl::info FLW 975 "eco: round $round, $resized drivers resized, [llength $failed] limits left, $swaps delay cells swapped, $outside clock leaves outside $window_low to $window_high ns"
+  if {$resized == 0 && $swaps == 0} {
+    set converged 1
+    break
+  }
+}
+
+foreach line $untunable {
+  utl::warn FLW 976 "eco: clock leaf outside the window with no delay cell that helps: $line"
+}
+foreach line $failed {
+  utl::warn FLW 977 "eco: limit not repaired: $line"
+}
+if {!$converged} {
+  utl::error FLW 978 "eco: still changing after $rounds rounds"
+}
+if {[llength $failed]} {
+  utl::error FLW 979 "eco: [llength $failed] slew, capacitance or fanout limits cannot be met in place"
+}
+
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+check_placement
 global_connect
-check_placement -verbose
 write_db $::env(ECO_OUT)

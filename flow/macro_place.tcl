@@ -136,6 +136,45 @@ proc gcell_step {master orientation axis value grid direction} {
   utl::error FLW 941 "no position for $master $orientation on $axis"
 }
 
+# Signal pins on met4 whose span holds a met4 track. Run 17's detailed route
+# left one same-net notch at the FFT delay line's dout1[11] in every iteration
+# of its three passes: no track crossed the 0.38 um pin, so the router left it
+# off the grid and jogged onto a track 0.19 um below the macro edge. The
+# tracks are 0.92 um apart and the sites 0.46 um, so a one-site step decides
+# which pins a track crosses.
+proc met4_pins_on_track {master_name orientation x} {
+  set master [[ord::get_db] findMaster $master_name]
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer met4]]
+  lassign [$grid getGridPatternX 0] track_origin track_count track_step
+  set width [$master getWidth]
+  set origin [ord::microns_to_dbu $x]
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "met4"} {
+          continue
+        }
+        if {$orientation in {MY R180}} {
+          set low [expr {$origin + $width - [$box xMax]}]
+          set high [expr {$origin + $width - [$box xMin]}]
+        } else {
+          set low [expr {$origin + [$box xMin]}]
+          set high [expr {$origin + [$box xMax]}]
+        }
+        set first [expr {$track_origin + int(ceil(double($low - $track_origin) / $track_step)) * $track_step}]
+        if {$first <= $high} {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
 proc put_macro {name x y x_direction y_direction goals} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -144,9 +183,18 @@ proc put_macro {name x y x_direction y_direction goals} {
   set master [[$inst getMaster] getName]
   set orientation [best_orientation $master $goals]
   set x [gcell_step $master $orientation x $x $::site_width $x_direction]
+
+  # one site further from the reference where more met4 pins then sit on a track
+  set next_x [expr {$x_direction eq "up" ? $x + $::site_width : $x - $::site_width}]
+  set on_track [met4_pins_on_track $master $orientation $x]
+  set next_on_track [met4_pins_on_track $master $orientation $next_x]
+  if {$next_on_track > $on_track && [gcell_fits $master $orientation x $next_x]} {
+    set x $next_x
+    set on_track $next_on_track
+  }
   set y [gcell_step $master $orientation y $y $::row_height $y_direction]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  utl::info FLW 942 [format "%s %s at %.2f %.2f" $name $orientation $x $y]
+  utl::info FLW 942 [format "%s %s at %.2f %.2f, %d met4 pins on a track" $name $orientation $x $y $on_track]
   return [list $x $y]
 }
 

@@ -1,16 +1,22 @@
 # Clock insertion delay, skew and clock-path slew of the final layout, for one
-# mode and one corner a session.
+# mode, one corner and one extraction a session.
 #
 # Environment:
-#   CLOCK_DB      final database (6_final.odb)
-#   CLOCK_SPEF    its extracted parasitics
-#   CLOCK_MODE    func or shift (constraints/crx_MODE.sdc)
-#   CLOCK_CORNER  slow or fast
+#   CLOCK_DB          final database (6_final.odb)
+#   CLOCK_EXTRACTION  flow (CLOCK_SPEF, the flow's own extraction) or signoff
+#                     (extracted here with the kit's maximum rules at slow and
+#                     minimum rules at fast, and sign-off's cut resistances)
+#   CLOCK_SPEF        the flow's parasitics
+#   CLOCK_MODE        func or shift (constraints/crx_MODE.sdc)
+#   CLOCK_CORNER      slow or fast
 #
 # Every register and macro clock pin is traced up through buffers, inverters
-# and clock gates to its clock port, which names its domain. Checked:
+# and clock gates to its clock port, which names its domain. Insertion is the
+# physical delay, without the constraints' derates, which are printed beside.
+# Checked:
 #   - skew (latest less earliest arrival) within each domain at most 0.6 ns
-#   - func at slow: every clk_dsp and clk_bus sink at 3.5 +/- 0.3 ns
+#   - func at slow on sign-off's extraction: every clk_dsp and clk_bus sink at
+#     3.5 +/- 0.3 ns with 50 ps to spare at each bound
 #   - slew at every pin of the clock network at most the SDC's max transition
 # Prints one line a domain and CLOCK PASS or CLOCK FAIL; exits 1 on a fail and
 # on anything it cannot read.
@@ -20,15 +26,22 @@ proc fail_now {message} {
   exit 1
 }
 
-foreach name {CLOCK_DB CLOCK_SPEF CLOCK_MODE CLOCK_CORNER} {
+foreach name {CLOCK_DB CLOCK_MODE CLOCK_CORNER CLOCK_EXTRACTION} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail_now "$name is not set"
   }
 }
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
+set extraction $::env(CLOCK_EXTRACTION)
 set sdc constraints/crx_$mode.sdc
-foreach file [list $::env(CLOCK_DB) $::env(CLOCK_SPEF) $sdc] {
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+switch $extraction {
+  flow { set parasitics $::env(CLOCK_SPEF) }
+  signoff { set parasitics $rules_dir/rules.openrcx.sky130A.[expr {$corner eq "slow" ? "max" : "min"}].calibre }
+  default { fail_now "unknown extraction $extraction" }
+}
+foreach file [list $::env(CLOCK_DB) $parasitics $sdc] {
   if {![file readable $file]} {
     fail_now "cannot read $file"
   }
@@ -43,13 +56,25 @@ switch $corner {
 lappend libs $views/sky130_sram_2kbyte_1rw1r_32x512_8.lib $views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 
 read_db $::env(CLOCK_DB)
+if {$extraction eq "signoff"} {
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $parasitics
+  if {![info exists ::env(CLOCK_OUT)] || ![file isdirectory $::env(CLOCK_OUT)]} {
+    fail_now "CLOCK_OUT is not a folder"
+  }
+  set parasitics $::env(CLOCK_OUT)/$corner.spef
+  write_spef $parasitics
+}
 foreach lib $libs {
   read_liberty $lib
 }
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(CLOCK_SPEF)
+read_spef $parasitics
 
 set sdc_text [read [open $sdc]]
 if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_text -> max_slew]} {
@@ -61,7 +86,7 @@ set block [ord::get_db_block]
 # the input pin through which a cell passes the clock, or "" for a sink or other logic
 proc clock_input {inst} {
   set name [[$inst getMaster] getName]
-  if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s50|dlygate)} $name]} {
+  if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+|dlygate)} $name]} {
     return A
   }
   if {[regexp {__s?dlclkp} $name]} {
@@ -128,7 +153,8 @@ foreach pin $sinks {
     incr failures
     continue
   }
-  dict lappend arrivals $port [expr {[$path arrival] * 1e9}]
+  dict lappend derated $port [expr {[$path arrival] * 1e9}]
+  dict lappend sink_pins $port $pin
   dict set network_pins [get_full_name $pin] $pin
   foreach name $pins {
     if {![dict exists $network_pins $name]} {
@@ -141,23 +167,38 @@ foreach pin $sinks {
   }
 }
 
-puts [format "mode %s corner %s, spef %s" $mode $corner $::env(CLOCK_SPEF)]
-puts [format "%-8s %6s %8s %8s %8s %8s" domain sinks min_ns mean_ns max_ns skew_ns]
-dict for {port values} $arrivals {
+# the physical delay, without the derates
+unset_timing_derate
+set arrivals [dict create]
+dict for {port pins} $sink_pins {
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    dict lappend arrivals $port [expr {[$path arrival] * 1e9}]
+  }
+}
+
+proc stats {values} {
   set sorted [lsort -real $values]
-  set low [lindex $sorted 0]
-  set high [lindex $sorted end]
   set sum 0.0
   foreach value $values {
     set sum [expr {$sum + $value}]
   }
-  puts [format "%-8s %6d %8.3f %8.3f %8.3f %8.3f" $port [llength $values] $low [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
+  return [list [llength $values] [lindex $sorted 0] [expr {$sum / [llength $values]}] [lindex $sorted end]]
+}
+
+puts [format "mode %s corner %s, %s extraction (%s)" $mode $corner $extraction $parasitics]
+puts [format "%-8s %6s %8s %8s %8s %8s   %s" domain sinks min_ns mean_ns max_ns skew_ns "with the derates: min max"]
+dict for {port values} $arrivals {
+  lassign [stats $values] count low mean high
+  lassign [stats [dict get $derated $port]] count derated_low derated_mean derated_high
+  puts [format "%-8s %6d %8.3f %8.3f %8.3f %8.3f   %.3f %.3f" $port $count $low $mean $high [expr {$high - $low}] $derated_low $derated_high]
   if {$high - $low > 0.6} {
     puts [format "CLOCK FAIL: %s skew %.3f ns over 0.6" $port [expr {$high - $low}]]
     incr failures
   }
-  if {$mode eq "func" && $corner eq "slow" && $port in {clk_dsp clk_bus} && ($low < 3.2 || $high > 3.8)} {
-    puts [format "CLOCK FAIL: %s insertion %.3f to %.3f ns outside 3.5 +/- 0.3" $port $low $high]
+  if {$extraction eq "signoff" && $mode eq "func" && $corner eq "slow" && $port in {clk_dsp clk_bus}
+      && ($low < 3.25 || $high > 3.75)} {
+    puts [format "CLOCK FAIL: %s insertion %.3f to %.3f ns outside 3.25 to 3.75 (3.5 +/- 0.3 with 50 ps to spare)" $port $low $high]
     incr failures
   }
 }

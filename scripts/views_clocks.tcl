@@ -14,7 +14,7 @@ read_spef $::env(VIEWS_SPEF)
 # the pin through which a cell passes the clock, as scripts/clock_report.tcl traces it
 proc clock_input {inst} {
   set name [[$inst getMaster] getName]
-  if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s50|dlygate)} $name]} {
+  if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+|dlygate)} $name]} {
     return A
   }
   if {[regexp {__s?dlclkp} $name]} {

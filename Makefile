@@ -10,7 +10,7 @@ include scripts/clock_image.mk
 STAGE_DB ?= 3_place.odb
 
 .PHONY: all model bench gap-fault mutants coverage placed early check-floorplan check-supply check-supply-fault image reset-x reset-x-fault scan scan-fault ci \
-  signoff signoff-run own-checks clock-report clock-power clock-report-fault clock-stages interface-report reset-report cts-trial grt-trial eco \
+  eco-fault signoff signoff-run own-checks clock-report clock-power clock-report-fault clock-stages interface-report reset-report cts-trial grt-trial eco \
   unit-cells unit-cells-fault
 
 all: bench
@@ -210,6 +210,15 @@ eco:
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	  FLOW_VARIANT=$(ECO_VARIANT) FFT_WIDTH=$(FFT_WIDTH) NUM_CORES=8 do-6_report do-gds
 	$(GDS_TIME) $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+
+# the same stage must fail where a limit cannot be met in place: a fanout limit of 8
+eco-fault:
+	mkdir -p build/eco_fault
+	! ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_DRC=$(FLOW_WORK)/reports/sky130hd/crx/$(FLOW_VARIANT)/5_route_drc.rpt \
+	  ECO_OUT=build/eco_fault/6_1_fill.odb ECO_REPORTS=build/eco_fault CRX_VIEWS=$(FLOW_WORK)/views \
+	  CRX_FUNC_SDC=tests/faults/eco_low_fanout.sdc \
+	  openroad -no_init -threads 4 -exit flow/eco.tcl > build/eco_fault/eco.log 2>&1
+	grep 'FLW-0979' build/eco_fault/eco.log
 
 # the whole block from RTL to GDS with the ECO, then the views, the sign-off
 # command and the project's own checks on the ECO variant

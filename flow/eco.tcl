@@ -38,6 +38,7 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
+set markers [lsort -unique $markers]
 utl::info FLW 961 "eco: [llength $markers] router markers"
 
 # pin shapes of an instance in die coordinates
@@ -275,23 +276,45 @@ proc crx_electrical_violators {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [sta::redirect_string_end]
   set pins {}
+  set check ""
   foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)$} [string trim $line] -> check]} {
+      continue
+    }
     if {![string match "*VIOLATED*" $line]} {
       continue
     }
-    if {![regexp {^\s*(\S+)} $line -> name]} {
+    if {![regexp {^\s*(\S+)\s+(\d+)\s} $line -> name limit] && $check eq "fanout"
+        || ![regexp {^\s*(\S+)} $line -> name]} {
       utl::error FLW 971 "eco: unread line in the limit report: $line"
     }
     set found [get_pins -quiet $name]
     if {[llength $found] != 1} {
       set found [get_ports -quiet $name]
     }
-    if {[llength $found] != 1} {
+    if {[llength $found] != 1 || $check eq ""} {
       utl::error FLW 971 "eco: unread line in the limit report: $line"
     }
-    lappend pins $found
+    # sign-off counts fanout without the antenna diodes
+    if {$check eq "fanout" && [crx_fanout $found] <= $limit} {
+      continue
+    }
+    lappend pins [list $found $check]
   }
   return $pins
+}
+
+proc crx_fanout {pin} {
+  set count 0
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+        incr count
+      }
+    }
+    incr count [llength [[sta::sta_to_db_net $net] getBTerms]]
+  }
+  return $count
 }
 
 # the cell that drives a pin's or a port's net
@@ -308,7 +331,12 @@ proc crx_fix_electrical {} {
   set changes 0
   set failed {}
   set done [dict create]
-  foreach pin [crx_electrical_violators] {
+  foreach entry [crx_electrical_violators] {
+    lassign $entry pin check
+    if {$check eq "fanout"} {
+      lappend failed "[get_full_name $pin] (fanout needs another buffer)"
+      continue
+    }
     set inst [crx_driver_inst $pin]
     if {$inst eq "" || [[$inst getMaster] getType] eq "BLOCK"} {
       lappend failed "[get_full_name $pin] (no cell to resize)"

@@ -169,10 +169,14 @@ foreach pin $sinks {
 
 # the physical delay, without the derates
 unset_timing_derate
+sta::find_timing_cmd 1
 set arrivals [dict create]
 dict for {port pins} $sink_pins {
   foreach pin $pins {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      fail_now "no clock arrival at [get_full_name $pin] without the derates"
+    }
     dict lappend arrivals $port [expr {[$path arrival] * 1e9}]
   }
 }

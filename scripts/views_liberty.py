@@ -7,7 +7,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("output")
 parser.add_argument("--corner", required=True)
 parser.add_argument("--variant", required=True)
-parser.add_argument("--mode", nargs=3, action="append", required=True, metavar=("NAME", "LIB", "ARRIVALS"))
+parser.add_argument("--mode", nargs=4, action="append", required=True, metavar=("NAME", "LIB", "ARRIVALS", "BOUNDS"))
+parser.add_argument("--released", nargs=3, action="append", default=[], metavar=("NAME", "LIB", "PIN"))
 parser.add_argument("--summary", required=True)
 args = parser.parse_args()
 
@@ -165,20 +166,42 @@ def arrivals(path):
     return found
 
 
-# each mode's model as write_timing_model gave it, and its clock-to-output arrivals
+def bounds(path):
+    found = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split("\t")
+        if len(words) != 6 or words[2] not in ("rise", "fall") or words[3] not in ("setup", "latest") \
+                or words[4] not in ("rise", "fall"):
+            fail(f"{path}:{number}: cannot read {line!r}")
+        sides = found.setdefault(tuple(words[:4]), {})
+        if words[4] in sides:
+            fail(f"{path}: {words[4]} of {words[0]} from {words[1]} twice")
+        sides[words[4]] = float(words[5])
+    return found
+
+
+# each mode's model as write_timing_model gave it, its clock-to-output arrivals and the delays
+# that the bounds without clock latency cover
 modes = []
-for name, lib, arrival_file in args.mode:
+for name, lib, arrival_file, bound_file in args.mode:
     if name not in CONDITIONS:
         fail(f"no pin condition for mode {name}")
     library = parse(lib)
     cells = library.groups("cell")
     if len(cells) != 1:
         fail(f"{lib}: not one cell")
-    modes.append((name, library, cells[0], pins(cells[0], {}), arrivals(arrival_file)))
-base_name, base, _, base_pins, _ = modes[0]
+    modes.append((name, library, cells[0], pins(cells[0], {}), arrivals(arrival_file), bounds(bound_file)))
+base_name, base, _, base_pins, _, _ = modes[0]
+
+released = {}
+for name, lib, pin in args.released:
+    cells = parse(lib).groups("cell")
+    if len(cells) != 1 or pin not in pins(cells[0], {}) or pin not in base_pins:
+        fail(f"{lib}: not one cell with the pin {pin}")
+    released[name] = cells[0]
 
 # library attributes and bus types must agree between modes
-for name, library, _, cell_pins, _ in modes[1:]:
+for name, library, _, cell_pins, _, _ in modes[1:]:
     for kind in ("simple", "complex"):
         ours = [item for item in base.items if isinstance(item, tuple) and item[0] == kind]
         theirs = [item for item in library.items if isinstance(item, tuple) and item[0] == kind]
@@ -200,7 +223,7 @@ for name, library, _, cell_pins, _ in modes[1:]:
 # table templates of all modes, renamed where two modes use one name for different axes
 templates = {}
 renames = {}
-for name, library, _, _, _ in modes:
+for name, library, _, _, _, _ in modes:
     for template in library.groups("lu_table_template"):
         key = tuple(item for item in template.items if isinstance(item, tuple))
         if key not in templates:
@@ -227,15 +250,32 @@ def conditioned(group, mode):
     return group
 
 
+def bounded(timing, key, delays, name):
+    pin, related = key[:2]
+    twin = timing.copy()
+    for item in twin.items:
+        if isinstance(item, Group) and item.kind in ("rise_constraint", "fall_constraint"):
+            side = item.kind.split("_")[0]
+            if item.argument != "scalar" or side not in delays:
+                fail(f"{name} {side} check from {related} at {pin} has no scalar table or no bounded delay")
+            old = table(item)[1][0]
+            item.items = [("complex", "values", f'"{delays[side]:.5f}"') if isinstance(entry, tuple) and entry[1] == "values"
+                          else entry for entry in item.items]
+            summary.append(("bound", pin, related, name, side, f"{delays[side] - old:.4f}"))
+            used_bounds.add((name, *key, side))
+    return twin
+
+
 # timing groups of every pin, each mode's under its pin condition, with an earliest arc
 # for every clock-to-output arc
 summary = []
 counts = {}
 used = set()
+used_bounds = set()
 for pin, group in base_pins.items():
     timings = []
     trees = {}
-    for order, (name, _, _, cell_pins, measured) in enumerate(modes):
+    for order, (name, _, _, cell_pins, measured, bound) in enumerate(modes):
         for timing in cell_pins[pin].groups("timing"):
             kind = timing.value("timing_type")
             if kind in TREES:
@@ -249,7 +289,17 @@ for pin, group in base_pins.items():
                     summary.append(("tree", pin, kind, name, f"{rise - trees[kind][0]:.4f}", f"{fall - trees[kind][1]:.4f}"))
                 continue
             related = timing.value("related_pin").strip('"')
+            clock_edge = "rise" if kind.endswith("rising") or kind == "rising_edge" else "fall"
             if kind in CHECKS:
+
+                # a port that its constraints bound with set_max_delay -ignore_clock_latency gets a
+                # setup check of its delay to the register and the register's own setup or
+                # recovery, without the clock insertion that write_timing_model takes off it
+                key = (pin, related, clock_edge, "setup")
+                if key in bound:
+                    if not kind.startswith("setup"):
+                        fail(f"{name} {kind} from {related} at {pin}, whose bound ignores the clock latency")
+                    timing = bounded(timing, key, bound[key], name)
                 timings.append(((order, related, kind, 0), conditioned(retemplated(timing, name), name)))
                 counts[(name, kind.split("_")[0])] = counts.get((name, kind.split("_")[0]), 0) + 1
                 continue
@@ -266,6 +316,7 @@ for pin, group in base_pins.items():
             # load to meet the block's arrival with the fit load as well as with the bare port
             spreads = []
             fits = []
+            key = (pin, related, clock_edge, "latest")
             for order_of_side, side in enumerate(("rise", "fall")):
                 delays = late.groups(f"cell_{side}")
                 slews = late.groups(f"{side}_transition")
@@ -285,7 +336,17 @@ for pin, group in base_pins.items():
                 growth = interpolate(axis, values, own_load + load) - own
                 slopes = [(loaded - unloaded - growth) / load for loaded, unloaded in
                           ((loaded_latest, latest), (loaded_earliest, earliest))]
-                late_table = corrected(delays[0], 0.0, slopes[0], own_load)
+
+                # an output bounded without clock latency carries its arrival less the insertion of
+                # its register. The earliest arc keeps its spread from the latest
+                shift = 0.0
+                if key in bound:
+                    if side not in bound[key]:
+                        fail(f"{name} {side} arc from {related} to {pin} has no bounded arrival")
+                    shift = bound[key][side] - latest
+                    summary.append(("bound", pin, related, name, side, f"{shift:.4f}"))
+                    used_bounds.add((name, *key, side))
+                late_table = corrected(delays[0], shift, slopes[0], own_load)
                 late.items = [late_table if item is delays[0] else item for item in late.items]
 
                 # OpenSTA keeps only one of two timing groups with the same pins, type, condition and
@@ -293,7 +354,7 @@ for pin, group in base_pins.items():
                 # group of both edges
                 early = Group("timing", "")
                 early.items = [item for item in late.items if isinstance(item, tuple)]
-                early.items += [corrected(delays[0], earliest - latest, slopes[1], own_load), slews[0].copy()]
+                early.items += [corrected(delays[0], earliest - latest + shift, slopes[1], own_load), slews[0].copy()]
                 for load_point, early_value, late_value in zip(axis, table(early.items[-2])[1], table(late_table)[1]):
                     if load_point >= own_load and early_value > late_value + MATCH_NS:
                         fail(f"{name} earliest {side} arc from {related} to {pin} passes its latest at {load_point} pF")
@@ -305,16 +366,35 @@ for pin, group in base_pins.items():
             counts[(name, "earliest")] = counts.get((name, "earliest"), 0) + 2
             summary.append(("spread", pin, related, name, *spreads))
             summary.append(("fit", pin, related, name, f"{max(fits):.4f}"))
+
+    # a control pin that every mode holds gets the checks of the session that released it, under
+    # no condition, since they hold at either level of the other pins
+    for order, (name, lib, released_pin) in enumerate(args.released, len(modes)):
+        if released_pin != pin:
+            continue
+        if timings:
+            fail(f"{pin} has arcs in the modes that hold it")
+        for timing in pins(released[name], {})[pin].groups("timing"):
+            kind = timing.value("timing_type")
+            if kind not in CHECKS or any(item.argument != "scalar" for item in timing.items if isinstance(item, Group)):
+                fail(f"{name} arc {kind} at {pin} is not a scalar check")
+            timings.append(((order, timing.value("related_pin").strip('"'), kind, 0), timing.copy()))
+            counts[(name, kind.split("_")[0])] = counts.get((name, kind.split("_")[0]), 0) + 1
     keys = [key for key, _ in timings]
     if len(set(keys)) != len(keys):
         fail(f"{pin} has two timing groups of one kind from one clock in one mode")
     group.items = [item for item in group.items if not (isinstance(item, Group) and item.kind == "timing")]
     group.items += [timing for _, timing in sorted(timings, key=lambda pair: pair[0])]
 
-for name, _, _, _, measured in modes:
+for name, _, _, _, measured, bound in modes:
     for pin, related, edge in measured:
         if (name, pin, related, edge) not in used:
             fail(f"{name} arrivals at {pin} from {related} have no arc in the model")
+    for key, sides in bound.items():
+        for side in sides:
+            if (name, *key, side) not in used_bounds:
+                pin, related = key[:2]
+                fail(f"{name} bounded {side} delay at {pin} from {related} has no arc in the model")
 
 # the merged library, on the first mode's header and cell
 library = Group(base.kind, base.argument)

@@ -45,6 +45,47 @@ proc output_arrivals {channel} {
   }
 }
 
+# ports bounded by set_max_delay -ignore_clock_latency, in rows of port, clock port, clock edge,
+# check, port edge and the delay that the bound covers: data arrival and setup or recovery margin
+# at an input, data arrival at an output. write_timing_model counts the clock insertion into
+# these arcs, and scripts/views_liberty.py takes it out again
+proc bounded_paths {channel} {
+  foreach port [lsort -dictionary [lmap port [all_inputs -no_clocks] {get_full_name $port}]] {
+    bounded_rows $channel $port setup from to
+  }
+  foreach port [lsort -dictionary [lmap port [all_outputs] {get_full_name $port}]] {
+    bounded_rows $channel $port latest to from
+  }
+}
+
+proc bounded_rows {channel port check port_side clock_side} {
+  set object [get_ports $port]
+  set worst [lindex [find_timing_paths -$port_side $object -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if {$worst eq "" || ![$worst is_path_delay]} {
+    return
+  }
+  foreach clock [all_clocks] {
+    foreach clock_edge {rise fall} {
+      foreach port_edge {rise fall} {
+        set path [lindex [find_timing_paths -${port_edge}_$port_side $object -${clock_edge}_$clock_side $clock \
+          -path_delay max -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} {
+          continue
+        }
+        if {![$path is_path_delay]} {
+          error "$port is bounded by a path delay to some clocks and timed against [get_name $clock]"
+        }
+        set delay [$path data_arrival_time]
+        if {$check eq "setup"} {
+          set delay [expr {$delay + [$path margin]}]
+        }
+        puts $channel [join [list $port [dict get $::clock_ports [get_name $clock]] $clock_edge $check $port_edge \
+          [format %.5f [expr {$delay * 1e9}]]] \t]
+      }
+    }
+  }
+}
+
 # write_timing_model times the outputs without their loads. Parasitics keep the pin loads that
 # they were reduced with until the SPEF is read again, so the SPEF is read again after each change
 # of the loads
@@ -52,6 +93,9 @@ set arrivals [open $out/arrivals_${mode}_$corner.tsv w]
 set_load 0 [all_outputs]
 read_spef $::env(VIEWS_SPEF)
 output_arrivals $arrivals
+set bounds [open $out/bounds_${mode}_$corner.tsv w]
+bounded_paths $bounds
+close $bounds
 write_timing_model -library_name crx_$corner -cell_name crx $out/model_${mode}_$corner.lib
 
 # the same arrivals under a heavier load, to which the model's load tables are fitted

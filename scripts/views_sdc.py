@@ -10,6 +10,8 @@ parser.add_argument("--variant", required=True)
 parser.add_argument("--insertion", nargs="*", default=[])
 parser.add_argument("--keep-derates", action="store_true")
 parser.add_argument("--no-driving-cell", action="store_true")
+parser.add_argument("--release", nargs="*", default=[], metavar="PORT")
+parser.add_argument("--release-delay", type=float, default=10.0)
 args = parser.parse_args()
 
 text = pathlib.Path(args.sdc).read_text()
@@ -21,6 +23,9 @@ def dropped(line):
     if args.no_driving_cell and line.startswith("set_driving_cell"):
         return True
     if not args.keep_derates and ("set_timing_derate" in line or "get_lib_cells" in line):
+        return True
+    held = re.fullmatch(r"set_case_analysis [01] \[get_ports (\S+)\]", line)
+    if held and held[1] in args.release:
         return True
     return False
 
@@ -61,6 +66,22 @@ if rows:
         if "create_clock" in paragraph:
             paragraphs.insert(index + 1, "\n".join(table))
             break
+
+# a released control pin is timed like every tester input, from the clock of each domain. The
+# crossings are cut, so that each domain sees the pin from its own clock alone
+if args.release:
+    clocks = re.findall(r"create_clock -name (\w+)", text)
+    ports = " ".join(args.release)
+    released = [f"# {ports} released and driven from every clock, crossings cut"]
+    released.append(f"foreach clock {{{' '.join(clocks)}}} {{")
+    for bound, delay in (("max", args.release_delay), ("min", 0.0)):
+        released.append(f"  set_input_delay -clock $clock -{bound} {delay} -add_delay [get_ports {{{ports}}}]")
+    released.append("}")
+    for source in clocks:
+        for target in clocks:
+            if source != target:
+                released.append(f"set_false_path -from [get_clocks {source}] -to [get_clocks {target}]")
+    paragraphs.append("\n".join(released))
 
 header = (f"# crx constraints for mode {args.mode}, written by scripts/views_sdc.py from {args.sdc}\n"
           f"# and 6_final.odb of flow variant {args.variant}")

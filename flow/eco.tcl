@@ -366,7 +366,7 @@ proc crx_fix_electrical {} {
   return [list $changes $failed]
 }
 
-# clock sinks by leaf buffer, and the delay cells ahead of each leaf alone
+# Delay cells of one footprint, so that a swap keeps every via on its pin.
 set ::crx_tunable {
   sky130_fd_sc_hd__clkdlybuf4s15_1
   sky130_fd_sc_hd__clkdlybuf4s18_1
@@ -374,8 +374,7 @@ set ::crx_tunable {
   sky130_fd_sc_hd__clkdlybuf4s50_1
 }
 
-proc crx_leaf_sinks {} {
-  set result [dict create]
+proc crx_clock_sinks {} {
   set sinks [all_registers -clock_pins]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -386,121 +385,142 @@ proc crx_leaf_sinks {} {
       }
     }
   }
-  foreach pin $sinks {
+  return $sinks
+}
+
+# every clk_dsp and clk_bus sink below each delay cell of the family
+proc crx_tunable_cells {} {
+  set result [dict create]
+  foreach pin [crx_clock_sinks] {
     set net [[sta::sta_to_db_pin $pin] getNet]
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [regexp {^crx_ct_(clk_dsp|clk_bus)} [[$driver getInst] getName] -> domain]} {
-        if {[string match crx_ct_*_leaf_* [[$driver getInst] getName]]} {
-          dict lappend result [[$driver getInst] getName] $pin
+    set domain ""
+    set cells {}
+    while {1} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
         }
       }
+      if {$driver eq ""} {
+        foreach bterm [$net getBTerms] {
+          set domain [$bterm getName]
+        }
+        break
+      }
+      set name [[$driver getMaster] getName]
+      if {[string match crx_clk_pad_* [$driver getName]] && $name in $::crx_tunable} {
+        lappend cells $driver
+      }
+      if {[regexp {__s?dlclkp_} $name]} {
+        set input [$driver findITerm CLK]
+      } elseif {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_} $name]} {
+        set input [$driver findITerm A]
+      } else {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$domain ni {clk_dsp clk_bus}} {
+      continue
+    }
+    foreach cell $cells {
+      dict lappend result [$cell getName] $pin
     }
   }
   return $result
 }
 
-proc crx_leaf_pads {leaf} {
-  set pads {}
-  set iterm [$leaf findITerm A]
-  while {1} {
-    set net [$iterm getNet]
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || ![string match crx_clk_pad_* [$driver getName]] || [llength [$net getITerms]] != 2} {
-      return $pads
-    }
-    if {[[$driver getMaster] getName] in $::crx_tunable} {
-      lappend pads $driver
-    }
-    set iterm [$driver findITerm A]
+proc crx_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    utl::error FLW 973 "eco: no clock arrival at [get_full_name $pin]"
   }
+  return [expr {[$path arrival] * 1e9}]
 }
 
-proc crx_span {pins} {
-  set low 1e9
-  set high -1e9
+# nanoseconds outside the window, summed over the pins
+proc crx_miss {pins low high} {
+  set miss 0.0
   foreach pin $pins {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} {
-      utl::error FLW 973 "eco: no clock arrival at [get_full_name $pin]"
-    }
-    set arrival [expr {[$path arrival] * 1e9}]
-    set low [expr {min($low, $arrival)}]
-    set high [expr {max($high, $arrival)}]
+    set arrival [crx_arrival $pin]
+    set miss [expr {$miss + max(0.0, $low - $arrival) + max(0.0, $arrival - $high)}]
   }
-  return [list $low $high]
+  return $miss
 }
 
-# One step a leaf: the swap of one of its delay cells that best centres the
-# leaf, taken only where it brings the leaf closer to the window.
+# One pass over the delay cells, those whose sinks miss the window most
+# first: each takes the swap that most reduces the summed miss of its sinks.
 proc crx_tune_clock {window_low window_high} {
   set swaps 0
-  set outside 0
-  set untunable {}
   sta::find_timing_cmd 1
-  dict for {leaf_name pins} [crx_leaf_sinks] {
-    lassign [crx_span $pins] low high
-    set miss [expr {max(0.0, $window_low - $low) + max(0.0, $high - $window_high)}]
+  set cells [crx_tunable_cells]
+  set order {}
+  dict for {name pins} $cells {
+    set miss [crx_miss $pins $window_low $window_high]
+    if {$miss > 0.0} {
+      lappend order [list $miss $name]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    set cell [[ord::get_db_block] findInst [lindex $entry 1]]
+    set pins [dict get $cells [$cell getName]]
+    set miss [crx_miss $pins $window_low $window_high]
     if {$miss == 0.0} {
       continue
     }
-    set leaf [[ord::get_db_block] findInst $leaf_name]
-    set pads [crx_leaf_pads $leaf]
-    if {![llength $pads]} {
-      lappend untunable [format "%s %.3f to %.3f" $leaf_name $low $high]
-      incr outside
-      continue
-    }
+    set current [$cell getMaster]
     set best ""
     set best_miss $miss
-    foreach pad $pads {
-      set current [$pad getMaster]
-      foreach name $::crx_tunable {
-        set master [[ord::get_db] findMaster $name]
-        if {$master eq $current} {
-          continue
-        }
-        if {[crx_resize $pad $master 0] ne ""} {
-          continue
-        }
-        $pad swapMaster $master
-        lassign [crx_span $pins] new_low new_high
-        set new_miss [expr {max(0.0, $window_low - $new_low) + max(0.0, $new_high - $window_high)}]
-        if {$new_miss < $best_miss - 0.005} {
-          set best [list $pad $master]
-          set best_miss $new_miss
-        }
-        $pad swapMaster $current
+    foreach name $::crx_tunable {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq $current || [crx_resize $cell $master 0] ne ""} {
+        continue
       }
+      $cell swapMaster $master
+      set new_miss [crx_miss $pins $window_low $window_high]
+      if {$new_miss < $best_miss - 0.005} {
+        set best $master
+        set best_miss $new_miss
+      }
+      $cell swapMaster $current
     }
     if {$best eq ""} {
-      lappend untunable [format "%s %.3f to %.3f" $leaf_name $low $high]
-      incr outside
       continue
     }
-    lassign $best pad master
-    set from [[$pad getMaster] getName]
-    crx_resize $pad $master
-    lassign [crx_span $pins] new_low new_high
-    utl::info FLW 974 [format "eco: %s %s -> %s, leaf %s %.3f to %.3f ns, now %.3f to %.3f" [$pad getName] \
-      $from [$master getName] $leaf_name $low $high $new_low $new_high]
+    crx_resize $cell $best
+    utl::info FLW 974 [format "eco: %s %s -> %s, %d sinks, %.3f to %.3f ns outside the window" [$cell getName] \
+      [$current getName] [$best getName] [llength $pins] $miss $best_miss]
     incr swaps
-    if {$best_miss > 0.0} {
-      incr outside
+  }
+
+  # sinks still outside, by the net that feeds them
+  set outside [dict create]
+  foreach pin [crx_clock_sinks] {
+    set arrival [crx_arrival $pin]
+    if {$arrival >= $window_low && $arrival <= $window_high} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal] && [regexp {^crx_ct_(clk_dsp|clk_bus)} [[$candidate getInst] getName]]} {
+        dict lappend outside [[$candidate getInst] getName] $arrival
+      }
     }
   }
-  return [list $swaps $outside $untunable]
+  set untunable {}
+  dict for {leaf arrivals} $outside {
+    set sorted [lsort -real $arrivals]
+    lappend untunable [format "%s, %d sinks at %.3f to %.3f" $leaf [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
+  }
+  return [list $swaps [dict size $outside] $untunable]
 }
 
 set converged 0
 for {set round 1} {$round <= $rounds} {incr round} {
   lassign [crx_fix_electrical] resized failed
   lassign [crx_tune_clock $window_low $window_high] swaps outside untunable
-  utl::info FLW 975 "eco: round $round, $resized drivers resized, [llength $failed] limits left, $swaps delay cells swapped, $outside clock leaves outside $window_low to $window_high ns"
+  utl::info FLW 975 "eco: round $round, $resized drivers resized, [llength $failed] limits left, $swaps delay cells swapped, $outside clock leaves with sinks outside $window_low to $window_high ns"
   if {$resized == 0 && $swaps == 0} {
     set converged 1
     break
@@ -508,7 +528,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 foreach line $untunable {
-  utl::warn FLW 976 "eco: clock leaf outside the window with no delay cell that helps: $line"
+  utl::warn FLW 976 "eco: clock sinks outside the window: $line"
 }
 foreach line $failed {
   utl::warn FLW 977 "eco: limit not repaired: $line"

@@ -43,7 +43,7 @@ reset-x:
 	bash scripts/check_reset_x.sh
 
 reset-x-fault:
-	! bash scripts/check_reset_x.sh +skip_dsp_reset
+	! OUT=build/reset_x_fault bash scripts/check_reset_x.sh +skip_dsp_reset
 
 # scan shift through every chain of the placed netlist, and the same check failing
 # with one flip-flop's scan enable tied low
@@ -56,13 +56,13 @@ scan-fault:
 	  openroad -no_init -threads 1 -exit tests/faults/scan_enable_low.tcl
 	! SCAN_DB=build/scan_fault/fault.odb OUT=build/scan_fault bash scripts/check_scan.sh
 
-# placement, the stage that continuous integration reaches
+# placement of FLOW_VARIANT
 placed:
 	$(ORFS) $(FLOW_RESULTS)/3_place.odb
 
 # constraints and taps on the placed database
 early:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(FLOW_RESULTS)/$(STAGE_DB) --out $(SIGNOFF_OUT)/early
 
 check-floorplan:
 	CHECK_DB=$(FLOW_RESULTS)/$(STAGE_DB) openroad -no_init -exit scripts/check_floorplan.tcl
@@ -77,15 +77,52 @@ check-supply-fault:
 	  openroad -no_init -threads 1 -exit tests/faults/supply_pin_open.tcl
 	! CHECK_DB=build/supply_fault/fault.odb openroad -no_init -exit scripts/check_supply.tcl
 
+# Continuous integration builds variant ci (flow/config.mk) on 4 cores up to global
+# placement, legalizes it, and runs early sign-off and the floorplan, supply and scan checks
+# on that database, each beside its fault. The function checks run alongside the flow.
+CI_VARIANT = ci
+CI_RESULTS = $(FLOW_WORK)/results/sky130hd/crx/$(CI_VARIANT)
+CI_LOGS = $(FLOW_WORK)/logs/sky130hd/crx/$(CI_VARIANT)
+CI_CHECK = $(MAKE) FLOW_VARIANT=$(CI_VARIANT) STAGE_DB=3_3_place_legal.odb
+CI_STEPS = ci-function reset-x reset-x-fault ci-early ci-floorplan ci-floorplan-fault ci-supply ci-supply-fault ci-scan ci-scan-fault
+
+.PHONY: ci-legal $(CI_STEPS)
+
 ci:
+	$(MAKE) -k -j 8 --output-sync=target $(CI_STEPS)
+
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
-	$(MAKE) reset-x
-	$(MAKE) reset-x-fault
-	$(MAKE) placed
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-supply
-	$(MAKE) scan
+
+# The supply check needs every cell in a row and on the supply nets, which global placement
+# does not give, so the placement is legalized. The flow's resizer is left out because on a
+# placement without timing it had not finished after 13 minutes.
+ci-legal:
+	$(ORFS) FLOW_VARIANT=$(CI_VARIANT) NUM_CORES=4 $(CI_RESULTS)/3_3_place_gp.odb
+	LEGAL_IN=$(CI_RESULTS)/3_3_place_gp.odb LEGAL_OUT=$(CI_RESULTS)/3_3_place_legal.odb \
+	  openroad -no_init -threads 4 -exit flow/legalize.tcl > $(CI_LOGS)/3_3_place_legal.log 2>&1 \
+	  || (tail -20 $(CI_LOGS)/3_3_place_legal.log; exit 1)
+
+ci-early: ci-legal
+	$(CI_CHECK) early
+
+ci-floorplan: ci-legal
+	$(CI_CHECK) check-floorplan
+
+ci-floorplan-fault: ci-legal
+	$(CI_CHECK) check_floorplan_fault
+
+ci-supply: ci-legal
+	$(CI_CHECK) check-supply
+
+ci-supply-fault: ci-legal
+	$(CI_CHECK) check-supply-fault
+
+ci-scan: ci-legal
+	$(CI_CHECK) scan
+
+ci-scan-fault: ci-legal
+	$(CI_CHECK) scan-fault
 
 # cells by unit, from a synthesis that keeps every unit as a module, beside the flow's own flat one.
 # config.mk sets SYNTH_HIERARCHICAL, so it must be given on the command line: from the environment it is overridden.

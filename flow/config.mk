@@ -97,3 +97,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # final report: keep the system obstructions of the L-shaped die
 export PRE_FINAL_REPORT_TCL = $(CRX_FLOW)/final_pre.tcl
+
+# continuous integration (variant ci) stops at global placement. Setup repair at the floorplan
+# took 9 of that stage's 9.5 minutes and resized 3 cells, so it is skipped by a margin below
+# any slack there (the worst is -442 ns, on wire-load models). Timing-driven placement took
+# 16 minutes against 2 without.
+ifeq ($(FLOW_VARIANT),ci)
+  export SETUP_SLACK_MARGIN = -1000
+  export GPL_TIMING_DRIVEN = 0
+  export SKIP_REPORT_METRICS = 1
+endif

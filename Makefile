@@ -97,8 +97,10 @@ ci-function:
 # The supply check needs every cell in a row and on the supply nets, which global placement
 # does not give, so the placement is legalized. The flow's resizer is left out because on a
 # placement without timing it had not finished after 13 minutes.
+# ORFS writes files such as 2_1_floorplan.sdc beside a stage's database, with no rule of
+# their own, so it must run serially inside the parallel make.
 ci-legal:
-	$(ORFS) FLOW_VARIANT=$(CI_VARIANT) NUM_CORES=4 $(CI_RESULTS)/3_3_place_gp.odb
+	$(ORFS) FLOW_VARIANT=$(CI_VARIANT) NUM_CORES=4 -j 1 --no-keep-going $(CI_RESULTS)/3_3_place_gp.odb
 	LEGAL_IN=$(CI_RESULTS)/3_3_place_gp.odb LEGAL_OUT=$(CI_RESULTS)/3_3_place_legal.odb \
 	  openroad -no_init -threads 4 -exit flow/legalize.tcl > $(CI_LOGS)/3_3_place_legal.log 2>&1 \
 	  || (tail -20 $(CI_LOGS)/3_3_place_legal.log; exit 1)

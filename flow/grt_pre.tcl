@@ -73,3 +73,13 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source [file join [file dirname [info script]] clock_balance_grt.tcl]
+
+# Repair on placement parasitics ahead of the flow's repair on global-route
+# parasitics, which routes globally again after every repeater it adds. In
+# run 19 that repair kept adding repeaters behind one a2111oi_1 whose own
+# output slew (0.58 ns on a 4 um net, _12255_) was over the target, and it had
+# not ended after two hours.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect

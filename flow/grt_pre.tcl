@@ -67,6 +67,22 @@ foreach {layer box} [crx_edge_strips] {
 # inconsistent parasitics (EST-0104). Placement keeps the margin of config.mk.
 set ::env(SLEW_MARGIN) 50
 
+# Repair on placement parasitics ahead of the flow's repair on global-route
+# parasitics, which routes globally again after every repeater it adds. In
+# run 19 that repair kept adding repeaters behind one a2111oi_1 whose own
+# output slew (0.58 ns on a 4 um net, _12255_) was over the target, and it had
+# not ended after two hours. Run at the end of this hook, with the global
+# routes in place, the same repair crashed at once.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design_helper
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect
+
 # clock balance on global-route parasitics, legalized like the flow's own
 # steps after global routing
 set_placement_padding -global \
@@ -74,12 +90,3 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source [file join [file dirname [info script]] clock_balance_grt.tcl]
 
-# Repair on placement parasitics ahead of the flow's repair on global-route
-# parasitics, which routes globally again after every repeater it adds. In
-# run 19 that repair kept adding repeaters behind one a2111oi_1 whose own
-# output slew (0.58 ns on a 4 um net, _12255_) was over the target, and it had
-# not ended after two hours.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-detailed_placement
-check_placement -verbose
-global_connect

@@ -67,18 +67,56 @@ foreach {layer box} [crx_edge_strips] {
 # inconsistent parasitics (EST-0104). Placement keeps the margin of config.mk.
 set ::env(SLEW_MARGIN) 50
 
-# Repair on placement parasitics ahead of the flow's repair on global-route
-# parasitics, which routes globally again after every repeater it adds. In
-# run 19 that repair kept adding repeaters behind one a2111oi_1 whose own
-# output slew (0.58 ns on a 4 um net, _12255_) was over the target, and it had
-# not ended after two hours. Run at the end of this hook, with the global
-# routes in place, the same repair crashed at once.
+# Drivers whose own output slew is over the repair's target on a short net
+# take the next drive strength first. In run 19 the flow's repair on
+# global-route parasitics kept adding repeaters behind one a2111oi_1 (0.58 ns
+# out of the cell on a 4 um net, _12255_) for over two hours, and a repair on
+# placement parasitics crashed on the same net.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_design_helper
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set slew_target [expr {0.75 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+set short_net [ord::microns_to_dbu 20.0]
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![regexp {^(.*)_(\d+)$} [$master getName] -> base drive]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > $short_net} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1 || [get_property $pin slew_max] <= $slew_target} {
+      continue
+    }
+    set stronger ""
+    foreach candidate [get_lib_cells -quiet */${base}_*] {
+      set name [get_property $candidate name]
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set banned 1
+        }
+      }
+      if {[regexp {_(\d+)$} $name -> other] && $other > $drive && !$banned
+          && ($stronger eq "" || $other < $stronger_drive)} {
+        set stronger $name
+        set stronger_drive $other
+      }
+    }
+    if {$stronger ne ""} {
+      replace_cell [$inst getName] $stronger
+      incr upsized
+    }
+  }
+}
+utl::info FLW 938 "global route: $upsized drivers over the slew target on short nets sized up"
 detailed_placement
 check_placement -verbose
 global_connect

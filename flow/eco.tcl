@@ -124,22 +124,25 @@ foreach marker $markers {
     [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
 }
 
-# sign-off's extraction: the kit's maximum rules and its cut resistances,
-# which the flow's own extraction of the written block must not keep
-set cuts {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
-set kept_cuts {}
-foreach {layer ohms} $cuts {
-  set cut [$tech findLayer $layer]
-  lappend kept_cuts $cut [$cut getResistance]
-  $cut setResistance $ohms
-}
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $rules
+# Sign-off's extraction, the kit's maximum rules with its cut resistances, in
+# a session of its own: extract_parasitics drops the router's patches from
+# the database, and run 19's first ECO wrote the block without them (728
+# met3 minimum-area markers in sign-off's routing check).
 file mkdir $::env(ECO_REPORTS)
 set spef $::env(ECO_REPORTS)/eco_slow.spef
-write_spef $spef
-foreach {cut ohms} $kept_cuts {
-  $cut setResistance $ohms
+set extraction $::env(ECO_REPORTS)/eco_extract.tcl
+set script [open $extraction w]
+puts $script [list read_db $::env(ECO_DB)]
+puts $script {foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}}
+puts $script "define_process_corner -ext_model_index 0 slow"
+puts $script [list extract_parasitics -ext_model_file $rules]
+puts $script [list write_spef $spef]
+close $script
+if {[catch {exec openroad -no_init -threads 4 -exit $extraction > $::env(ECO_REPORTS)/eco_extract.log 2>@1} message]
+    || ![file exists $spef]} {
+  utl::error FLW 969 "eco: the extraction failed, see $::env(ECO_REPORTS)/eco_extract.log"
 }
 
 read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib

@@ -11,7 +11,7 @@ KINDS = [
     ("tree buffers", re.compile(r"crx_ct_")),
     ("delay and balance cells", re.compile(r"crx_clk_pad_")),
     ("root and unit gates", re.compile(r"u_clkrst\.u_gate_(root|dp|cmb)\.u_gate$")),
-    ("rx_clk and clk_slp trees", re.compile(r"(clkbuf|clkload)_\d+_(rx_clk|clk_slp)$|^split_clkbuf")),
+    ("rx_clk and clk_slp trees", re.compile(r"^(clkbuf|clkload)\S*_(rx_clk|clk_slp)$")),
 ]
 
 

@@ -5,8 +5,9 @@ The plan was reviewed by reading only, against the requirements, before any
 design work, in three passes: ordinary operation, limits and mode changes, and
 budgets.
 A second reading added cases S1 to S6, a reading of the first sign-off
-records (run 5) added F1 to F6, and a reading of release 1.1 with one clean
-``make signoff`` of it added F7 to F10.
+records (run 5) added F1 to F6, a reading of release 1.1 with one clean
+``make signoff`` of it added F7 to F10, and a reading of release 1.2 added
+F11 to F15.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the testbench run or flow run that covers it.
 The testbench runs are named by their ``+test`` argument.
@@ -155,4 +156,28 @@ The testbench runs are named by their ``+test`` argument.
      - serious
      - ``make finish`` sets those dates to zero (``scripts/gds_time.py``), and ``make gds-time-fault`` shows the step refusing a cut-off stream.
      - runs 15 and 16, and runs 17 and 18, each two clean builds of the same flow inputs, give the same GDS, DEF and views byte for byte (run records "Runs 15 and 16" and "Runs 17 and 18")
-
+   * - F11
+     - On run 17 the earliest ``clk_dsp`` sinks lay 13 ps above the 3.2 ns lower bound on the flow's extraction and at 3.102 ns, under it, on sign-off's extraction without the derates, which is how the top will time the block. Detailed routing spread ``clk_dsp`` by 0.26 ns after the global-route balance, and one 0.83 ns repeater set the latest sink.
+     - serious
+     - ``make clock-report`` reads both extractions, reports the physical insertion without the derates, and fails where sign-off's extraction puts a ``clk_dsp`` or ``clk_bus`` sink outside 3.25 to 3.75 ns at ss. The global-route window is 0.2 ns, and the ECO on the routed block swaps the delay cells of the clock tree within one footprint, on sign-off's extraction, towards 3.29 to 3.71 ns. The repeater was not split: a reach of 700 um in place of 1 mm made the latest sink 0.17 ns later on run 17's placement.
+     - not met: ``make clock-report`` on run 19 (run record "Run 19"), sign-off's extraction, ``clk_dsp`` 3.199 to 3.659 ns and ``clk_bus`` 3.476 to 3.585 ns at ss without derates (run 17: 3.102 to 3.700 ns), skew 0.459 ns at ss and 0.197 ns at ff; 23 sinks below four leaves stay under 3.25 ns, and no delay cell stands ahead of them for the ECO to swap. Listed as open.
+   * - F12
+     - Run 17's trees held 730 pads, most of them chains of up to five ``clkbuf_2`` ahead of the near leaves, in a block that clocks at 76.8 MHz whenever the radio is on.
+     - minor
+     - The balance pads a leaf or a group with the one to three cells whose delays sum closest to what is missing, from ``clkbuf_2`` and three delay cells of one footprint. ``make clock-power`` sums sign-off's power of each instance over the clock network.
+     - run 19: 557 pads (run 17: 730), and 2.716 mW for the clock network on sign-off's workload against 2.890 mW (``make clock-power``; pads 0.413 against 0.432 mW), since a delay cell draws more than a ``clkbuf_2``. The near groups still reach their sinks about 2 ns before the farthest (run record "Run 19")
+   * - F13
+     - Detailed routing left one met4 notch at the FFT SRAM's ``dout1[11]`` in every iteration, so each of its three passes ran all 64 iterations (2 hours 14 minutes) and metal had to be added after routing.
+     - minor
+     - The pin was narrower than the gap between two met4 tracks. Each macro now steps one site where more of its met4 signal pins hold a track (FFT delay lines: 24 to 61 of 108).
+     - run 19: detailed routing ended each of its three passes with no marker after 9, 5 and 4 iterations, in 54 minutes (run 17: 64 iterations each, 2 hours 14 minutes), and the ECO found no marker to fill (run record "Run 19")
+   * - F14
+     - The flow had no repair after detailed routing. ``PATCH_RESIZE`` named one instance of run 17 by hand, ``make eco`` did not converge and ``make route-eco`` routed the whole block again.
+     - serious
+     - One ECO stage (``make eco``, ``flow/eco.tcl``) takes its changes from the routed database on sign-off's extraction: router notches within a net are filled, drivers over a slew or capacitance limit are resized in place where every via stays on its pin, and the clock's delay cells are swapped within their footprint. Nothing is routed again, the stage stops after four rounds, and it fails on any limit that it cannot meet in place. The old ECO scripts and ``PATCH_RESIZE`` are gone.
+     - run 19: ``make eco`` converged in its first round with nothing to change; on run 17's routed block it resized ``_66660_`` by itself and filled the notch; ``make eco-fault`` stops on ``FLW-0979``. Its first version wrote run 19 without the router's minimum-area patches, which its in-session extraction had dropped, and sign-off failed ``routing`` and ``drc`` on it; the second extracts in a child session, and ``routing`` passes (run record "Run 19")
+   * - F15
+     - ``make signoff`` had never run as one command. Release 1.2 was assembled stage by stage in two clones.
+     - minor
+     - ``make signoff`` runs the flow, the ECO, the views, the sign-off run and the own checks on variant ``base-eco``.
+     - open: run 19 was started as ``make signoff`` in a clean clone, but the clone took the global-route repairs before that step ran again, and its views are not yet committed, so no release run has been made

@@ -893,7 +893,7 @@ Limitations and open items
 --------------------------
 
 The open items of run 17 are the clock insertion read with sign-off's
-extraction, the timing ECO stage and the limits of the Liberty models at the
+extraction, the repair after routing and the limits of the Liberty models at the
 handshake, reset and test-control pins.
 Three items of run 14 are closed.
 The insertion delay target is met on ``make clock-report``.
@@ -902,7 +902,7 @@ beside the latest, so hold at the outputs is read as the block has it,
 with a spread of up to 2.012 ns (``dec_data[20]``, ss) between the two.
 The scan ports now carry their ``shift`` arcs.
 
-.. list-table:: Open items with their figures (run 17 layout)
+.. list-table:: Open items with their figures (run 17, the released layout, and run 19)
    :header-rows: 1
 
    * - Item
@@ -911,24 +911,24 @@ The scan ports now carry their ``shift`` arcs.
      - Cause
      - Source
    * - clock insertion delay at ss with sign-off's extraction
-     - ``clk_dsp`` 3.102 to 3.700 ns, ``clk_bus`` 3.274 to 3.354 ns (the header's late arrivals of 3.257 to 3.885 ns and 3.438 to 3.522 ns without the 5% late derate)
-     - 3.5 +/- 0.3 ns
-     - The target is judged by ``make clock-report`` on the flow's extraction, where ``clk_dsp`` reads 3.213 to 3.755 ns. Sign-off's extraction gives the early ``clk_dsp`` sinks about 0.1 ns less delay, so the earliest lies under the lower bound there.
-     - header of ``crx_func.sdc`` (``make views FLOW_VARIANT=base-eco``)
-   * - timing ECO stage (``make eco``)
-     - did not converge on the run 10 block (run 12), not run on run 17
+     - run 17: ``clk_dsp`` 3.102 to 3.700 ns, ``clk_bus`` 3.274 to 3.354 ns without the 5% late derate (the header's late arrivals of 3.257 to 3.885 ns and 3.438 to 3.522 ns); run 19: ``clk_dsp`` 3.199 to 3.659 ns, ``clk_bus`` 3.476 to 3.585 ns
+     - 3.5 +/- 0.3 ns, with 50 ps to spare (``make clock-report``)
+     - Detailed routing moves the near leaves' sinks about 0.2 ns earlier than the global-route balance predicts. On run 19, 23 sinks below four leaves stay under 3.25 ns, and no delay cell stands ahead of them for the ECO to swap.
+     - ``make clock-report`` on both extractions (run record "Run 19: the release 1.3 layout")
+   * - repair after routing
+     - run 17 was finished by the patch ECO with one resize named by hand; the ECO stage that replaced it (``make eco``) changed nothing on run 19
      -
-     - Detailed routing of the changed block stopped on a pin without access point, and the second pass still stood at 19,340 markers when it was stopped. Run 17 uses only the patch ECO, which fills one met4 notch and resizes one driver in place.
-     - run record "Runs 7 to 12: clock hub, SRAM pin buffers and the closure layout"
+     - The stage works on sign-off's extraction and changes cells only where the wiring stays as it is, so it cannot add a cell. Run 19 is not yet released.
+     - run record "Run 19: the release 1.3 layout"
    * - handshake and reset ports in the Liberty models
      - the model less the block reads -3.161 to +3.161 ns (ss), -1.770 to +1.769 ns (tt) and -1.189 to +1.189 ns (ff) on the handshakes, and +0.881 to +4.097 ns (ss), +0.477 to +2.165 ns (tt) and +0.317 to +1.400 ns (ff) on the resets
      -
-     - These ports have no clock and are bounded with ``-ignore_clock_latency``, while the models hold the clock insertion inside their arcs.
+     - These ports have no clock and are bounded with ``-ignore_clock_latency``, while the models of release 1.2 hold the clock insertion inside their arcs. The generators now take the insertion out of these arcs: on run 17 the handshakes agree within 0.001 ns and the resets within 0.000 ns on every path to a check, and only the reset paths to the bypass input of a reset multiplexer that ``test_mode`` switches off remain, up to 0.883 ns at ss ("crx hand-off views"). The views of release 1.2 (run 17) keep the earlier arcs, and the committed views of run 19 carry the new ones.
      - ``crx_arcs.rst`` (``make views FLOW_VARIANT=base-eco``)
    * - test controls in the Liberty models
-     - no arcs for ``test_mode`` and ``scan_en``
+     - no arcs for ``test_mode``; ``scan_en`` arcs in the views of run 19, none in those of release 1.2
      -
-     - Both modes hold the two pins by case analysis. Their timing belongs to a capture cycle, which neither SDC times.
+     - Both modes hold the two pins by case analysis. The generators now add setup and hold arcs for ``scan_en`` from a shift session with the pin released (within 0.000 ns of the block on run 17). ``test_mode`` changes the mode, which no constraints time.
      - ``crx_*.lib`` (``make views FLOW_VARIANT=base-eco``)
 
 In the whole sign-off run on run 17 the worst slack over both modes and every

@@ -201,6 +201,16 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - the same 3 markers
      - 49,203 in the synthesis report
      - the release run's clone
+   * - 19
+     - ``base`` in a clean clone at ``833d81a`` (met4 pin access at macro placement, single delay cells in the balance, window 0.2 ns), global route again from ``00c9f6f``, then ``base-eco`` by ``make eco`` (run record "Run 19")
+     - GDS; the ECO changed nothing; whole sign-off run failed ``routing`` and ``drc`` on the first ECO version (router patches dropped), ``routing`` passes on the second
+     - +1.112 (sign-off, ss, ``func``)
+     - not read
+     - +0.086 (sign-off, ff, with 0.15 ns of pin skew between ``clk_dsp`` and ``clk_bus``)
+     - 0
+     - 0 after each of the three detailed-route passes (9, 5 and 4 iterations)
+     - 49,203 in the synthesis report
+     - release 1.3 candidate
 
 
 .. list-table:: FFT_WIDTH trial synthesis (flow recipe of run 2, cells include the seven macros)

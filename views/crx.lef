@@ -33,7 +33,6 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.8520 ;
-    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 478.95 0 479.23 2 ;
@@ -96,7 +95,7 @@ MACRO crx
   PIN dec_data[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met3 ;
         RECT 1265 1301.03 1267 1301.33 ;
@@ -105,7 +104,7 @@ MACRO crx
   PIN dec_data[16]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met3 ;
         RECT 1265 1310.55 1267 1310.85 ;
@@ -114,7 +113,7 @@ MACRO crx
   PIN dec_data[17]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met3 ;
         RECT 1265 1320.07 1267 1320.37 ;
@@ -123,7 +122,7 @@ MACRO crx
   PIN dec_data[18]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met3 ;
         RECT 1265 1329.59 1267 1329.89 ;
@@ -141,7 +140,7 @@ MACRO crx
   PIN dec_data[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1355.25 1265 1355.53 1267 ;
@@ -168,7 +167,7 @@ MACRO crx
   PIN dec_data[22]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met3 ;
         RECT 1265 1367.67 1267 1367.97 ;
@@ -177,7 +176,7 @@ MACRO crx
   PIN dec_data[23]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met3 ;
         RECT 1265 1377.19 1267 1377.49 ;
@@ -186,7 +185,7 @@ MACRO crx
   PIN dec_data[24]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met3 ;
         RECT 1265 1386.71 1267 1387.01 ;
@@ -195,7 +194,7 @@ MACRO crx
   PIN dec_data[25]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met3 ;
         RECT 1265 1396.23 1267 1396.53 ;
@@ -213,7 +212,7 @@ MACRO crx
   PIN dec_data[27]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met3 ;
         RECT 1265 1415.27 1267 1415.57 ;
@@ -231,7 +230,7 @@ MACRO crx
   PIN dec_data[29]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 1.3365 ;
     PORT
       LAYER met3 ;
         RECT 1265 1434.31 1267 1434.61 ;
@@ -240,7 +239,7 @@ MACRO crx
   PIN dec_data[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 1364.45 1265 1364.73 1267 ;
@@ -249,7 +248,7 @@ MACRO crx
   PIN dec_data[30]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 1.3365 ;
     PORT
       LAYER met3 ;
         RECT 1265 1443.83 1267 1444.13 ;
@@ -303,7 +302,7 @@ MACRO crx
   PIN dec_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1410.45 1265 1410.73 1267 ;
@@ -321,7 +320,7 @@ MACRO crx
   PIN dec_data[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 1428.85 1265 1429.13 1267 ;
@@ -330,7 +329,7 @@ MACRO crx
   PIN dec_exp[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1309.25 1265 1309.53 1267 ;
@@ -339,7 +338,7 @@ MACRO crx
   PIN dec_exp[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1318.45 1265 1318.73 1267 ;
@@ -366,7 +365,7 @@ MACRO crx
   PIN dec_last
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 1300.05 1265 1300.33 1267 ;
@@ -375,7 +374,7 @@ MACRO crx
   PIN dec_ready
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1290.85 1265 1291.13 1267 ;
@@ -393,7 +392,7 @@ MACRO crx
   PIN irq
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 1.3365 ;
     PORT
       LAYER met2 ;
         RECT 543.81 0 544.09 2 ;
@@ -411,7 +410,7 @@ MACRO crx
   PIN pm_stop_ack
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 3.5640 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 1557.19 0 1557.47 2 ;
@@ -420,7 +419,7 @@ MACRO crx
   PIN pm_stop_req
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.4260 ;
+    ANTENNAGATEAREA 0.7425 ;
     PORT
       LAYER met2 ;
         RECT 1566.39 0 1566.67 2 ;
@@ -438,7 +437,7 @@ MACRO crx
   PIN pm_wake_req
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.4260 ;
+    ANTENNAGATEAREA 0.4950 ;
     PORT
       LAYER met2 ;
         RECT 1584.79 0 1585.07 2 ;
@@ -474,7 +473,7 @@ MACRO crx
   PIN rst_slp_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.4950 ;
     PORT
       LAYER met2 ;
         RECT 506.55 0 506.83 2 ;
@@ -547,7 +546,6 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.1260 ;
-    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met3 ;
         RECT 0 2161.23 2 2161.53 ;
@@ -557,7 +555,6 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.1260 ;
-    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met3 ;
         RECT 0 2168.03 2 2168.33 ;
@@ -612,6 +609,7 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.1260 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met3 ;
         RECT 0 2290.43 2 2290.73 ;
@@ -780,7 +778,7 @@ MACRO crx
   PIN s_axi_araddr[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 589.81 0 590.09 2 ;
@@ -789,7 +787,7 @@ MACRO crx
   PIN s_axi_araddr[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 599.01 0 599.29 2 ;
@@ -798,8 +796,7 @@ MACRO crx
   PIN s_axi_araddr[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
-    ANTENNADIFFAREA 0.4347 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 608.21 0 608.49 2 ;
@@ -808,7 +805,7 @@ MACRO crx
   PIN s_axi_araddr[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 617.41 0 617.69 2 ;
@@ -817,8 +814,7 @@ MACRO crx
   PIN s_axi_araddr[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
-    ANTENNADIFFAREA 0.4347 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 626.61 0 626.89 2 ;
@@ -827,7 +823,7 @@ MACRO crx
   PIN s_axi_araddr[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 635.81 0 636.09 2 ;
@@ -889,6 +885,7 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.2130 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 700.21 0 700.49 2 ;
@@ -907,6 +904,7 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.2130 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 718.61 0 718.89 2 ;
@@ -916,6 +914,7 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.1260 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 727.81 0 728.09 2 ;
@@ -1120,7 +1119,7 @@ MACRO crx
   PIN s_axi_rdata[20]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 1031.41 0 1031.69 2 ;
@@ -1129,7 +1128,7 @@ MACRO crx
   PIN s_axi_rdata[21]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1040.61 0 1040.89 2 ;
@@ -1138,7 +1137,7 @@ MACRO crx
   PIN s_axi_rdata[22]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1049.81 0 1050.09 2 ;
@@ -1147,7 +1146,7 @@ MACRO crx
   PIN s_axi_rdata[23]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1059.01 0 1059.29 2 ;
@@ -1183,7 +1182,7 @@ MACRO crx
   PIN s_axi_rdata[27]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 1095.81 0 1096.09 2 ;
@@ -1192,7 +1191,7 @@ MACRO crx
   PIN s_axi_rdata[28]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 1105.01 0 1105.29 2 ;
@@ -1210,7 +1209,7 @@ MACRO crx
   PIN s_axi_rdata[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 865.81 0 866.09 2 ;
@@ -1343,7 +1342,7 @@ MACRO crx
   PIN s_axi_wdata[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1270.61 0 1270.89 2 ;
@@ -1352,7 +1351,7 @@ MACRO crx
   PIN s_axi_wdata[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1279.81 0 1280.09 2 ;
@@ -1361,7 +1360,7 @@ MACRO crx
   PIN s_axi_wdata[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1289.01 0 1289.29 2 ;
@@ -1370,7 +1369,7 @@ MACRO crx
   PIN s_axi_wdata[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1298.21 0 1298.49 2 ;
@@ -1379,7 +1378,7 @@ MACRO crx
   PIN s_axi_wdata[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1307.41 0 1307.69 2 ;
@@ -1415,7 +1414,7 @@ MACRO crx
   PIN s_axi_wdata[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1344.21 0 1344.49 2 ;
@@ -1433,7 +1432,7 @@ MACRO crx
   PIN s_axi_wdata[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1187.81 0 1188.09 2 ;
@@ -1451,7 +1450,7 @@ MACRO crx
   PIN s_axi_wdata[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.4950 ;
     PORT
       LAYER met2 ;
         RECT 1371.81 0 1372.09 2 ;
@@ -1460,7 +1459,7 @@ MACRO crx
   PIN s_axi_wdata[22]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1381.01 0 1381.29 2 ;
@@ -1469,7 +1468,7 @@ MACRO crx
   PIN s_axi_wdata[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1390.21 0 1390.49 2 ;
@@ -1478,7 +1477,7 @@ MACRO crx
   PIN s_axi_wdata[24]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1399.41 0 1399.69 2 ;
@@ -1487,7 +1486,7 @@ MACRO crx
   PIN s_axi_wdata[25]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.4950 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1408.61 0 1408.89 2 ;
@@ -1496,7 +1495,7 @@ MACRO crx
   PIN s_axi_wdata[26]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1417.81 0 1418.09 2 ;
@@ -1505,7 +1504,7 @@ MACRO crx
   PIN s_axi_wdata[27]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1427.01 0 1427.29 2 ;
@@ -1514,7 +1513,7 @@ MACRO crx
   PIN s_axi_wdata[28]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1436.21 0 1436.49 2 ;
@@ -1541,7 +1540,7 @@ MACRO crx
   PIN s_axi_wdata[30]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.7425 ;
     PORT
       LAYER met2 ;
         RECT 1454.61 0 1454.89 2 ;
@@ -1550,7 +1549,7 @@ MACRO crx
   PIN s_axi_wdata[31]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1463.81 0 1464.09 2 ;
@@ -1559,7 +1558,7 @@ MACRO crx
   PIN s_axi_wdata[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1206.21 0 1206.49 2 ;
@@ -1568,7 +1567,7 @@ MACRO crx
   PIN s_axi_wdata[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1215.41 0 1215.69 2 ;
@@ -1577,7 +1576,7 @@ MACRO crx
   PIN s_axi_wdata[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1224.61 0 1224.89 2 ;
@@ -1604,7 +1603,7 @@ MACRO crx
   PIN s_axi_wdata[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1252.21 0 1252.49 2 ;
@@ -1613,7 +1612,7 @@ MACRO crx
   PIN s_axi_wdata[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.1260 ;
     PORT
       LAYER met2 ;
         RECT 1261.41 0 1261.69 2 ;
@@ -1691,7 +1690,6 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.2475 ;
-    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 1641.83 0 1642.11 2 ;
@@ -1700,7 +1698,7 @@ MACRO crx
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.4260 ;
     PORT
       LAYER met2 ;
         RECT 1651.03 0 1651.31 2 ;
@@ -1718,7 +1716,7 @@ MACRO crx
   PIN scan_in[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.4950 ;
+    ANTENNAGATEAREA 0.4260 ;
     PORT
       LAYER met2 ;
         RECT 1669.43 0 1669.71 2 ;
@@ -1736,7 +1734,7 @@ MACRO crx
   PIN scan_in[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.9900 ;
+    ANTENNAGATEAREA 0.7425 ;
     PORT
       LAYER met2 ;
         RECT 1687.83 0 1688.11 2 ;
@@ -1745,7 +1743,7 @@ MACRO crx
   PIN scan_in[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.4950 ;
     PORT
       LAYER met2 ;
         RECT 1697.03 0 1697.31 2 ;
@@ -1799,7 +1797,7 @@ MACRO crx
   PIN scan_out[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.6730 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met2 ;
         RECT 1752.23 0 1752.51 2 ;
@@ -1817,7 +1815,7 @@ MACRO crx
   PIN scan_out[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 1.3365 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met2 ;
         RECT 1770.63 0 1770.91 2 ;
@@ -1826,7 +1824,7 @@ MACRO crx
   PIN test_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.4950 ;
+    ANTENNAGATEAREA 0.7425 ;
     PORT
       LAYER met2 ;
         RECT 1614.23 0 1614.51 2 ;

@@ -28,10 +28,33 @@ SIGNOFF_FLAGS=--record`, 41 minutes) ended `SIGNOFF PASS crx: 31 passed; not
 applicable: frozen, levels, record`, with its record committed in
 `cbf30fe`. Run 18, a second clean clone of the same commit, gave the same
 GDS, DEF and views byte for byte. The release run, `make signoff-run FLOW_VARIANT=base-eco SIGNOFF_FLAGS=--release` in the clone of run 18 at commit `cbf30fe`, ended `SIGNOFF PASS crx: 32 passed; not applicable: frozen, levels`, with the record check passing on all 18 figures and `rebuilt` on all nine views.
-Its clock trees meet the insertion target on `make clock-report` (`clk_dsp`
-3.21 to 3.76 ns, `clk_bus` 3.44 to 3.52 ns at ss; release 1.1: 4.45 to 4.94
-ns), and the crossing between `clk_dsp` and `clk_bus` holds with 0.15 ns of
+Its clock trees met the insertion target as `make clock-report` judged it at
+release (flow extraction with the constraints' 5% derate: `clk_dsp` 3.21 to
+3.76 ns, `clk_bus` 3.44 to 3.52 ns at ss; release 1.1: 4.45 to 4.94 ns); the
+clock report of this commit judges sign-off's extraction without derates,
+where run 17 reads 3.102 to 3.700 ns and fails (see Open items), and the
+crossing between `clk_dsp` and `clk_bus` holds with 0.15 ns of
 pin skew in either direction.
+
+## Run 19, the release 1.3 candidate
+
+Run 19 (run record "Run 19: the release 1.3 layout") is the next layout,
+from a clean clone of commit `833d81a` with the global-route repairs of
+`00c9f6f`, finished by the new ECO stage (`make eco`, variant `base-eco`).
+Its figures below come from that clone.
+
+| Item | Run 17 (release 1.2) | Run 19 |
+| --- | --- | --- |
+| `clk_dsp` insertion at ss, sign-off's extraction, without derates (target 3.25 to 3.75 ns) | 3.102 to 3.700 ns, skew 0.598 | 3.199 to 3.659 ns, skew 0.459 (23 sinks under 3.25 ns) |
+| `clk_bus` insertion at ss, same | 3.274 to 3.354 ns | 3.476 to 3.585 ns |
+| `clk_dsp` at ss, flow extraction, without derates | 3.060 to 3.577 ns | 3.131 to 3.536 ns |
+| Skew at ff, `clk_dsp`, sign-off's extraction | 0.211 ns | 0.197 ns |
+| Clock pads | 730 | 557 |
+| Clock network power on the workload (`make clock-power`) | 2.890 mW (pads 0.432 mW) | 2.716 mW (pads 0.413 mW) |
+| Detailed routing | 3 passes of 64 iterations, 2 h 14 min, 3 markers left | 9, 5 and 4 iterations, 54 min, none left |
+| Repair after routing | one resize named by hand | `make eco`: nothing to change |
+| Setup, hold (sign-off, with the 0.15 ns pin skew) | +0.406 ns, +0.079 ns | +1.112 ns (ss, `func`), +0.086 ns (ff) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `routing` and `drc`: the ECO's first version wrote the block without the router's minimum-area patches (728 met3 markers) and drc found two m1 markers; on the ECO's second version `routing` passes, `drc` has not been run on it at this commit |
 
 ## Targets and results
 
@@ -60,7 +83,7 @@ rests on the kit's typical-only view, which sign-off derates.
 | Clock-pin slew at typical | 150 ps | none over, worst 126.3 ps | signoff clocks |
 | Port registers near their clock's mean arrival | 0.5 ns | `clk_dsp` 0.237 ns at ss | signoff clocks |
 | Power on the workload | reported | 37.5 mW | signoff power |
-| Insertion delay, `clk_dsp` and `clk_bus`, ss | 3.5 ns within 0.3 ns | `clk_dsp` 3.213 to 3.755 ns, `clk_bus` 3.436 to 3.518 ns (run 14: 4.45 to 4.94 ns); about 0.1 ns earlier at the early sinks with sign-off's extraction (see Open items) | `make clock-report` |
+| Insertion delay, `clk_dsp` and `clk_bus`, ss | 3.5 ns within 0.3 ns | flow extraction with the 5% derate: `clk_dsp` 3.213 to 3.755 ns, `clk_bus` 3.436 to 3.518 ns (run 14: 4.45 to 4.94 ns); sign-off's extraction without derates: `clk_dsp` 3.102 to 3.700 ns, `clk_bus` 3.274 to 3.354 ns (missed, see Open items) | `make clock-report` |
 | Skew within each domain, ss | 0.6 ns | `clk_dsp` 0.54 ns, `clk_bus` 0.08 ns | `make clock-report` |
 | Skew within each domain, ff | 0.6 ns | `clk_dsp` 0.28 ns, `clk_bus` 0.04 ns | `make clock-report` |
 | Clock-network slew, ss | 0.75 ns (SDC) | 0.48 ns | `make clock-report` |
@@ -93,14 +116,15 @@ section gives the cells by unit and where the excess lies.
   ones built) and `faults` (each own check caught its planted defect). The
   own checks pass on the same layout (`make own-checks
   FLOW_VARIANT=base-eco` in the clone of run 18).
-- Clock insertion: every `clk_dsp` and `clk_bus` sink at 3.21 to 3.76 ns at
-  ss on `make clock-report` (run 14: 4.45 to 4.94 ns), with the gates at the
+- Clock insertion on the flow's extraction with the 5% derate: every
+  `clk_dsp` and `clk_bus` sink at 3.21 to 3.76 ns at ss on run 17 (run 14:
+  4.45 to 4.94 ns), with the gates at the
   `clk_dsp` port, upper nets held to 1 mm of wire with repeaters, and whole
   steps of padding at branch roots (specification, section Clock trees).
 - The crossing between `clk_dsp` and `clk_bus` tolerates 0.15 ns of pin skew
   in either direction: the constraints carry it in setup and hold, the flow
   repaired those paths, and run 17 holds +0.121 ns at ff on top of it.
-- Hand-off views of run 17 in `views/` (`make views`): LEF abstract with the
+- Hand-off views in `views/` (`make views`), now of run 19 (release 1.2 keeps run 17's at its tag): LEF abstract with the
   L outline, pin order, SDC per mode with the measured insertion delays and
   the skew tolerance, one Liberty model per corner holding both modes with
   the earliest and latest clock-to-output and the scan arcs of `shift`,
@@ -115,42 +139,52 @@ section gives the cells by unit and where the excess lies.
 - `FFT_WIDTH` 11, the rotator's phase over a radio-off gap (review case S2,
   `gap` and `gap_reset` runs), RTL frozen at commit `a44fcc3`. The `sweep`
   run exercises the block exponent's halving after a pass cut short.
+- Detailed routing converges by itself: each macro stands on the site that
+  puts most of its met4 pins on a track, and run 19 routed with no marker
+  after 9, 5 and 4 iterations in 54 minutes (run 17: three passes of 64
+  iterations, 2 hours 14 minutes).
+- One ECO stage on the routed block (`make eco`), on sign-off's extraction,
+  with no hand list and no new wiring: it resized run 17's `_66660_` by
+  itself, and fails where a limit cannot be met in place (`make eco-fault`).
+- `make clock-report` reads the flow's and sign-off's extraction and reports
+  the insertion without derates; `make clock-power` sums sign-off's power
+  over the clock network.
+- Continuous integration takes 11 minutes in a clean clone (before: 51).
 
 ## Open items
 
-- Insertion with sign-off's extraction: the views' SDC header gives
-  `clk_dsp` late arrivals of 3.257 to 3.885 ns at ss with the constraints'
-  5% late derate, about 3.10 to 3.70 ns without it, so the earliest sink lies
-  about 0.1 ns under the target's lower bound there. The target is stated on
-  `make clock-report` (flow extraction), where run 17 passes with 13 ps to
-  spare at the lower bound, because detailed routing spread `clk_dsp` by
-  0.26 ns after the global-route balance.
-- `PATCH_RESIZE` names one instance of run 17 (`_66660_`). The flow has no
-  slew repair after detailed routing, so a new layout needs its own list from
-  its first sign-off run.
-- Detailed routing leaves one met4 notch at the FFT SRAM's `dout1[11]` in
-  every pass, and so ran all 64 iterations in each of its three passes:
-  `make finish` took about 3 hours 50 minutes on 8 threads.
-- Run 17 has 730 clock pads (run 14: 295), since the groups near the gates
-  at the port reach their sinks up to 2 ns before the farthest ones.
-- `make signoff` runs the layout, the patch ECO, the views, the whole
-  sign-off run and the own checks as one command on variant `base-eco`. It
-  has not been run as one command; its stages ran one by one in the clone of
-  run 17.
-- `make eco` (slew and capacitance with sign-off's output loads, clock fanout,
-  SRAM-input antennas, rerouting of every net in a marker) does not converge
-  (runs 11 and 12), and `make route-eco` routes the whole block again (run
-  15); neither is part of `make signoff`.
+- Insertion with sign-off's extraction, the target of 3.25 to 3.75 ns at ss
+  without derates (`make clock-report`): run 17, the released layout, reads
+  `clk_dsp` 3.102 to 3.700 ns; run 19 reads 3.199 to 3.659 ns, with 23 sinks
+  below four near leaves under 3.25 ns. Detailed routing moves those sinks
+  about 0.2 ns earlier than the global-route balance predicts, and the ECO can
+  only swap delay cells that already stand in the tree, while none stands
+  ahead of those leaves. A delay cell added after routing with its two nets
+  routed again, or a balance that predicts the near leaves' routed delay,
+  would reach the window.
+- Release 1.3 has not been made. Run 19 was started as `make signoff` in a
+  clean clone, but the clone took the global-route repairs and the ECO's
+  extraction fix before those steps ran again. Its whole sign-off run failed
+  on the ECO's first version (router patches dropped), its record is not
+  written, and no release run has been made from a clean clone.
+- The clock trees hold 557 pads on run 19 (run 17: 730). The near groups
+  reach their sinks up to 2 ns before the farthest, and that delay now sits
+  in one or two delay cells a leaf.
+- The global-route step sizes up every driver whose own slew is over the
+  repair's target on a net under 20 um (1,205 on run 19), because the
+  flow's repair looped, and crashed, on one such net of run 19.
 - Four mutants survive every run (two of all modules, two of control logic),
   and a fifth (mutant 22) counts as a survivor when its equivalence proof
   does not end within its time limit. No legal stimulus reaches them (run
   record "Runs B to D: mutation baseline and survivors").
-- Continuous integration took 47 minutes at its last run (empty
-  HOME, `bash .ci/run`, passed) against an aim of 20; most of it is global
-  placement and the floorplan's timing repair.
-- The Liberty models time the handshake and reset ports, which have no
-  clock, differently from the block (up to 3.2 ns at ss; "crx hand-off
-  views"), and have no arcs for `test_mode` and `scan_en`.
+- The Liberty models of release 1.2 (run 17, tag `v1.2`) time the handshake
+  and reset ports up to 3.2 ns away from the block and have no `scan_en`
+  arcs. The committed views of run 19 close both ("crx hand-off views"),
+  except the reset paths to a bypass input that `test_mode` switches off and
+  `test_mode` itself, which has no arcs.
+- The CI database is a legalized global placement of its own variant, with
+  no resizer buffers and no SRAM pin buffers, so it is not the placement of
+  the full flow.
 
 ## Release
 
@@ -175,31 +209,40 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/crx.toml --only lock,design,bench,mutants,coverage`,
-the four-state reset check and its fault, the flow through detailed placement,
-`signoff run --early` on the placed database, `scripts/check_floorplan.tcl`,
-`scripts/check_supply.tcl` and the scan shift check.
+It builds its own flow variant, `ci`, on four cores and stops at global
+placement, without the floorplan's setup repair and without timing-driven
+placement (`flow/config.mk`), then legalizes that placement without the
+resizer (`flow/legalize.tcl`), so that every cell stands in a row on the
+supply nets.
+`signoff run --early`, `scripts/check_floorplan.tcl`,
+`scripts/check_supply.tcl` and the scan shift check run on that database
+(`3_3_place_legal.odb`), each beside its fault target, while `signoff run
+signoff/crx.toml --only lock,design,bench,mutants,coverage` and the
+four-state reset check and its fault run beside the flow.
+In a clean clone the whole run took 660 s (before: 3057 s).
+The CI database has no resizer buffers and no SRAM pin buffers, so its
+utilization (45.6%) is below the full flow's (46.5% at `3_place`).
+
 Other targets: `make model` (model self-checks and case files), `make bench`,
 `make mutants`, `make coverage`, `make gap-fault`,
 `make synth floorplan place cts route finish` (ORFS stages, variant
 `FLOW_VARIANT`, default `base`), `make cts-trial` (the tree step alone on a
 placed database), `make grt-trial` (the global-route hook alone on a clocked
-database), `make eco` (the timing ECO on the routed block, into variant
-`FLOW_VARIANT-eco`), `make views` and `make views-commit` (hand-off views,
-"crx hand-off views"), `make check-floorplan`, `make early`, `make image`,
-`make clock-image`, `make clock-stages` (stage delays of the trees by level),
-`make route-eco` (the routing ECO, into variant `FLOW_VARIANT-eco`),
-`make patch-eco` (notches within one net filled and the drivers of
-`PATCH_RESIZE` resized in place, into variant `FLOW_VARIANT-eco`),
-`make clock-report` (insertion, skew and clock slew of the
-final layout at both modes and corners), `make reset-report`,
-`make interface-report` (worst slack at each port group, and between
-`clk_dsp` and `clk_bus`), `make pulse`, `make unit-cells` and `make signoff`
-(everything to GDS, the patch ECO, the views, `signoff run
-signoff/crx.toml` and the project's own checks on variant `base-eco`;
-`SIGNOFF_FLAGS=--release` gives the release run). On 8 threads `make
-finish` took about 3 hours 50 minutes for run 17, 2 hours 14 minutes of it
-in detailed routing, and the sign-off run 41 minutes.
+database), `make eco` (the ECO on the routed block, into variant
+`FLOW_VARIANT-eco`) and `make eco-fault`, `make views` and `make
+views-commit` (hand-off views, "crx hand-off views"), `make check-floorplan`,
+`make early`, `make image`, `make clock-image`, `make clock-stages` (stage
+delays of the trees by level), `make clock-report` (insertion, skew and clock
+slew of the final layout in both modes at both corners, on the flow's and on
+sign-off's extraction), `make clock-power` (power of the clock network from
+sign-off's power report), `make reset-report`, `make interface-report` (worst
+slack at each port group, and between `clk_dsp` and `clk_bus`), `make pulse`,
+`make unit-cells` and `make signoff` (everything to GDS, the ECO, the views,
+`signoff run signoff/crx.toml` and the project's own checks on variant
+`base-eco`; `SIGNOFF_FLAGS=--release` gives the release run).
+On 8 threads run 19 took about 2 hours 16 minutes from synthesis to GDS, as the sum of its stages (global
+route 34 minutes, detailed route 54), the ECO 6 minutes, the views 11 and
+the whole sign-off run 41 (run 17: 3 hours 50 minutes to GDS).
 
 KLayout writes the time of writing into the BGNLIB record and every BGNSTR
 record of the GDS, and ORFS streams the GDS again at every `make finish`.

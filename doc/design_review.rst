@@ -175,7 +175,7 @@ The testbench runs are named by their ``+test`` argument.
      - The flow had no repair after detailed routing. ``PATCH_RESIZE`` named one instance of run 17 by hand, ``make eco`` did not converge and ``make route-eco`` routed the whole block again.
      - serious
      - One ECO stage (``make eco``, ``flow/eco.tcl``) takes its changes from the routed database on sign-off's extraction: router notches within a net are filled, drivers over a slew or capacitance limit are resized in place where every via stays on its pin, and the clock's delay cells are swapped within their footprint. Nothing is routed again, the stage stops after four rounds, and it fails on any limit that it cannot meet in place. The old ECO scripts and ``PATCH_RESIZE`` are gone.
-     - run 19: ``make eco`` converged in its first round with nothing to change; on run 17's routed block it resized ``_66660_`` by itself and filled the notch; ``make eco-fault`` stops on ``FLW-0979``. Its first version wrote run 19 without the router's minimum-area patches, which its in-session extraction had dropped, and sign-off failed ``routing`` and ``drc`` on it; the second extracts in a child session, and ``routing`` passes (run record "Run 19")
+     - run 19: ``make eco`` converged in its first round with nothing to change; on run 17's routed block it resized ``_66660_`` by itself and filled the notch; ``make eco-fault`` stops on ``FLW-0979``. Its first version wrote run 19 without the router's minimum-area patches, which its in-session extraction had dropped, and sign-off failed ``routing`` and ``drc`` on it; the second extracts in a child session, and ``routing`` and ``drc`` pass on its output when run alone (run record "Run 19")
    * - F15
      - ``make signoff`` had never run as one command. Release 1.2 was assembled stage by stage in two clones.
      - minor

@@ -335,7 +335,8 @@ The ECO extracted the block in its own session and then wrote it, and the
 extraction had dropped the router's minimum-area patches.
 The ECO now extracts in a child session (commit ``cf38d6a``), and on the
 block it wrote again ``signoff run --only routing`` passed (6 of 6 items).
-``drc`` has not been run on that block at this commit.
+``signoff run --only drc`` on the same block passed too (3 of 3 items, 31
+minutes), so the two m1 markers also came from the dropped patches.
 Its views were made again (``VIEWS ARCS PASS: 63 rows``), and only ``SHA256SUMS`` changed.
 
 Every other check passed, among them ``slack`` (setup +1.112 ns at ss in
@@ -345,4 +346,5 @@ clock-pin slew 134.9 ps at typical), ``lvs``, ``antenna``, ``ir`` (0.109%),
 ``power`` (37.36 mW, of it 2.717 mW in the clock network) and ``faults``.
 Sign-off's mean ``clk_dsp`` arrival at ss, 3.440 ns, equals the mean of
 ``make clock-report`` on sign-off's extraction without derates.
-No record was written, and no release run has been made.
+The whole run has not been repeated on the ECO's second version, no record
+was written, and no release run has been made.

@@ -54,7 +54,7 @@ Its figures below come from that clone.
 | Detailed routing | 3 passes of 64 iterations, 2 h 14 min, 3 markers left | 9, 5 and 4 iterations, 54 min, none left |
 | Repair after routing | one resize named by hand | `make eco`: nothing to change |
 | Setup, hold (sign-off, with the 0.15 ns pin skew) | +0.406 ns, +0.079 ns | +1.112 ns (ss, `func`), +0.086 ns (ff) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `routing` and `drc`: the ECO's first version wrote the block without the router's minimum-area patches (728 met3 markers) and drc found two m1 markers; on the ECO's second version `routing` passes, `drc` has not been run on it at this commit |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `routing` and `drc`: the ECO's first version wrote the block without the router's minimum-area patches (728 met3 markers) and drc found two m1 markers; on the ECO's second version `routing` (6 of 6) and `drc` (3 of 3) pass when run alone; the whole run has not been repeated on it |
 
 ## Targets and results
 
@@ -149,7 +149,8 @@ section gives the cells by unit and where the excess lies.
 - `make clock-report` reads the flow's and sign-off's extraction and reports
   the insertion without derates; `make clock-power` sums sign-off's power
   over the clock network.
-- Continuous integration takes 11 minutes in a clean clone (before: 51).
+- Continuous integration takes about 10 minutes in a clean clone (614 s at
+  `fc5e717`; before: 51 minutes).
 
 ## Open items
 
@@ -165,8 +166,10 @@ section gives the cells by unit and where the excess lies.
 - Release 1.3 has not been made. Run 19 was started as `make signoff` in a
   clean clone, but the clone took the global-route repairs and the ECO's
   extraction fix before those steps ran again. Its whole sign-off run failed
-  on the ECO's first version (router patches dropped), its record is not
-  written, and no release run has been made from a clean clone.
+  on the ECO's first version (router patches dropped); on the second,
+  `routing` and `drc` pass when run alone, but the whole run has not been
+  repeated, its record is not written, and no release run has been made
+  from a clean clone.
 - The clock trees hold 557 pads on run 19 (run 17: 730). The near groups
   reach their sinks up to 2 ns before the farthest, and that delay now sits
   in one or two delay cells a leaf.
@@ -219,7 +222,8 @@ supply nets.
 (`3_3_place_legal.odb`), each beside its fault target, while `signoff run
 signoff/crx.toml --only lock,design,bench,mutants,coverage` and the
 four-state reset check and its fault run beside the flow.
-In a clean clone the whole run took 660 s (before: 3057 s).
+In a clean clone with an empty HOME the whole run took 660 s when it was
+made and 614 s at commit `fc5e717` (before: 3057 s).
 The CI database has no resizer buffers and no SRAM pin buffers, so its
 utilization (45.6%) is below the full flow's (46.5% at `3_place`).
 

@@ -200,6 +200,8 @@ Otherwise, and provided that an anchor exists, the burst starts from
 where ``F`` is the word loaded for this burst and ``k`` is the time from the
 anchor's ``rx_sof`` to this burst's ``rx_sof`` in periods ``P``, rounded to the
 nearest whole number.
+``P`` is the value last measured before this burst's ``rx_sof``, also when it was
+measured after the anchor's mark.
 Both marks are timed when the writer takes them from the FIFO, and a time within
 a few cycles of an odd multiple of ``P/2`` can round either way.
 The sum is exact modulo 2\ :sup:`32` for any ``k``.

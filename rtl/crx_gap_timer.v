@@ -24,6 +24,7 @@ module crx_gap_timer (
   reg         whole;
 
   wire [16:0] since_next = since_sof + 17'd1;
+  wire        measure    = sof_write & whole;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -39,7 +40,7 @@ module crx_gap_timer (
       period <= NOMINAL_PERIOD;
       whole  <= 1'b0;
     end else begin
-      if (sof_write && whole)
+      if (measure)
         period <= since_sof;
       if (sof_write || frame_break)
         whole <= 1'b0;
@@ -59,6 +60,8 @@ module crx_gap_timer (
   wire        tick = (phase == half);
   wire        wrap = (phase >= period);
 
+  // P changes only at a mark one whole subframe after the anchor's, so the count
+  // restarts there at one period instead of running on against the old half.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase   <= 17'd0;
@@ -66,6 +69,9 @@ module crx_gap_timer (
     end else if (first_done) begin
       phase   <= since_next;
       elapsed <= 25'd0;
+    end else if (measure) begin
+      phase   <= 17'd1;
+      elapsed <= 25'd15;
     end else begin
       phase <= wrap ? 17'd1 : phase + 17'd1;
       if (tick)

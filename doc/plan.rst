@@ -102,7 +102,9 @@ left open at that moment is dropped.
 After the last sample of symbol 13 the writer discards every sample until the
 next ``rx_sof``.
 The writer keeps a 16-bit count of the ``rx_sof`` marks it has written
-(``sf_count``), and each burst carries the count of its own subframe as its tag.
+(``sf_count``), which ``SF_COUNT`` reads.
+Each burst carries the subframe index of its own subframe as its tag
+(section Combining).
 
 Each complete symbol is handed to the burst reader, which reads it from SRAM
 port 1 while the writer fills the other slot through port 0.
@@ -277,9 +279,25 @@ start command is taken (see the interface document).
 Its configuration (``N_SF``, ``N_rep``, ``KP``, ``KI``, loop enable) is latched
 when the block's first symbol reaches the combiner, about one symbol after that
 ``rx_sof``, because the combiner's clock is gated while it waits.
-The block's subframe index ``j`` is the number of ``rx_sof`` marks written since
-that first one, taken from the burst tags, so a subframe that is lost as a whole
-still counts.
+The block's subframe index ``j`` counts subframe periods from that first mark,
+so the subframes that the transmitter sends while the radio is off or the front
+end is held in reset still count.
+
+Each ``rx_sof`` mark that the writer takes is given a 16-bit subframe index,
+which every burst of its subframe carries as its tag.
+The index is 0 after ``rst_dsp_n`` and rises by one at each mark.
+At a mark that follows a gap or a subframe cut short (the cases in which the
+phase is brought forward over ``k`` periods, section Phase over a gap), the index
+is the larger of the previous index plus one and the anchor's index plus ``k``,
+with ``k`` limited to 32,767.
+The first subframe after a gap of ``k`` periods from the anchor's mark therefore
+has the anchor's ``j`` plus ``k``, and a mark less than a period after the last one
+still opens a new subframe.
+``j`` is the tag less the tag of the block's first subframe, modulo 2\ :sup:`16`.
+The limit keeps every new tag less than half the index range ahead of the last
+one, so that the first mark after the start command is distinguished from older
+bursts however long the gap before it.
+
 At block start every symbol valid bit, every exponent and every overflow flag is
 cleared.
 
@@ -309,7 +327,9 @@ At the end of every pass whose overflow flag is set, the slot's exponent is
 raised by one (not above 15), all 168 stored sums are halved by an arithmetic
 shift right of one bit, and the flag is cleared.
 
-The block's combining ends when the pass of subframe ``N_SF * N_rep - 1`` ends.
+The block's combining ends when the pass of subframe ``N_SF * N_rep - 1`` ends,
+or when a symbol with ``j`` of ``N_SF * N_rep`` or more reaches the combiner, which
+is not combined.
 The combiner then streams ``N_SF * 168`` words on the decoder stream, slot by slot
 and within a slot in address order.
 A word whose symbol valid bit is clear is sent as zero.

@@ -33,6 +33,7 @@ STREAM_START_MAX = 800
 # subframe timing on clk_dsp
 SUBFRAME = 1920
 NOMINAL_PERIOD = 76800
+PERIOD_LIMIT = 0x7FFF
 CLK_DSP_MHZ = 76.8
 
 # the most time that the bench spends on an event, beyond a stop's off time, as
@@ -259,6 +260,8 @@ class Crx:
         self.whole = False
         self.anchor = None
         self.anchor_time = None
+        self.anchor_index = 0
+        self.distance = 0
         self.broken = False
         self.after_last = False
         self.sof_elapsed = 0
@@ -295,11 +298,16 @@ class Crx:
 
     # subframe timing
 
+    @property
+    def sf_index(self):
+        return (self.anchor_index + self.distance) & 0xFFFF
+
     def subframe_mark(self):
-        """the writer takes an rx_sof: measure the period and count periods from the anchor"""
+        """the writer takes an rx_sof: measure the period, count periods from the anchor and index the subframe"""
         now = self.time_range()
         self.sof_elapsed = 0
-        if self.anchor_time is not None and (self.broken or not self.after_last):
+        gap = self.anchor_time is not None and (self.broken or not self.after_last)
+        if gap:
             shortest = now[0] - self.anchor_time[0]
             longest = now[1] - self.anchor_time[1]
             fewest = periods_rounded(shortest, self.period[1])
@@ -308,6 +316,11 @@ class Crx:
                 raise PlacementError("rx_sof at line %d is %.2f to %.2f subframe periods after the anchor" % (
                     self.line, shortest / self.period[1], longest / self.period[0]))
             self.sof_elapsed = most
+        periods = min(self.sof_elapsed, PERIOD_LIMIT)
+        if gap and periods > self.distance:
+            self.distance = periods
+        else:
+            self.distance = (self.distance + 1) & 0xFFFF
         if self.whole and self.sof_time is not None:
             self.period = (now[0] - self.sof_time[0], now[1] - self.sof_time[1])
         self.whole = False
@@ -324,6 +337,8 @@ class Crx:
             self.log.append("symbol 0 at line %d brought forward by %d subframes" % (self.line, self.sof_elapsed))
         self.anchor = self.accumulator
         self.anchor_time = self.sof_time
+        self.anchor_index = self.sf_index
+        self.distance = 0
         self.broken = False
 
     # combiner state
@@ -349,7 +364,7 @@ class Crx:
             raise ValueError("N_REP out of range")
         self.run = repeat_run(self.n_rep)
         self.total = self.n_sf * self.n_rep
-        self.start_tag = self.sf_count
+        self.start_tag = self.sf_index
         self.slot_valid = [[False] * SYMBOLS for _ in range(MAX_SLOTS)]
         self.slot_exponent = [0] * MAX_SLOTS
         self.slot_overflow = [False] * MAX_SLOTS
@@ -392,9 +407,6 @@ class Crx:
         if self.state != "combining":
             return
         j = (tag - self.start_tag) & 0xFFFF
-        if j >= 0x8000:
-            return
-
         if self.pass_open and j != self.pass_index:
             self.end_pass()
             if self.state != "combining":
@@ -510,7 +522,7 @@ class Crx:
             self.buffer = []
             self.boundaries.append(self.line)
             self.settle()
-            self.burst(samples, symbol, self.sf_count)
+            self.burst(samples, symbol, self.sf_index)
             self.symbol += 1
             if self.symbol == SYMBOLS:
                 self.framing = False

@@ -90,6 +90,7 @@ module crx #(
   wire [3:0]  burst_symbol;
   wire [15:0] burst_tag;
   wire [15:0] sf_count;
+  wire [15:0] sf_index;
   wire [15:0] drop_count;
   wire [8:0]  burst_max;
   wire        dp_request;
@@ -232,6 +233,7 @@ module crx #(
     .fifo_data    (fifo_rd_data),
     .gap_resync   (gap_resync),
     .gap_busy     (gap_busy),
+    .sf_index     (sf_index),
     .fifo_rd_en   (fifo_rd_en),
     .burst_valid  (burst_valid),
     .burst_first  (burst_first),
@@ -264,6 +266,7 @@ module crx #(
     .frequency_word (frequency_word),
     .resync         (gap_resync),
     .busy           (gap_busy),
+    .sf_index       (sf_index),
     .gap_word       (gap_word),
     .gap_product    (gap_product)
   );
@@ -324,7 +327,7 @@ module crx #(
     .start_ack       (start_ack),
     .done_toggle     (done_toggle),
     .block_state     (block_state),
-    .sf_count        (sf_count),
+    .sf_index        (sf_index),
     .fft_valid       (fft_valid),
     .fft_sc          (fft_sc),
     .fft_i           (fft_i),

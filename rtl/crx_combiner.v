@@ -13,7 +13,7 @@ module crx_combiner #(
   output reg          start_ack,
   output reg          done_toggle,
   output reg  [1:0]   block_state,
-  input  wire [15:0]  sf_count,
+  input  wire [15:0]  sf_index,
 
   input  wire         fft_valid,
   input  wire [3:0]   fft_sc,
@@ -122,18 +122,13 @@ module crx_combiner #(
 
   wire start_take = start_seen & ~start_ack & (block_state == BLOCK_IDLE);
 
-  reg [15:0] arm_count;
-
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       start_ack <= 1'b0;
-      arm_count <= 16'd0;
-    end else if (start_take) begin
+    else if (start_take)
       start_ack <= 1'b1;
-      arm_count <= sf_count;
-    end else if (!start_seen) begin
+    else if (!start_seen)
       start_ack <= 1'b0;
-    end
   end
 
   // bin queue
@@ -188,7 +183,10 @@ module crx_combiner #(
   wire [11:0] rounds    = block_nrep >> rep_shift;
 
   // symbol start
-  wire [15:0] tag_ahead   = in_tag - arm_count;
+  // arm_tag holds the subframe index at the start command, then the block's first tag
+  reg  [15:0] arm_tag;
+
+  wire [15:0] tag_ahead   = in_tag - arm_tag;
   wire        tag_newer   = (tag_ahead != 16'd0) & ~tag_ahead[15];
   wire        wait_start  = (ctl_state == CTL_WAIT) & head_valid;
   wire        block_start = wait_start & (block_state == BLOCK_ARMED) & tag_newer;
@@ -366,7 +364,7 @@ module crx_combiner #(
           if (head_valid) begin
             cur_symbol <= in_symbol;
             cur_tag    <= in_tag;
-            subframe   <= tag_ahead - 16'd1;
+            subframe   <= (block_state == BLOCK_ARMED) ? 16'd0 : tag_ahead;
             if (block_start)
               ctl_state <= CTL_DIVIDE;
             else if (combining)
@@ -478,6 +476,15 @@ module crx_combiner #(
       block_clear <= 1'b0;
     else
       block_clear <= block_start;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      arm_tag <= 16'd0;
+    else if (start_take)
+      arm_tag <= sf_index;
+    else if (block_clear)
+      arm_tag <= cur_tag;
   end
 
   integer slot_index;

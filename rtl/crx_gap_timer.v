@@ -8,6 +8,7 @@ module crx_gap_timer (
   input  wire [31:0] frequency_word,
   output wire        resync,
   output wire        busy,
+  output wire [15:0] sf_index,
   output reg  [31:0] gap_word,
   output reg  [24:0] gap_product
 );
@@ -54,6 +55,7 @@ module crx_gap_timer (
   // is that count times F modulo 2^25, shifted left by seven.
   reg  [16:0] phase;
   reg  [24:0] elapsed;
+  reg  [14:0] periods;
   reg  [24:0] sof_elapsed;
 
   wire [16:0] half = {1'b0, period[16:1]};
@@ -66,16 +68,22 @@ module crx_gap_timer (
     if (!rst_n) begin
       phase   <= 17'd0;
       elapsed <= 25'd0;
+      periods <= 15'd0;
     end else if (first_done) begin
       phase   <= since_next;
       elapsed <= 25'd0;
+      periods <= 15'd0;
     end else if (measure) begin
       phase   <= 17'd1;
       elapsed <= 25'd15;
+      periods <= 15'd1;
     end else begin
       phase <= wrap ? 17'd1 : phase + 17'd1;
-      if (tick)
+      if (tick) begin
         elapsed <= elapsed + 25'd15;
+        if (periods != 15'h7fff)
+          periods <= periods + 15'd1;
+      end
     end
   end
 
@@ -84,7 +92,9 @@ module crx_gap_timer (
   reg broken;
   reg after_last;
 
-  assign resync = first_done & anchored & (broken | ~after_last);
+  wire gap_mark = anchored & (broken | ~after_last);
+
+  assign resync = first_done & gap_mark;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,6 +110,27 @@ module crx_gap_timer (
         broken <= 1'b0;
       if (symbol_done)
         after_last <= (symbol == 4'd13);
+    end
+  end
+
+  // subframe index of the latest mark, as the anchor's index plus a distance
+  reg  [15:0] anchor_index;
+  reg  [15:0] distance;
+
+  // after a gap the distance becomes k, unless marks came faster than periods
+  wire skip = gap_mark & ({1'b0, periods} > distance);
+
+  assign sf_index = anchor_index + distance;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      anchor_index <= 16'd0;
+      distance     <= 16'd0;
+    end else if (first_done) begin
+      anchor_index <= sf_index;
+      distance     <= 16'd0;
+    end else if (sof_write) begin
+      distance <= skip ? {1'b0, periods} : distance + 16'd1;
     end
   end
 

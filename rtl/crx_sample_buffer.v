@@ -8,6 +8,7 @@ module crx_sample_buffer (
   input  wire [24:0] fifo_data,
   input  wire        gap_resync,
   input  wire        gap_busy,
+  input  wire [15:0] sf_index,
   output wire        fifo_rd_en,
   output reg         burst_valid,
   output reg         burst_first,
@@ -134,11 +135,11 @@ module crx_sample_buffer (
       slot1_gap    <= 1'b0;
     end else if (complete && !write_slot) begin
       slot0_symbol <= symbol;
-      slot0_tag    <= sf_count;
+      slot0_tag    <= sf_index;
       slot0_gap    <= gap_resync;
     end else if (complete) begin
       slot1_symbol <= symbol;
-      slot1_tag    <= sf_count;
+      slot1_tag    <= sf_index;
       slot1_gap    <= gap_resync;
     end
   end

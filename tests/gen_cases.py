@@ -509,7 +509,7 @@ def stops():
 
 # the expected words are those of the same run without the gap, and the bench compares
 # only the combined magnitude against them
-GAP_SUBFRAMES = 10.5
+GAP_SUBFRAMES = 11.5
 GAP_REPETITIONS = 4
 
 
@@ -521,7 +521,9 @@ def gap_run(name, disturbance, sign=1):
     tx = Transmitter(np.random.default_rng(910), amplitude=200, offset_hz=offset_hz, phase=0.6, noise=40)
     data = block_data(case, 1)[0]
 
-    case.event(crx.ACTION_BLOCK_CFG, block_cfg(1, 2 * GAP_REPETITIONS, False))
+    # the subframes sent during the gap count in the block, so that it ends with the last one
+    missed = int(GAP_SUBFRAMES + 0.5) if disturbance else 0
+    case.event(crx.ACTION_BLOCK_CFG, block_cfg(1, 2 * GAP_REPETITIONS + missed, False))
     case.event(crx.ACTION_BASE_WORD, frequency_word(offset_hz))
     lead_in(case, Transmitter(np.random.default_rng(911), amplitude=200), 48, {10: [(crx.ACTION_START, 0)]})
     for _ in range(GAP_REPETITIONS):

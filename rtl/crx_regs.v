@@ -68,12 +68,14 @@ module crx_regs (
   reg        aw_full;
   reg        w_full;
   reg        ar_full;
-  reg [9:0]  write_addr;
-  reg [31:0] write_data;
+  reg [9:0]  held_addr;
+  reg [31:0] held_data;
   reg [9:0]  read_addr;
 
-  wire write_go = aw_full & w_full;
-  wire read_go  = ar_full & ~write_go & ~s_axi_rvalid;
+  wire aw_take  = s_axi_awvalid & s_axi_awready;
+  wire w_take   = s_axi_wvalid & s_axi_wready;
+  wire write_go = (aw_take | aw_full) & (w_take | w_full);
+  wire read_go  = ar_full & ~s_axi_rvalid;
 
   assign s_axi_awready = ready & ~aw_full & ~s_axi_bvalid;
   assign s_axi_wready  = ready & ~w_full & ~s_axi_bvalid;
@@ -88,20 +90,16 @@ module crx_regs (
       ready <= 1'b1;
   end
 
+  // the write is performed on the edge that accepts its second half, so that
+  // a bus reset right after that edge cannot lose it
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_full      <= 1'b0;
       w_full       <= 1'b0;
       s_axi_bvalid <= 1'b0;
     end else begin
-      if (s_axi_awvalid && s_axi_awready)
-        aw_full <= 1'b1;
-      else if (write_go)
-        aw_full <= 1'b0;
-      if (s_axi_wvalid && s_axi_wready)
-        w_full <= 1'b1;
-      else if (write_go)
-        w_full <= 1'b0;
+      aw_full <= (aw_full | aw_take) & ~write_go;
+      w_full  <= (w_full | w_take) & ~write_go;
       if (write_go)
         s_axi_bvalid <= 1'b1;
       else if (s_axi_bready)
@@ -110,13 +108,16 @@ module crx_regs (
   end
 
   always @(posedge clk) begin
-    if (s_axi_awvalid && s_axi_awready)
-      write_addr <= s_axi_awaddr[11:2];
-    if (s_axi_wvalid && s_axi_wready)
-      write_data <= s_axi_wdata;
+    if (aw_take)
+      held_addr <= s_axi_awaddr[11:2];
+    if (w_take)
+      held_data <= s_axi_wdata;
     if (s_axi_arvalid && s_axi_arready)
       read_addr <= s_axi_araddr[11:2];
   end
+
+  wire [9:0]  write_addr = aw_full ? held_addr : s_axi_awaddr[11:2];
+  wire [31:0] write_data = w_full ? held_data : s_axi_wdata;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -487,8 +487,25 @@ two-stage synchronizer, so that a reset of either domain alone, which changes
 its register outputs between clock edges, cannot make the other domain's
 registers metastable.
 Data that crosses with a handshake is held stable while its request is pending.
+The wake timer's count and arm value in transfer have no reset, because the
+``clk_slp`` side, which the joint reset keeps, can be loading them when that
+reset asserts.
 The configuration registers and ``BASE_WORD`` change only on bus writes and on
 the joint reset, so the ``clk_dsp`` side reads them directly on timed paths.
+
+Registers kept over a reset of their own domain alone never sample a value that
+this reset clears.
+The power state reads the datapath's idle flag through a two-stage
+synchronizer, since ``rst_dsp_n`` alone changes that flag between ``clk_dsp``
+edges, so the root gate's enable and ``pm_stop_ack`` always act on the same value.
+On ``clk_bus``, ``rst_dsp_n`` clears no register.
+It arrives as a level through a two-stage synchronizer and masks the block-done
+toggle's return to zero, and the toggle passes one register more than the mask,
+so a ``clk_dsp`` reset never sets ``IRQ_STATUS`` bit 0.
+A ``rst_bus_n`` that asserts within a register's setup or hold window of the
+``clk_bus`` edge that accepts a write can leave the written register unknown,
+because the accepting handshake is cleared asynchronously.
+The host must not assert ``rst_bus_n`` in the cycle that completes a write.
 
 Radio stop and restart
 ----------------------

@@ -60,12 +60,12 @@ module crx_clkrst (
     .rst_sync_n (rst_rx_sync_n)
   );
 
-  // clk_dsp reset seen on clk_bus, to mask the done toggle returning to zero
-  crx_reset_sync u_rst_dsp_bus (
-    .clk        (clk_bus),
-    .rst_n      (rst_dsp_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_dsp_bus_n)
+  // clk_dsp reset as a level on clk_bus, to mask the done toggle returning to zero
+  crx_sync u_rst_dsp_bus (
+    .clk   (clk_bus),
+    .rst_n (rst_both_bus_n),
+    .d     (rst_dsp_n),
+    .q     (rst_dsp_bus_n)
   );
 
   // held state is cleared only when both resets are asserted
@@ -112,10 +112,22 @@ module crx_clkrst (
     .q     (wake_req_dsp)
   );
 
+  // The power state is kept over rst_dsp_n alone, which changes dsp_idle
+  // between clk_dsp edges, so it reads dsp_idle through a synchronizer and
+  // running and pm_stop_ack always see the same value.
+  wire idle_dsp;
+
+  crx_sync u_idle (
+    .clk   (clk_dsp),
+    .rst_n (rst_both_dsp_n),
+    .d     (dsp_idle),
+    .q     (idle_dsp)
+  );
+
   // power state
   reg running;
 
-  wire stop_take = stop_req_dsp & ~pm_stop_ack & (dsp_idle | ~running);
+  wire stop_take = stop_req_dsp & ~pm_stop_ack & (idle_dsp | ~running);
   wire wake_open = wake_req_dsp & ~pm_wake_ack & ~running;
 
   assign radio_on = running;

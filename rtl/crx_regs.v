@@ -236,20 +236,24 @@ module crx_regs (
     if (!rst_both_n) begin
       wake_dirty <= 1'b0;
       wake_req   <= 1'b0;
-      wake_count <= 32'd0;
-      wake_arm   <= 1'b0;
     end else begin
       if (write_wake_count || write_wake_ctrl)
         wake_dirty <= 1'b1;
       else if (wake_send)
         wake_dirty <= 1'b0;
-      if (wake_send) begin
-        wake_req   <= 1'b1;
-        wake_count <= wake_count_reg;
-        wake_arm   <= wake_arm_reg;
-      end else if (wake_ack_bus) begin
+      if (wake_send)
+        wake_req <= 1'b1;
+      else if (wake_ack_bus)
         wake_req <= 1'b0;
-      end
+    end
+  end
+
+  // no reset on the settings in transfer, because the clk_slp timer, which
+  // the joint reset keeps, can be loading them when that reset asserts
+  always @(posedge clk) begin
+    if (wake_send) begin
+      wake_count <= wake_count_reg;
+      wake_arm   <= wake_arm_reg;
     end
   end
 
@@ -259,9 +263,11 @@ module crx_regs (
   reg  done_last;
   reg  alarm_last;
 
+  reg  done_seen;
+
   crx_sync u_done (
     .clk   (clk),
-    .rst_n (rst_dsp_bus_n),
+    .rst_n (rst_both_n),
     .d     (done_toggle),
     .q     (done_bus)
   );
@@ -274,11 +280,18 @@ module crx_regs (
     .q     (alarm_bus)
   );
 
-  always @(posedge clk or negedge rst_dsp_bus_n) begin
-    if (!rst_dsp_bus_n)
+  // A clk_dsp reset returns the done toggle to zero. Its level, synchronized
+  // here, masks that change, and the toggle passes one stage more than the
+  // mask so that the mask is never late. No register here is cleared by that
+  // reset, since two clears never land at the same instant.
+  always @(posedge clk or negedge rst_both_n) begin
+    if (!rst_both_n) begin
+      done_seen <= 1'b0;
       done_last <= 1'b0;
-    else
-      done_last <= done_bus;
+    end else begin
+      done_seen <= done_bus;
+      done_last <= done_seen;
+    end
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -288,7 +301,7 @@ module crx_regs (
       alarm_last <= alarm_bus;
   end
 
-  wire [1:0] irq_event = {alarm_bus & ~alarm_last, done_bus ^ done_last};
+  wire [1:0] irq_event = {alarm_bus & ~alarm_last, (done_seen ^ done_last) & rst_dsp_bus_n};
 
   reg [1:0] irq_status;
   reg [1:0] irq_enable;

@@ -91,6 +91,12 @@ to = ["u_clkrst.u_rx_reset.stage1"]
 reason = "the front-end reset reaches clk_dsp through a two-stage synchronizer and acts there as a synchronous clear"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_dsp_n"]
+to = ["u_clkrst.u_rst_dsp_bus.stage1"]
+reason = "the clk_dsp reset reaches clk_bus as a level through a two-stage synchronizer, which masks the done toggle's return to zero without clearing any clk_bus register"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_dsp_n", "rst_bus_n", "rst_rx_n", "rst_slp_n"]
 reason = "each reset asserts asynchronously and is released through a two-stage synchronizer on the clock of the domain it clears"

@@ -68,12 +68,14 @@ module crx_regs (
   reg        aw_full;
   reg        w_full;
   reg        ar_full;
-  reg [9:0]  write_addr;
-  reg [31:0] write_data;
+  reg [9:0]  held_addr;
+  reg [31:0] held_data;
   reg [9:0]  read_addr;
 
-  wire write_go = aw_full & w_full;
-  wire read_go  = ar_full & ~write_go & ~s_axi_rvalid;
+  wire aw_take  = s_axi_awvalid & s_axi_awready;
+  wire w_take   = s_axi_wvalid & s_axi_wready;
+  wire write_go = (aw_take | aw_full) & (w_take | w_full);
+  wire read_go  = ar_full & ~s_axi_rvalid;
 
   assign s_axi_awready = ready & ~aw_full & ~s_axi_bvalid;
   assign s_axi_wready  = ready & ~w_full & ~s_axi_bvalid;
@@ -88,20 +90,16 @@ module crx_regs (
       ready <= 1'b1;
   end
 
+  // the write is performed on the edge that accepts its second half, so that
+  // a bus reset right after that edge cannot lose it
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_full      <= 1'b0;
       w_full       <= 1'b0;
       s_axi_bvalid <= 1'b0;
     end else begin
-      if (s_axi_awvalid && s_axi_awready)
-        aw_full <= 1'b1;
-      else if (write_go)
-        aw_full <= 1'b0;
-      if (s_axi_wvalid && s_axi_wready)
-        w_full <= 1'b1;
-      else if (write_go)
-        w_full <= 1'b0;
+      aw_full <= (aw_full | aw_take) & ~write_go;
+      w_full  <= (w_full | w_take) & ~write_go;
       if (write_go)
         s_axi_bvalid <= 1'b1;
       else if (s_axi_bready)
@@ -110,13 +108,16 @@ module crx_regs (
   end
 
   always @(posedge clk) begin
-    if (s_axi_awvalid && s_axi_awready)
-      write_addr <= s_axi_awaddr[11:2];
-    if (s_axi_wvalid && s_axi_wready)
-      write_data <= s_axi_wdata;
+    if (aw_take)
+      held_addr <= s_axi_awaddr[11:2];
+    if (w_take)
+      held_data <= s_axi_wdata;
     if (s_axi_arvalid && s_axi_arready)
       read_addr <= s_axi_araddr[11:2];
   end
+
+  wire [9:0]  write_addr = aw_full ? held_addr : s_axi_awaddr[11:2];
+  wire [31:0] write_data = w_full ? held_data : s_axi_wdata;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,20 +236,24 @@ module crx_regs (
     if (!rst_both_n) begin
       wake_dirty <= 1'b0;
       wake_req   <= 1'b0;
-      wake_count <= 32'd0;
-      wake_arm   <= 1'b0;
     end else begin
       if (write_wake_count || write_wake_ctrl)
         wake_dirty <= 1'b1;
       else if (wake_send)
         wake_dirty <= 1'b0;
-      if (wake_send) begin
-        wake_req   <= 1'b1;
-        wake_count <= wake_count_reg;
-        wake_arm   <= wake_arm_reg;
-      end else if (wake_ack_bus) begin
+      if (wake_send)
+        wake_req <= 1'b1;
+      else if (wake_ack_bus)
         wake_req <= 1'b0;
-      end
+    end
+  end
+
+  // no reset on the settings in transfer, because the clk_slp timer, which
+  // the joint reset keeps, can be loading them when that reset asserts
+  always @(posedge clk) begin
+    if (wake_send) begin
+      wake_count <= wake_count_reg;
+      wake_arm   <= wake_arm_reg;
     end
   end
 
@@ -258,9 +263,11 @@ module crx_regs (
   reg  done_last;
   reg  alarm_last;
 
+  reg  done_seen;
+
   crx_sync u_done (
     .clk   (clk),
-    .rst_n (rst_dsp_bus_n),
+    .rst_n (rst_both_n),
     .d     (done_toggle),
     .q     (done_bus)
   );
@@ -273,11 +280,18 @@ module crx_regs (
     .q     (alarm_bus)
   );
 
-  always @(posedge clk or negedge rst_dsp_bus_n) begin
-    if (!rst_dsp_bus_n)
+  // A clk_dsp reset returns the done toggle to zero. Its level, synchronized
+  // here, masks that change, and the toggle passes one stage more than the
+  // mask so that the mask is never late. No register here is cleared by that
+  // reset, since two clears never land at the same instant.
+  always @(posedge clk or negedge rst_both_n) begin
+    if (!rst_both_n) begin
+      done_seen <= 1'b0;
       done_last <= 1'b0;
-    else
-      done_last <= done_bus;
+    end else begin
+      done_seen <= done_bus;
+      done_last <= done_seen;
+    end
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -287,7 +301,7 @@ module crx_regs (
       alarm_last <= alarm_bus;
   end
 
-  wire [1:0] irq_event = {alarm_bus & ~alarm_last, done_bus ^ done_last};
+  wire [1:0] irq_event = {alarm_bus & ~alarm_last, (done_seen ^ done_last) & rst_dsp_bus_n};
 
   reg [1:0] irq_status;
   reg [1:0] irq_enable;

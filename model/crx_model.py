@@ -207,6 +207,28 @@ def vector_angle(ci, cq):
     return z
 
 
+def correlate(bins, references, axis_grid):
+    ci = 0
+    cq = 0
+    for (sc, (ei, eq)), (si, sq) in zip(bins, references):
+        if not axis_grid:
+            di, dq = (1 if si >= 0 else -1), (1 if sq >= 0 else -1)
+        elif abs(si) >= abs(sq):
+            di = 1 if si >= 0 else -1
+            dq = -di
+        else:
+            di = dq = 1 if sq >= 0 else -1
+        ci += ei * di + eq * dq
+        cq += eq * di - ei * dq
+    return ci, cq
+
+
+def rough_magnitude(ci, cq):
+    large = max(abs(ci), abs(cq))
+    small = min(abs(ci), abs(cq))
+    return large + (small >> 1)
+
+
 def sat16(value):
     return max(-32768, min(32767, value))
 
@@ -412,11 +434,11 @@ class Crx:
         has_reference = self.slot_valid[slot][symbol]
         base = symbol * SUBCARRIERS
 
-        decisions = []
+        references = []
         for sc, (ei, eq) in bins:
             stored_i, stored_q = sums[base + sc]
             if has_reference:
-                decisions.append((1 if stored_i >= 0 else -1, 1 if stored_q >= 0 else -1))
+                references.append((stored_i, stored_q))
                 new_i = sat16(stored_i + (ei >> exponent))
                 new_q = sat16(stored_q + (eq >> exponent))
             else:
@@ -427,22 +449,23 @@ class Crx:
             sums[base + sc] = (new_i, new_q)
         self.slot_valid[slot][symbol] = True
 
-        self.estimate(symbol, tag, has_reference, bins, decisions)
+        self.estimate(symbol, tag, has_reference, bins, references)
 
         if symbol == SYMBOLS - 1:
             self.end_pass()
 
-    def estimate(self, symbol, tag, has_reference, bins, decisions):
+    def estimate(self, symbol, tag, has_reference, bins, references):
         if not has_reference:
             self.angle_valid = False
             return
 
-        ci = 0
-        cq = 0
-        for (sc, (ei, eq)), (di, dq) in zip(bins, decisions):
-            ci += ei * di + eq * dq
-            cq += eq * di - ei * dq
-        angle = vector_angle(ci, cq)
+        # both decision grids, the one with the larger correlation kept
+        diagonal = correlate(bins, references, False)
+        axis = correlate(bins, references, True)
+        if rough_magnitude(*axis) > rough_magnitude(*diagonal):
+            angle = vector_angle(*axis)
+        else:
+            angle = vector_angle(*diagonal)
 
         follows = (tag == self.last_tag and symbol == self.last_symbol + 1) or \
             (tag == ((self.last_tag + 1) & 0xFFFF) and symbol == 0 and self.last_symbol == SYMBOLS - 1)

@@ -127,8 +127,8 @@ module crx #(
   wire         est_valid;
   wire [W-1:0] est_i;
   wire [W-1:0] est_q;
-  wire         est_dec_i;
-  wire         est_dec_q;
+  wire [15:0]  est_ref_i;
+  wire [15:0]  est_ref_q;
   wire         est_has_ref;
   wire         est_last;
   wire [3:0]   est_symbol;
@@ -335,8 +335,8 @@ module crx #(
     .est_valid       (est_valid),
     .est_i           (est_i),
     .est_q           (est_q),
-    .est_dec_i       (est_dec_i),
-    .est_dec_q       (est_dec_q),
+    .est_ref_i       (est_ref_i),
+    .est_ref_q       (est_ref_q),
     .est_has_ref     (est_has_ref),
     .est_last        (est_last),
     .est_symbol      (est_symbol),
@@ -360,8 +360,8 @@ module crx #(
     .in_valid    (est_valid),
     .in_i        (est_i),
     .in_q        (est_q),
-    .in_dec_i    (est_dec_i),
-    .in_dec_q    (est_dec_q),
+    .in_ref_i    (est_ref_i),
+    .in_ref_q    (est_ref_q),
     .in_has_ref  (est_has_ref),
     .in_last     (est_last),
     .in_symbol   (est_symbol),

@@ -26,8 +26,8 @@ module crx_combiner #(
   output wire         est_valid,
   output wire [W-1:0] est_i,
   output wire [W-1:0] est_q,
-  output wire         est_dec_i,
-  output wire         est_dec_q,
+  output wire [15:0]  est_ref_i,
+  output wire [15:0]  est_ref_q,
   output wire         est_has_ref,
   output wire         est_last,
   output wire [3:0]   est_symbol,
@@ -881,8 +881,8 @@ module crx_combiner #(
   assign est_valid   = s3_rmw;
   assign est_i       = s3_e_i;
   assign est_q       = s3_e_q;
-  assign est_dec_i   = s3_word[31];
-  assign est_dec_q   = s3_word[15];
+  assign est_ref_i   = stored_i;
+  assign est_ref_q   = stored_q;
   assign est_has_ref = has_ref;
   assign est_last    = s3_last;
   assign est_symbol  = cur_symbol;

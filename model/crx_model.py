@@ -207,13 +207,17 @@ def vector_angle(ci, cq):
     return z
 
 
+def bitwise_magnitude(value):
+    return value if value >= 0 else -value - 1
+
+
 def correlate(bins, references, axis_grid):
     ci = 0
     cq = 0
     for (sc, (ei, eq)), (si, sq) in zip(bins, references):
         if not axis_grid:
             di, dq = (1 if si >= 0 else -1), (1 if sq >= 0 else -1)
-        elif abs(si) >= abs(sq):
+        elif bitwise_magnitude(si) >= bitwise_magnitude(sq):
             di = 1 if si >= 0 else -1
             dq = -di
         else:
@@ -223,10 +227,10 @@ def correlate(bins, references, axis_grid):
     return ci, cq
 
 
-def rough_magnitude(ci, cq):
-    large = max(abs(ci), abs(cq))
-    small = min(abs(ci), abs(cq))
-    return large + (small >> 1)
+def near_axis(si, sq):
+    large = max(bitwise_magnitude(si), bitwise_magnitude(sq))
+    small = min(bitwise_magnitude(si), bitwise_magnitude(sq))
+    return 2 * small < large
 
 
 def sat16(value):
@@ -459,13 +463,11 @@ class Crx:
             self.angle_valid = False
             return
 
-        # both decision grids, the one with the larger correlation kept
-        diagonal = correlate(bins, references, False)
-        axis = correlate(bins, references, True)
-        if rough_magnitude(*axis) > rough_magnitude(*diagonal):
-            angle = vector_angle(*axis)
+        # the diagonal grid splits where the stored points lie near an axis
+        if sum(near_axis(si, sq) for si, sq in references) > SUBCARRIERS // 2:
+            angle = vector_angle(*correlate(bins, references, True))
         else:
-            angle = vector_angle(*diagonal)
+            angle = vector_angle(*correlate(bins, references, False))
 
         follows = (tag == self.last_tag and symbol == self.last_symbol + 1) or \
             (tag == ((self.last_tag + 1) & 0xFFFF) and symbol == 0 and self.last_symbol == SYMBOLS - 1)
@@ -749,6 +751,33 @@ def _loop_check():
         offset, corrected, residual, trace)
 
 
+def _phase_check():
+    # the stored points sweep past an axis at some of these phases
+    offset_hz = -38.4
+    target = -85899
+    worst = 0
+    trace = []
+    for step in range(16):
+        model = Crx()
+        model.event(ACTION_BLOCK_CFG, 1 | (12 << 4) | (1 << 16))
+        model.event(ACTION_LOOP_GAIN, (6 << 8) | 6)
+        model.event(ACTION_START)
+        data = _random_data(1)
+        time = 0
+        words = []
+        for _ in range(12):
+            samples, time = _synthesize(data, offset_hz, 2 * math.pi * step / 16, 110, time)
+            for index, (i, q) in enumerate(samples):
+                model.sample(index == 0, i & 0xFFF, q & 0xFFF)
+                if model.boundaries and model.boundaries[-1] == model.line:
+                    words.append(signed(model.corr_word, 32))
+        largest = max(abs(word) for word in words)
+        settled = sum(words[-SYMBOLS:]) / SYMBOLS
+        worst = max(worst, largest / abs(target), abs(settled / target - 1) * 2)
+        trace.append("%.2f/%.2f" % (largest / abs(target), settled / target))
+    return worst <= 2, "largest |CORR_WORD| and last-subframe mean over the offset at 16 phases: %s" % ", ".join(trace)
+
+
 def self_check():
     checks = [
         ("single tone", _tone_check),
@@ -756,6 +785,7 @@ def self_check():
         ("rotator", _rotator_check),
         ("combining gain", _combining_check),
         ("loop convergence", _loop_check),
+        ("loop at each phase", _phase_check),
     ]
     failed = 0
     for name, check in checks:

@@ -48,85 +48,75 @@ module crx_estimator #(
 
   localparam CW = W + 5;
 
-  // conjugate product with a qpsk decision given as two sign flags
-  // a negation is an inversion plus a carry, so each term is one three-input add.
-  function [2*W+3:0] conj_product;
-    input [W-1:0] e_i;
-    input [W-1:0] e_q;
-    input         flip_i;
-    input         flip_q;
-    reg   [W+1:0] wide_i;
-    reg   [W+1:0] wide_q;
-    reg   [W+1:0] mask_i;
-    reg   [W+1:0] mask_q;
-    reg   [1:0]   carry_re;
-    reg   [1:0]   carry_im;
+  // accumulate with an optional negation, as one add with a carry in
+  function [CW-1:0] add_signed;
+    input [CW-1:0] sum;
+    input [CW-1:0] value;
+    input          negate;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg   [CW:0]   total;
+    /* verilator lint_on UNUSEDSIGNAL */
     begin
-      wide_i   = {{2{e_i[W-1]}}, e_i};
-      wide_q   = {{2{e_q[W-1]}}, e_q};
-      mask_i   = {(W+2){flip_i}};
-      mask_q   = {(W+2){flip_q}};
-      carry_re = {1'b0, flip_i} + {1'b0, flip_q};
-      carry_im = {1'b0, flip_i} + {1'b0, ~flip_q};
-      conj_product = {(wide_i ^ mask_i) + (wide_q ^ mask_q) + {{W{1'b0}}, carry_re},
-                      (wide_q ^ mask_i) + (wide_i ^ ~mask_q) + {{W{1'b0}}, carry_im}};
-    end
-  endfunction
-
-  function [CW-1:0] rough_magnitude;
-    input [CW-1:0] c_i;
-    input [CW-1:0] c_q;
-    reg   [CW-1:0] size_i;
-    reg   [CW-1:0] size_q;
-    begin
-      size_i = c_i[CW-1] ? -c_i : c_i;
-      size_q = c_q[CW-1] ? -c_q : c_q;
-      if (size_i >= size_q)
-        rough_magnitude = size_i + (size_q >> 1);
-      else
-        rough_magnitude = size_q + (size_i >> 1);
+      total      = {sum, negate} + {value ^ {CW{negate}}, negate};
+      add_signed = total[CW:1];
     end
   endfunction
 
   // decisions on the diagonal grid and on the axis grid
   // the axis point is turned by -1/8 turn onto a diagonal, so that both correlations
   // have the same scale and, where both grids decide alike, the same angle modulo a quarter turn.
-  wire [16:0] ref_size_i  = in_ref_i[15] ? 17'd0 - {1'b1, in_ref_i} : {1'b0, in_ref_i};
-  wire [16:0] ref_size_q  = in_ref_q[15] ? 17'd0 - {1'b1, in_ref_q} : {1'b0, in_ref_q};
-  wire        near_i      = ref_size_i >= ref_size_q;
-  wire        axis_flip_i = near_i ? in_ref_i[15] : in_ref_q[15];
-  wire        axis_flip_q = near_i ? ~in_ref_i[15] : in_ref_q[15];
+  // a negative sum counts by its inverted bits, which is one short of its magnitude.
+  wire        ref_neg_i  = in_ref_i[15];
+  wire        ref_neg_q  = in_ref_q[15];
+  wire [15:0] ref_size_i = in_ref_i ^ {16{ref_neg_i}};
+  wire [15:0] ref_size_q = in_ref_q ^ {16{ref_neg_q}};
+  wire        near_i     = ref_size_i >= ref_size_q;
+  wire [15:0] ref_large  = near_i ? ref_size_i : ref_size_q;
+  wire [15:0] ref_small  = near_i ? ref_size_q : ref_size_i;
+  wire        ref_axis   = {ref_small, 1'b0} < {1'b0, ref_large};
 
-  wire [2*W+3:0] diagonal_product = conj_product(in_i, in_q, in_ref_i[15], in_ref_q[15]);
-  wire [2*W+3:0] axis_product     = conj_product(in_i, in_q, axis_flip_i, axis_flip_q);
+  // e * conj(d) takes its parts from e_i + e_q and e_i - e_q
+  wire [W:0]  in_plus    = {in_i[W-1], in_i} + {in_q[W-1], in_q};
+  wire [W:0]  in_minus   = {in_i[W-1], in_i} - {in_q[W-1], in_q};
 
   reg                 term_valid;
   reg                 term_last;
-  reg  signed [W+1:0] term_i;
-  reg  signed [W+1:0] term_q;
-  reg  signed [W+1:0] axis_term_i;
-  reg  signed [W+1:0] axis_term_q;
+  reg  signed [W:0]   term_plus;
+  reg  signed [W:0]   term_minus;
+  reg                 diagonal_like;
+  reg                 diagonal_neg;
+  reg                 axis_like;
+  reg                 axis_neg;
+  reg                 term_axis;
   reg                 sym_has_ref;
   reg  [3:0]          sym_symbol;
   reg  [15:0]         sym_tag;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      term_valid  <= 1'b0;
-      term_last   <= 1'b0;
-      term_i      <= {(W+2){1'b0}};
-      term_q      <= {(W+2){1'b0}};
-      axis_term_i <= {(W+2){1'b0}};
-      axis_term_q <= {(W+2){1'b0}};
-      sym_has_ref <= 1'b0;
-      sym_symbol  <= 4'd0;
-      sym_tag     <= 16'd0;
+      term_valid    <= 1'b0;
+      term_last     <= 1'b0;
+      term_plus     <= {(W+1){1'b0}};
+      term_minus    <= {(W+1){1'b0}};
+      diagonal_like <= 1'b0;
+      diagonal_neg  <= 1'b0;
+      axis_like     <= 1'b0;
+      axis_neg      <= 1'b0;
+      term_axis     <= 1'b0;
+      sym_has_ref   <= 1'b0;
+      sym_symbol    <= 4'd0;
+      sym_tag       <= 16'd0;
     end else begin
       term_valid <= in_valid;
       if (in_valid) begin
-        term_last                  <= in_last;
-        {term_i, term_q}           <= diagonal_product;
-        {axis_term_i, axis_term_q} <= axis_product;
+        term_last     <= in_last;
+        term_plus     <= in_plus;
+        term_minus    <= in_minus;
+        diagonal_like <= ref_neg_i == ref_neg_q;
+        diagonal_neg  <= ref_neg_i;
+        axis_like     <= ~near_i;
+        axis_neg      <= near_i ? ref_neg_i : ref_neg_q;
+        term_axis     <= ref_axis;
       end
       if (in_valid && in_last) begin
         sym_has_ref <= in_has_ref;
@@ -137,17 +127,18 @@ module crx_estimator #(
   end
 
   // correlation sums
+  // with d_i = d_q the parts are d_i * (e_i + e_q) and -d_i * (e_i - e_q), otherwise
+  // d_i * (e_i - e_q) and d_i * (e_i + e_q).
   reg                  acc_fresh;
   reg                  acc_done;
   reg  signed [CW-1:0] acc_i;
   reg  signed [CW-1:0] acc_q;
   reg  signed [CW-1:0] axis_acc_i;
   reg  signed [CW-1:0] axis_acc_q;
+  reg  [3:0]           axis_votes;
 
-  wire signed [CW-1:0] term_wide_i      = {{3{term_i[W+1]}}, term_i};
-  wire signed [CW-1:0] term_wide_q      = {{3{term_q[W+1]}}, term_q};
-  wire signed [CW-1:0] axis_term_wide_i = {{3{axis_term_i[W+1]}}, axis_term_i};
-  wire signed [CW-1:0] axis_term_wide_q = {{3{axis_term_q[W+1]}}, axis_term_q};
+  wire [CW-1:0] wide_plus  = {{4{term_plus[W]}}, term_plus};
+  wire [CW-1:0] wide_minus = {{4{term_minus[W]}}, term_minus};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,37 +148,32 @@ module crx_estimator #(
       acc_q      <= {CW{1'b0}};
       axis_acc_i <= {CW{1'b0}};
       axis_acc_q <= {CW{1'b0}};
+      axis_votes <= 4'd0;
     end else begin
       acc_done <= term_valid & term_last;
       if (term_valid) begin
         acc_fresh  <= term_last;
-        acc_i      <= (acc_fresh ? {CW{1'b0}} : acc_i) + term_wide_i;
-        acc_q      <= (acc_fresh ? {CW{1'b0}} : acc_q) + term_wide_q;
-        axis_acc_i <= (acc_fresh ? {CW{1'b0}} : axis_acc_i) + axis_term_wide_i;
-        axis_acc_q <= (acc_fresh ? {CW{1'b0}} : axis_acc_q) + axis_term_wide_q;
+        acc_i      <= add_signed(acc_fresh ? {CW{1'b0}} : acc_i, diagonal_like ? wide_plus : wide_minus,
+                                 diagonal_neg);
+        acc_q      <= add_signed(acc_fresh ? {CW{1'b0}} : acc_q, diagonal_like ? wide_minus : wide_plus,
+                                 diagonal_neg ^ diagonal_like);
+        axis_acc_i <= add_signed(acc_fresh ? {CW{1'b0}} : axis_acc_i, axis_like ? wide_plus : wide_minus,
+                                 axis_neg);
+        axis_acc_q <= add_signed(acc_fresh ? {CW{1'b0}} : axis_acc_q, axis_like ? wide_minus : wide_plus,
+                                 axis_neg ^ axis_like);
+        axis_votes <= (acc_fresh ? 4'd0 : axis_votes) + {3'd0, term_axis};
       end
     end
   end
 
-  // grid choice, the diagonal grid on a tie
-  reg pick_axis;
-  reg pick_done;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pick_axis <= 1'b0;
-      pick_done <= 1'b0;
-    end else begin
-      pick_done <= acc_done;
-      if (acc_done)
-        pick_axis <= rough_magnitude(axis_acc_i, axis_acc_q) > rough_magnitude(acc_i, acc_q);
-    end
-  end
-
-  wire signed [CW-1:0] pick_i = pick_axis ? axis_acc_i : acc_i;
-  wire signed [CW-1:0] pick_q = pick_axis ? axis_acc_q : acc_q;
-  wire signed [23:0]   corr_i = {{(24-CW){pick_i[CW-1]}}, pick_i};
-  wire signed [23:0]   corr_q = {{(24-CW){pick_q[CW-1]}}, pick_q};
+  // grid choice
+  // the diagonal grid splits where the stored points lie near an axis, so the axis grid
+  // is taken when more than half of the bins are within 26.6 degrees of one.
+  wire                 pick_axis = axis_votes > 4'd6;
+  wire signed [CW-1:0] pick_i    = pick_axis ? axis_acc_i : acc_i;
+  wire signed [CW-1:0] pick_q    = pick_axis ? axis_acc_q : acc_q;
+  wire signed [23:0]   corr_i    = {{(24-CW){pick_i[CW-1]}}, pick_i};
+  wire signed [23:0]   corr_q    = {{(24-CW){pick_q[CW-1]}}, pick_q};
 
   // vectoring cordic, one iteration per cycle
   reg                cordic_run;
@@ -212,7 +198,7 @@ module crx_estimator #(
       angle_ready <= 1'b0;
     end else begin
       angle_ready <= cordic_run & (cordic_step == 4'd15);
-      if (pick_done) begin
+      if (acc_done) begin
         cordic_run  <= 1'b1;
         cordic_step <= 4'd0;
         if (corr_i[23]) begin
@@ -331,7 +317,7 @@ module crx_estimator #(
 
   // busy is held for 512 cycles after a burst starts, so that the gated clock runs
   // and counts the cycles between the last fft bin and the first estimator input.
-  assign busy = in_valid | term_valid | acc_done | pick_done | cordic_run | angle_ready | filter_first | filter_second |
+  assign busy = in_valid | term_valid | acc_done | cordic_run | angle_ready | filter_first | filter_second |
                 (counting & ~loop_count[9]);
 
 endmodule

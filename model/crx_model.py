@@ -755,7 +755,7 @@ def _phase_check():
     # the stored points sweep past an axis at some of these phases
     offset_hz = -38.4
     target = -85899
-    worst = 0
+    passed = True
     trace = []
     for step in range(16):
         model = Crx()
@@ -773,9 +773,9 @@ def _phase_check():
                     words.append(signed(model.corr_word, 32))
         largest = max(abs(word) for word in words)
         settled = sum(words[-SYMBOLS:]) / SYMBOLS
-        worst = max(worst, largest / abs(target), abs(settled / target - 1) * 2)
+        passed &= largest <= 2 * abs(target) and abs(settled / target - 1) < 0.2
         trace.append("%.2f/%.2f" % (largest / abs(target), settled / target))
-    return worst <= 2, "largest |CORR_WORD| and last-subframe mean over the offset at 16 phases: %s" % ", ".join(trace)
+    return passed, "largest |CORR_WORD| and last-subframe mean over the offset at 16 phases: %s" % ", ".join(trace)
 
 
 def self_check():

@@ -46,19 +46,19 @@ module crx_estimator #(
     end
   endfunction
 
-  localparam CW = W + 5;
+  localparam SUM_WIDTH = W + 5;
 
   // accumulate with an optional negation, as one add with a carry in
-  function [CW-1:0] add_signed;
-    input [CW-1:0] sum;
-    input [CW-1:0] value;
-    input          negate;
+  function [SUM_WIDTH-1:0] add_signed;
+    input [SUM_WIDTH-1:0] sum;
+    input [SUM_WIDTH-1:0] value;
+    input                 negate;
     /* verilator lint_off UNUSEDSIGNAL */
-    reg   [CW:0]   total;
+    reg   [SUM_WIDTH:0]   total;
     /* verilator lint_on UNUSEDSIGNAL */
     begin
-      total      = {sum, negate} + {value ^ {CW{negate}}, negate};
-      add_signed = total[CW:1];
+      total      = {sum, negate} + {value ^ {SUM_WIDTH{negate}}, negate};
+      add_signed = total[SUM_WIDTH:1];
     end
   endfunction
 
@@ -76,21 +76,21 @@ module crx_estimator #(
   wire        ref_axis   = {ref_small, 1'b0} < {1'b0, ref_large};
 
   // e * conj(d) takes its parts from e_i + e_q and e_i - e_q
-  wire [W:0]  in_plus    = {in_i[W-1], in_i} + {in_q[W-1], in_q};
-  wire [W:0]  in_minus   = {in_i[W-1], in_i} - {in_q[W-1], in_q};
+  wire [W:0] in_plus  = {in_i[W-1], in_i} + {in_q[W-1], in_q};
+  wire [W:0] in_minus = {in_i[W-1], in_i} - {in_q[W-1], in_q};
 
-  reg                 term_valid;
-  reg                 term_last;
-  reg  signed [W:0]   term_plus;
-  reg  signed [W:0]   term_minus;
-  reg                 diagonal_like;
-  reg                 diagonal_neg;
-  reg                 axis_like;
-  reg                 axis_neg;
-  reg                 term_axis;
-  reg                 sym_has_ref;
-  reg  [3:0]          sym_symbol;
-  reg  [15:0]         sym_tag;
+  reg          term_valid;
+  reg          term_last;
+  reg  [W:0]   term_plus;
+  reg  [W:0]   term_minus;
+  reg          diagonal_like;
+  reg          diagonal_neg;
+  reg          axis_like;
+  reg          axis_neg;
+  reg          term_axis;
+  reg          sym_has_ref;
+  reg  [3:0]   sym_symbol;
+  reg  [15:0]  sym_tag;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,51 +129,52 @@ module crx_estimator #(
   // correlation sums
   // with d_i = d_q the parts are d_i * (e_i + e_q) and -d_i * (e_i - e_q), otherwise
   // d_i * (e_i - e_q) and d_i * (e_i + e_q).
-  reg                  acc_fresh;
-  reg                  acc_done;
-  reg  signed [CW-1:0] acc_i;
-  reg  signed [CW-1:0] acc_q;
-  reg  signed [CW-1:0] axis_acc_i;
-  reg  signed [CW-1:0] axis_acc_q;
-  reg  [3:0]           axis_votes;
+  reg                         acc_fresh;
+  reg                         acc_done;
+  reg  signed [SUM_WIDTH-1:0] acc_i;
+  reg  signed [SUM_WIDTH-1:0] acc_q;
+  reg  signed [SUM_WIDTH-1:0] axis_acc_i;
+  reg  signed [SUM_WIDTH-1:0] axis_acc_q;
+  reg  [3:0]                  axis_votes;
 
-  wire [CW-1:0] wide_plus  = {{4{term_plus[W]}}, term_plus};
-  wire [CW-1:0] wide_minus = {{4{term_minus[W]}}, term_minus};
+  wire [SUM_WIDTH-1:0] wide_plus  = {{4{term_plus[W]}}, term_plus};
+  wire [SUM_WIDTH-1:0] wide_minus = {{4{term_minus[W]}}, term_minus};
+  wire [SUM_WIDTH-1:0] diagonal_i = diagonal_like ? wide_plus : wide_minus;
+  wire [SUM_WIDTH-1:0] diagonal_q = diagonal_like ? wide_minus : wide_plus;
+  wire [SUM_WIDTH-1:0] axis_i     = axis_like ? wide_plus : wide_minus;
+  wire [SUM_WIDTH-1:0] axis_q     = axis_like ? wide_minus : wide_plus;
+  wire [SUM_WIDTH-1:0] zero       = {SUM_WIDTH{1'b0}};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_fresh  <= 1'b1;
       acc_done   <= 1'b0;
-      acc_i      <= {CW{1'b0}};
-      acc_q      <= {CW{1'b0}};
-      axis_acc_i <= {CW{1'b0}};
-      axis_acc_q <= {CW{1'b0}};
+      acc_i      <= zero;
+      acc_q      <= zero;
+      axis_acc_i <= zero;
+      axis_acc_q <= zero;
       axis_votes <= 4'd0;
     end else begin
       acc_done <= term_valid & term_last;
       if (term_valid) begin
         acc_fresh  <= term_last;
-        acc_i      <= add_signed(acc_fresh ? {CW{1'b0}} : acc_i, diagonal_like ? wide_plus : wide_minus,
-                                 diagonal_neg);
-        acc_q      <= add_signed(acc_fresh ? {CW{1'b0}} : acc_q, diagonal_like ? wide_minus : wide_plus,
-                                 diagonal_neg ^ diagonal_like);
-        axis_acc_i <= add_signed(acc_fresh ? {CW{1'b0}} : axis_acc_i, axis_like ? wide_plus : wide_minus,
-                                 axis_neg);
-        axis_acc_q <= add_signed(acc_fresh ? {CW{1'b0}} : axis_acc_q, axis_like ? wide_minus : wide_plus,
-                                 axis_neg ^ axis_like);
+        acc_i      <= add_signed(acc_fresh ? zero : acc_i, diagonal_i, diagonal_neg);
+        acc_q      <= add_signed(acc_fresh ? zero : acc_q, diagonal_q, diagonal_neg ^ diagonal_like);
+        axis_acc_i <= add_signed(acc_fresh ? zero : axis_acc_i, axis_i, axis_neg);
+        axis_acc_q <= add_signed(acc_fresh ? zero : axis_acc_q, axis_q, axis_neg ^ axis_like);
         axis_votes <= (acc_fresh ? 4'd0 : axis_votes) + {3'd0, term_axis};
       end
     end
   end
 
   // grid choice
-  // the diagonal grid splits where the stored points lie near an axis, so the axis grid
-  // is taken when more than half of the bins are within 26.6 degrees of one.
-  wire                 pick_axis = axis_votes > 4'd6;
-  wire signed [CW-1:0] pick_i    = pick_axis ? axis_acc_i : acc_i;
-  wire signed [CW-1:0] pick_q    = pick_axis ? axis_acc_q : acc_q;
-  wire signed [23:0]   corr_i    = {{(24-CW){pick_i[CW-1]}}, pick_i};
-  wire signed [23:0]   corr_q    = {{(24-CW){pick_q[CW-1]}}, pick_q};
+  // the axis grid is taken when more than half of the bins lie within 26.6 degrees of an
+  // axis, where the diagonal decisions split.
+  wire                        pick_axis = axis_votes > 4'd6;
+  wire signed [SUM_WIDTH-1:0] pick_i    = pick_axis ? axis_acc_i : acc_i;
+  wire signed [SUM_WIDTH-1:0] pick_q    = pick_axis ? axis_acc_q : acc_q;
+  wire signed [23:0]          corr_i    = {{(24-SUM_WIDTH){pick_i[SUM_WIDTH-1]}}, pick_i};
+  wire signed [23:0]          corr_q    = {{(24-SUM_WIDTH){pick_q[SUM_WIDTH-1]}}, pick_q};
 
   // vectoring cordic, one iteration per cycle
   reg                cordic_run;

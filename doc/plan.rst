@@ -66,7 +66,7 @@ correction word that the rotator loads at the start of the next burst.
    * - estimator
      - ``crx_estimator``
      - ``clk_dsp`` (datapath gate)
-     - QPSK decisions, correlation, vectoring CORDIC, PI loop filter, loop latency monitor
+     - QPSK decisions on two grids, correlation, vectoring CORDIC, PI loop filter, loop latency monitor
    * - registers
      - ``crx_regs``
      - ``clk_bus``
@@ -321,20 +321,39 @@ Estimator
 
 The estimator works on every symbol that is combined.
 A symbol has a reference when its valid bit was set before this pass.
-For a symbol with a reference, each of its 12 bins gives a decision
-``d = (dI, dQ)``, with ``dI = +1`` when the stored I sum (after any halving) is zero
-or more and -1 otherwise, and ``dQ`` likewise.
-The correlation is
+For a symbol with a reference, each of its 12 bins is decided on two grids from
+its stored sum ``s`` (after any halving).
+Here ``sgn(x)`` is +1 when ``x`` is zero or more and -1 otherwise, and the bitwise
+magnitude ``m(x)`` is ``x`` when ``x`` is zero or more and ``-x - 1`` otherwise.
+
+* The diagonal decision is ``d = (sgn(sI), sgn(sQ))``.
+* The axis decision is the nearest axis point turned by -1/8 turn onto a
+  diagonal.
+  It is ``d = (sgn(sI), -sgn(sI))`` when ``m(sI) >= m(sQ)`` and
+  ``d = (sgn(sQ), sgn(sQ))`` otherwise.
+
+Each grid gives a correlation over the 12 bins,
 
 ``cI = sum(eI*dI + eQ*dQ)`` and ``cQ = sum(eQ*dI - eI*dQ)``
 
-over the 12 bins, exact in 24 bits.
+which is exact in ``FFT_WIDTH`` + 5 bits.
+A bin lies near an axis when ``2*min(m(sI), m(sQ)) < max(m(sI), m(sQ))``, that is
+within 26.6 degrees of one.
+The axis correlation is used when 7 or more of the 12 bins lie near an axis, and
+the diagonal correlation otherwise.
+
+The diagonal decisions split between two quadrants when the channel phase puts
+the stored points near an axis, and the angle of their correlation then moves by
+a fraction of a quarter turn from one symbol to the next.
+The axis decisions split only near a diagonal.
+Where both grids decide alike, their correlations differ by a whole number of
+quarter turns, so the phase step below does not depend on the grid.
 
 The angle of ``(cI, cQ)`` is measured by a vectoring CORDIC in 16-bit turn units
 (2\ :sup:`16` is one turn):
 
-1. If ``cI < 0``: ``x = -cI``, ``y = -cQ``, ``z = 32768``; otherwise ``x = cI``,
-   ``y = cQ``, ``z = 0``.
+1. With ``(cI, cQ)`` sign-extended to 24 bits, if ``cI < 0``: ``x = -cI``,
+   ``y = -cQ``, ``z = 32768``; otherwise ``x = cI``, ``y = cQ``, ``z = 0``.
 2. Iterations ``i`` = 0 to 15 on 24-bit signed ``x``, ``y``: if ``y >= 0``,
    ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``, ``z' = z + b(i)``; otherwise
    ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``, ``z' = z - b(i)``, with ``z``
@@ -392,7 +411,7 @@ The bound is 360 cycles from the first buffer read of the burst.
    * - combiner read of the stored sum and decision
      - 3
      - 4
-   * - correlation, vectoring CORDIC, PI filter, word register
+   * - correlation on two grids, grid choice, vectoring CORDIC, PI filter, word register
      - 30 at most
      - 22
    * - margin

@@ -208,6 +208,32 @@ def vector_angle(ci, cq):
     return z
 
 
+def bitwise_magnitude(value):
+    return value if value >= 0 else -value - 1
+
+
+def correlate(bins, references, axis_grid):
+    ci = 0
+    cq = 0
+    for (sc, (ei, eq)), (si, sq) in zip(bins, references):
+        if not axis_grid:
+            di, dq = (1 if si >= 0 else -1), (1 if sq >= 0 else -1)
+        elif bitwise_magnitude(si) >= bitwise_magnitude(sq):
+            di = 1 if si >= 0 else -1
+            dq = -di
+        else:
+            di = dq = 1 if sq >= 0 else -1
+        ci += ei * di + eq * dq
+        cq += eq * di - ei * dq
+    return ci, cq
+
+
+def near_axis(si, sq):
+    large = max(bitwise_magnitude(si), bitwise_magnitude(sq))
+    small = min(bitwise_magnitude(si), bitwise_magnitude(sq))
+    return 2 * small < large
+
+
 def sat16(value):
     return max(-32768, min(32767, value))
 
@@ -424,11 +450,11 @@ class Crx:
         has_reference = self.slot_valid[slot][symbol]
         base = symbol * SUBCARRIERS
 
-        decisions = []
+        references = []
         for sc, (ei, eq) in bins:
             stored_i, stored_q = sums[base + sc]
             if has_reference:
-                decisions.append((1 if stored_i >= 0 else -1, 1 if stored_q >= 0 else -1))
+                references.append((stored_i, stored_q))
                 new_i = sat16(stored_i + (ei >> exponent))
                 new_q = sat16(stored_q + (eq >> exponent))
             else:
@@ -439,22 +465,21 @@ class Crx:
             sums[base + sc] = (new_i, new_q)
         self.slot_valid[slot][symbol] = True
 
-        self.estimate(symbol, tag, has_reference, bins, decisions)
+        self.estimate(symbol, tag, has_reference, bins, references)
 
         if symbol == SYMBOLS - 1:
             self.end_pass()
 
-    def estimate(self, symbol, tag, has_reference, bins, decisions):
+    def estimate(self, symbol, tag, has_reference, bins, references):
         if not has_reference:
             self.angle_valid = False
             return
 
-        ci = 0
-        cq = 0
-        for (sc, (ei, eq)), (di, dq) in zip(bins, decisions):
-            ci += ei * di + eq * dq
-            cq += eq * di - ei * dq
-        angle = vector_angle(ci, cq)
+        # the diagonal grid splits where the stored points lie near an axis
+        if sum(near_axis(si, sq) for si, sq in references) > SUBCARRIERS // 2:
+            angle = vector_angle(*correlate(bins, references, True))
+        else:
+            angle = vector_angle(*correlate(bins, references, False))
 
         follows = (tag == self.last_tag and symbol == self.last_symbol + 1) or \
             (tag == ((self.last_tag + 1) & 0xFFFF) and symbol == 0 and self.last_symbol == SYMBOLS - 1)
@@ -738,6 +763,33 @@ def _loop_check():
         offset, corrected, residual, trace)
 
 
+def _phase_check():
+    # the stored points sweep past an axis at some of these phases
+    offset_hz = -38.4
+    target = -85899
+    passed = True
+    trace = []
+    for step in range(16):
+        model = Crx()
+        model.event(ACTION_BLOCK_CFG, 1 | (12 << 4) | (1 << 16))
+        model.event(ACTION_LOOP_GAIN, (6 << 8) | 6)
+        model.event(ACTION_START)
+        data = _random_data(1)
+        time = 0
+        words = []
+        for _ in range(12):
+            samples, time = _synthesize(data, offset_hz, 2 * math.pi * step / 16, 110, time)
+            for index, (i, q) in enumerate(samples):
+                model.sample(index == 0, i & 0xFFF, q & 0xFFF)
+                if model.boundaries and model.boundaries[-1] == model.line:
+                    words.append(signed(model.corr_word, 32))
+        largest = max(abs(word) for word in words)
+        settled = sum(words[-SYMBOLS:]) / SYMBOLS
+        passed &= largest <= 2 * abs(target) and abs(settled / target - 1) < 0.2
+        trace.append("%.2f/%.2f" % (largest / abs(target), settled / target))
+    return passed, "largest |CORR_WORD| and last-subframe mean over the offset at 16 phases: %s" % ", ".join(trace)
+
+
 def self_check():
     checks = [
         ("single tone", _tone_check),
@@ -745,6 +797,7 @@ def self_check():
         ("rotator", _rotator_check),
         ("combining gain", _combining_check),
         ("loop convergence", _loop_check),
+        ("loop at each phase", _phase_check),
     ]
     failed = 0
     for name, check in checks:

@@ -7,8 +7,8 @@ module crx_estimator #(
   input  wire         in_valid,
   input  wire [W-1:0] in_i,
   input  wire [W-1:0] in_q,
-  input  wire         in_dec_i,
-  input  wire         in_dec_q,
+  input  wire [15:0]  in_ref_i,
+  input  wire [15:0]  in_ref_q,
   input  wire         in_has_ref,
   input  wire         in_last,
   input  wire [3:0]   in_symbol,
@@ -46,40 +46,77 @@ module crx_estimator #(
     end
   endfunction
 
-  // qpsk decision and conjugate product
-  // a negation is an inversion plus a carry, so each term is one three-input add.
-  wire [W+1:0] wide_i    = {{2{in_i[W-1]}}, in_i};
-  wire [W+1:0] wide_q    = {{2{in_q[W-1]}}, in_q};
-  wire [W+1:0] invert_i  = {(W+2){in_dec_i}};
-  wire [W+1:0] invert_q  = {(W+2){in_dec_q}};
-  wire [1:0]   carry_re  = {1'b0, in_dec_i} + {1'b0, in_dec_q};
-  wire [1:0]   carry_im  = {1'b0, in_dec_i} + {1'b0, ~in_dec_q};
-  wire [W+1:0] product_i = (wide_i ^ invert_i) + (wide_q ^ invert_q) + {{W{1'b0}}, carry_re};
-  wire [W+1:0] product_q = (wide_q ^ invert_i) + (wide_i ^ ~invert_q) + {{W{1'b0}}, carry_im};
+  localparam SUM_WIDTH = W + 5;
 
-  reg                 term_valid;
-  reg                 term_last;
-  reg  signed [W+1:0] term_i;
-  reg  signed [W+1:0] term_q;
-  reg                 sym_has_ref;
-  reg  [3:0]          sym_symbol;
-  reg  [15:0]         sym_tag;
+  // accumulate with an optional negation, as one add with a carry in
+  function [SUM_WIDTH-1:0] add_signed;
+    input [SUM_WIDTH-1:0] sum;
+    input [SUM_WIDTH-1:0] value;
+    input                 negate;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg   [SUM_WIDTH:0]   total;
+    /* verilator lint_on UNUSEDSIGNAL */
+    begin
+      total      = {sum, negate} + {value ^ {SUM_WIDTH{negate}}, negate};
+      add_signed = total[SUM_WIDTH:1];
+    end
+  endfunction
+
+  // decisions on the diagonal grid and on the axis grid
+  // the axis point is turned by -1/8 turn onto a diagonal, so that both correlations
+  // have the same scale and, where both grids decide alike, the same angle modulo a quarter turn.
+  // a negative sum counts by its inverted bits, which is one short of its magnitude.
+  wire        ref_neg_i  = in_ref_i[15];
+  wire        ref_neg_q  = in_ref_q[15];
+  wire [15:0] ref_size_i = in_ref_i ^ {16{ref_neg_i}};
+  wire [15:0] ref_size_q = in_ref_q ^ {16{ref_neg_q}};
+  wire        near_i     = ref_size_i >= ref_size_q;
+  wire [15:0] ref_large  = near_i ? ref_size_i : ref_size_q;
+  wire [15:0] ref_small  = near_i ? ref_size_q : ref_size_i;
+  wire        ref_axis   = {ref_small, 1'b0} < {1'b0, ref_large};
+
+  // e * conj(d) takes its parts from e_i + e_q and e_i - e_q
+  wire [W:0] in_plus  = {in_i[W-1], in_i} + {in_q[W-1], in_q};
+  wire [W:0] in_minus = {in_i[W-1], in_i} - {in_q[W-1], in_q};
+
+  reg          term_valid;
+  reg          term_last;
+  reg  [W:0]   term_plus;
+  reg  [W:0]   term_minus;
+  reg          diagonal_like;
+  reg          diagonal_neg;
+  reg          axis_like;
+  reg          axis_neg;
+  reg          term_axis;
+  reg          sym_has_ref;
+  reg  [3:0]   sym_symbol;
+  reg  [15:0]  sym_tag;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      term_valid  <= 1'b0;
-      term_last   <= 1'b0;
-      term_i      <= {(W+2){1'b0}};
-      term_q      <= {(W+2){1'b0}};
-      sym_has_ref <= 1'b0;
-      sym_symbol  <= 4'd0;
-      sym_tag     <= 16'd0;
+      term_valid    <= 1'b0;
+      term_last     <= 1'b0;
+      term_plus     <= {(W+1){1'b0}};
+      term_minus    <= {(W+1){1'b0}};
+      diagonal_like <= 1'b0;
+      diagonal_neg  <= 1'b0;
+      axis_like     <= 1'b0;
+      axis_neg      <= 1'b0;
+      term_axis     <= 1'b0;
+      sym_has_ref   <= 1'b0;
+      sym_symbol    <= 4'd0;
+      sym_tag       <= 16'd0;
     end else begin
       term_valid <= in_valid;
       if (in_valid) begin
-        term_last <= in_last;
-        term_i    <= product_i;
-        term_q    <= product_q;
+        term_last     <= in_last;
+        term_plus     <= in_plus;
+        term_minus    <= in_minus;
+        diagonal_like <= ref_neg_i == ref_neg_q;
+        diagonal_neg  <= ref_neg_i;
+        axis_like     <= ~near_i;
+        axis_neg      <= near_i ? ref_neg_i : ref_neg_q;
+        term_axis     <= ref_axis;
       end
       if (in_valid && in_last) begin
         sym_has_ref <= in_has_ref;
@@ -90,29 +127,54 @@ module crx_estimator #(
   end
 
   // correlation sums
-  reg                acc_fresh;
-  reg                acc_done;
-  reg  signed [23:0] acc_i;
-  reg  signed [23:0] acc_q;
+  // with d_i = d_q the parts are d_i * (e_i + e_q) and -d_i * (e_i - e_q), otherwise
+  // d_i * (e_i - e_q) and d_i * (e_i + e_q).
+  reg                         acc_fresh;
+  reg                         acc_done;
+  reg  signed [SUM_WIDTH-1:0] acc_i;
+  reg  signed [SUM_WIDTH-1:0] acc_q;
+  reg  signed [SUM_WIDTH-1:0] axis_acc_i;
+  reg  signed [SUM_WIDTH-1:0] axis_acc_q;
+  reg  [3:0]                  axis_votes;
 
-  wire signed [23:0] term_wide_i = {{(22-W){term_i[W+1]}}, term_i};
-  wire signed [23:0] term_wide_q = {{(22-W){term_q[W+1]}}, term_q};
+  wire [SUM_WIDTH-1:0] wide_plus  = {{4{term_plus[W]}}, term_plus};
+  wire [SUM_WIDTH-1:0] wide_minus = {{4{term_minus[W]}}, term_minus};
+  wire [SUM_WIDTH-1:0] diagonal_i = diagonal_like ? wide_plus : wide_minus;
+  wire [SUM_WIDTH-1:0] diagonal_q = diagonal_like ? wide_minus : wide_plus;
+  wire [SUM_WIDTH-1:0] axis_i     = axis_like ? wide_plus : wide_minus;
+  wire [SUM_WIDTH-1:0] axis_q     = axis_like ? wide_minus : wide_plus;
+  wire [SUM_WIDTH-1:0] zero       = {SUM_WIDTH{1'b0}};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_fresh <= 1'b1;
-      acc_done  <= 1'b0;
-      acc_i     <= 24'd0;
-      acc_q     <= 24'd0;
+      acc_fresh  <= 1'b1;
+      acc_done   <= 1'b0;
+      acc_i      <= zero;
+      acc_q      <= zero;
+      axis_acc_i <= zero;
+      axis_acc_q <= zero;
+      axis_votes <= 4'd0;
     end else begin
       acc_done <= term_valid & term_last;
       if (term_valid) begin
-        acc_fresh <= term_last;
-        acc_i     <= (acc_fresh ? 24'sd0 : acc_i) + term_wide_i;
-        acc_q     <= (acc_fresh ? 24'sd0 : acc_q) + term_wide_q;
+        acc_fresh  <= term_last;
+        acc_i      <= add_signed(acc_fresh ? zero : acc_i, diagonal_i, diagonal_neg);
+        acc_q      <= add_signed(acc_fresh ? zero : acc_q, diagonal_q, diagonal_neg ^ diagonal_like);
+        axis_acc_i <= add_signed(acc_fresh ? zero : axis_acc_i, axis_i, axis_neg);
+        axis_acc_q <= add_signed(acc_fresh ? zero : axis_acc_q, axis_q, axis_neg ^ axis_like);
+        axis_votes <= (acc_fresh ? 4'd0 : axis_votes) + {3'd0, term_axis};
       end
     end
   end
+
+  // grid choice
+  // the axis grid is taken when more than half of the bins lie within 26.6 degrees of an
+  // axis, where the diagonal decisions split.
+  wire                        pick_axis = axis_votes > 4'd6;
+  wire signed [SUM_WIDTH-1:0] pick_i    = pick_axis ? axis_acc_i : acc_i;
+  wire signed [SUM_WIDTH-1:0] pick_q    = pick_axis ? axis_acc_q : acc_q;
+  wire signed [23:0]          corr_i    = {{(24-SUM_WIDTH){pick_i[SUM_WIDTH-1]}}, pick_i};
+  wire signed [23:0]          corr_q    = {{(24-SUM_WIDTH){pick_q[SUM_WIDTH-1]}}, pick_q};
 
   // vectoring cordic, one iteration per cycle
   reg                cordic_run;
@@ -140,13 +202,13 @@ module crx_estimator #(
       if (acc_done) begin
         cordic_run  <= 1'b1;
         cordic_step <= 4'd0;
-        if (acc_i[23]) begin
-          cordic_x <= -acc_i;
-          cordic_y <= -acc_q;
+        if (corr_i[23]) begin
+          cordic_x <= -corr_i;
+          cordic_y <= -corr_q;
           cordic_z <= 16'd32768;
         end else begin
-          cordic_x <= acc_i;
-          cordic_y <= acc_q;
+          cordic_x <= corr_i;
+          cordic_y <= corr_q;
           cordic_z <= 16'd0;
         end
       end else if (cordic_run) begin

@@ -89,7 +89,8 @@
       "+test=stops",
       "+test=gap",
       "+test=gap_reset",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=gap_index,catch_up,write_reset,decisions"
     ]
   },
   "spec": "doc/plan.rst",

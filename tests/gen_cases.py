@@ -24,10 +24,21 @@ FLAG_CORR = 4
 FLAG_RANDOM_READY = 8
 FLAG_LONG_STALLS = 16
 FLAG_MAGNITUDE = 32
+FLAG_COHERENT = 64
+FLAG_GAIN = 128
+FLAG_DATA_FREE = 256
+FLAG_WRITE_RESET = 512
 CHECK_ALL = FLAG_DROP | FLAG_SF | FLAG_CORR
 
 # a radio stop that the bench expects to be acknowledged at once; the model sees a plain stop
 ACTION_STOP_IDLE = 0x0D
+
+# bench checks that the model does not see: the block state against a mask of allowed states,
+# CORR_WORD within a bound, and CORR_WORD near a value
+ACTION_CHECK_STATE = 0x0E
+ACTION_CORR_BOUND = 0x0F
+ACTION_CORR_NEAR = 0x10
+BENCH_ACTIONS = (ACTION_CHECK_STATE, ACTION_CORR_BOUND, ACTION_CORR_NEAR)
 
 SYMBOL_START = [sum(crx.symbol_length(s) for s in range(symbol)) for symbol in range(crx.SYMBOLS + 1)]
 
@@ -113,10 +124,14 @@ class Case:
         self.events = []
         self.off_ns = 0
         self.reference = None
+        self.expect = None
         self.cuts = []
 
     def event(self, action, value=0):
         index = len(self.stim) - 1 if self.stim else 0xFFFFFF
+        if action in BENCH_ACTIONS:
+            self.events.append((action, index, value & crx.MASK32))
+            return
         if action == ACTION_STOP_IDLE:
             self.check_idle_stop()
             result = self.model.event(crx.ACTION_STOP, value)
@@ -161,7 +176,7 @@ class Case:
 
     def write(self):
         self.model.check_placement()
-        words = (self.reference or self).model.words
+        words = self.expect if self.expect is not None else (self.reference or self).model.words
         folder = os.path.join(CASES_DIR, self.name)
         os.makedirs(folder, exist_ok=True)
         config = [self.period_ps, len(self.stim), len(self.events), len(words),
@@ -555,7 +570,137 @@ def gap_reset():
     return case
 
 
-CASES = [workload, acceptance, baseband, loop, exponent, bus, resets, stops, gap, gap_reset, sweep]
+# The block's subframe index over a radio stop from 1.5 to 2.8 periods after its first mark.
+# The expected words are the transmitted data of each slot, weighted by the repetitions that
+# reach the combiner, and the bench measures each slot's coherent gain against them.
+def gap_index():
+    case = Case("gap_index", 19.2, FLAG_COHERENT, seed=1212)
+    n_sf, n_rep = 2, 8
+    total = n_sf * n_rep
+    word = frequency_word(1000.0 * SAMPLE_RATE / (case.rate_mhz * 1e6))
+    tx = Transmitter(np.random.default_rng(1213), amplitude=200, offset_hz=word * SAMPLE_RATE / 2 ** 32,
+                     phase=0.4, noise=20)
+    data = block_data(case, n_sf)
+    counts = np.zeros((n_sf, crx.SYMBOLS))
+    stop_at = at(7, 40)
+    restart = int(0.8 * SUBFRAME)
+    off_ns = int(round((SUBFRAME - stop_at + restart) * case.period_ps / 1000.0))
+
+    case.event(crx.ACTION_BLOCK_CFG, block_cfg(n_sf, n_rep, False))
+    case.event(crx.ACTION_BASE_WORD, word)
+    lead_in(case, Transmitter(np.random.default_rng(1214), amplitude=200), 48, {10: [(crx.ACTION_START, 0)]})
+
+    for j in range(total + 2):
+        slot = slot_of(j, n_sf, n_rep)
+        samples = tx.subframe(data[slot] if j < total else qpsk(case.rng))
+        if j == 1:
+            case.send(samples[:stop_at], hooks={stop_at: [(crx.ACTION_STOP, off_ns)]})
+            counts[slot, :7] += 1
+        elif j == 2:
+            case.send(samples[restart:], sof=False)
+        else:
+            hooks = {}
+            if j == total - 1:
+                hooks[at(6, 60)] = [(ACTION_CHECK_STATE, 1 << 2)]
+            if j == total:
+                hooks[at(6, 60)] = [(ACTION_CHECK_STATE, (1 << 0) | (1 << 3))]
+            case.send(samples, hooks=hooks)
+            if j < total:
+                counts[slot] += 1
+
+    case.expect = []
+    for slot in range(n_sf):
+        for address in range(crx.SUMS):
+            symbol, sc = divmod(address, crx.SUBCARRIERS)
+            value = counts[slot, symbol] * data[slot][symbol, sc] * 1000.0 * math.sqrt(2)
+            last = int(address == crx.SUMS - 1)
+            case.expect.append((last << 32) | ((int(round(value.real)) & 0xFFFF) << 16) |
+                               (int(round(value.imag)) & 0xFFFF))
+    return case
+
+
+# The estimator over 16 carrier phases, one block each, with I and C cleared by rst_dsp_n
+# before every block. The bench reads CORR_WORD after every estimated symbol.
+SPLIT_PHASES = 16
+SPLIT_OFFSET = 2e-5
+
+
+def decisions():
+    case = Case("decisions", 19.2, FLAG_DATA_FREE, seed=1313)
+    n_rep = 12
+    offset_hz = SPLIT_OFFSET * SAMPLE_RATE
+    offset_word = crx.signed(frequency_word(offset_hz), 32)
+    bound = 3 * abs(offset_word)
+    read = case.corr_read_count()
+    lead_tx = Transmitter(np.random.default_rng(1314), amplitude=110)
+
+    case.event(crx.ACTION_BLOCK_CFG, block_cfg(1, n_rep, True))
+    case.event(crx.ACTION_LOOP_GAIN, loop_gain(6, 6))
+    for step in range(SPLIT_PHASES):
+        if step:
+            case.event(crx.ACTION_RST_DSP)
+        lead_in(case, lead_tx, 48, {10: [(crx.ACTION_START, 0)]})
+        tx = Transmitter(case.rng, amplitude=110, offset_hz=offset_hz, phase=2 * math.pi * step / SPLIT_PHASES)
+        data = qpsk(case.rng)
+        for j in range(n_rep):
+            hooks = {}
+            if j:
+                hooks = {at(symbol, read): [(ACTION_CORR_BOUND, bound)] for symbol in range(crx.SYMBOLS)}
+            case.send(tx.subframe(data), hooks=hooks)
+        lead_in(case, lead_tx, 300, {read: [(ACTION_CORR_BOUND, bound), (ACTION_CORR_NEAR, offset_word)]})
+    return case
+
+
+# Writes accepted on the clk_bus edge ahead of a reset of rst_bus_n alone. The bench makes every
+# configuration write and the start this way, so the stream shows that they took effect.
+def write_reset():
+    case = Case("write_reset", 19.2, CHECK_ALL | FLAG_WRITE_RESET, seed=1414)
+    word = frequency_word(350.0)
+    tx = Transmitter(case.rng, amplitude=200, offset_hz=360.0, phase=1.3, noise=40)
+    data = block_data(case, 1)[0]
+
+    case.event(crx.ACTION_BLOCK_CFG, block_cfg(1, 2, False))
+    case.event(crx.ACTION_LOOP_GAIN, loop_gain(5, 9))
+    case.event(crx.ACTION_BASE_WORD, word)
+    case.event(crx.ACTION_START, 0)
+    lead_in(case, tx, 48)
+    case.send(tx.subframe(data))
+    case.send(tx.subframe(data))
+    lead_in(case, tx, 100)
+    return case
+
+
+# Catch-up of a dropped symbol 0 after the period was measured under a running anchor, at
+# 7.68 Msps, once over a radio stop and once over rst_rx_n alone. The offset turns the
+# signal a quarter turn per subframe, so a catch-up one period short costs a quarter of the
+# later repetitions' gain.
+def catch_up():
+    case = Case("catch_up", 7.68, FLAG_GAIN, seed=1515)
+    word = int(round(2 ** 32 * 0.25 / SUBFRAME))
+    offset_hz = word * SAMPLE_RATE / 2 ** 32
+    lead_tx = Transmitter(np.random.default_rng(1516), amplitude=200)
+    cut = at(0, 60)
+
+    case.event(crx.ACTION_BLOCK_CFG, block_cfg(1, 4, False))
+    case.event(crx.ACTION_BASE_WORD, word)
+    for block, (disturbance, value) in enumerate([(crx.ACTION_STOP, 1500), (crx.ACTION_RST_RX, 0)]):
+        if block:
+            case.event(crx.ACTION_RST_DSP)
+        lead_in(case, lead_tx, 30, {3: [(crx.ACTION_START, 0)]})
+        tx = Transmitter(case.rng, amplitude=200, offset_hz=offset_hz, phase=0.9 + block, noise=30)
+        data = block_data(case, 1)[0]
+        case.send(tx.subframe(data))
+        samples = tx.subframe(data)
+        case.send(samples[:cut], hooks={cut: [(disturbance, value)]})
+        case.send(samples[cut:], sof=False)
+        case.send(tx.subframe(data))
+        case.send(tx.subframe(data))
+        lead_in(case, lead_tx, 300)
+    return case
+
+
+CASES = [workload, acceptance, baseband, loop, exponent, bus, resets, stops, gap, gap_reset, sweep,
+         gap_index, decisions, write_reset, catch_up]
 
 
 def magnitude(words):

@@ -9,7 +9,7 @@ include scripts/clock_image.mk
 # database that the scan, floorplan, supply and picture checks read
 STAGE_DB ?= 3_place.odb
 
-.PHONY: all model bench gap-fault mutants coverage placed early check-floorplan check-supply check-supply-fault image reset-x reset-x-fault scan scan-fault ci \
+.PHONY: all model bench gap-fault mutants coverage placed early check-floorplan check-supply check-supply-fault image reset-x reset-x-fault reset-skew scan scan-fault ci \
   eco-fault signoff signoff-run own-checks clock-report clock-power clock-report-fault clock-stages interface-report reset-report cts-trial grt-trial eco \
   unit-cells unit-cells-fault
 
@@ -44,6 +44,11 @@ reset-x:
 
 reset-x-fault:
 	! OUT=build/reset_x_fault bash scripts/check_reset_x.sh +skip_dsp_reset
+
+# rst_dsp_n alone with its clears landing apart around a clock edge: no interrupt for an
+# unfinished block, and no stop acknowledge with the root gate open
+reset-skew:
+	bash scripts/check_reset_skew.sh
 
 # scan shift through every chain of the placed netlist, and the same check failing
 # with one flip-flop's scan enable tied low

@@ -89,7 +89,7 @@ CI_VARIANT = ci
 CI_RESULTS = $(FLOW_WORK)/results/sky130hd/crx/$(CI_VARIANT)
 CI_LOGS = $(FLOW_WORK)/logs/sky130hd/crx/$(CI_VARIANT)
 CI_CHECK = $(MAKE) FLOW_VARIANT=$(CI_VARIANT) STAGE_DB=3_3_place_legal.odb
-CI_STEPS = ci-function reset-x reset-x-fault ci-early ci-floorplan ci-floorplan-fault ci-supply ci-supply-fault ci-scan ci-scan-fault
+CI_STEPS = ci-function reset-x reset-x-fault reset-skew ci-early ci-floorplan ci-floorplan-fault ci-supply ci-supply-fault ci-scan ci-scan-fault
 
 .PHONY: ci-legal $(CI_STEPS)
 
@@ -278,5 +278,5 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 
 own-checks:
-	$(MAKE) -k reset-x reset-x-fault clock-report clock-report-fault pulse pulse-fault \
+	$(MAKE) -k reset-x reset-x-fault reset-skew clock-report clock-report-fault pulse pulse-fault \
 	  check-floorplan check-supply check-supply-fault scan gds-time-fault clock-power STAGE_DB=6_final.odb

@@ -6,8 +6,9 @@ design work, in three passes: ordinary operation, limits and mode changes, and
 budgets.
 A second reading added cases S1 to S6, a reading of the first sign-off
 records (run 5) added F1 to F6, a reading of release 1.1 with one clean
-``make signoff`` of it added F7 to F10, and a reading of release 1.2 added
-F11 to F15.
+``make signoff`` of it added F7 to F10, a reading of release 1.2 added
+F11 to F15, and a reading of the RTL of release 1.2 against the
+specification and the interface added D1 to D5.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the testbench run or flow run that covers it.
 The testbench runs are named by their ``+test`` argument.
@@ -99,7 +100,7 @@ The testbench runs are named by their ``+test`` argument.
    * - S5
      - A quadrant change in the QPSK decisions reads as a 90-degree phase step of the wrong sign.
      - serious
-     - The phase step is taken modulo a quarter turn.
+     - The phase step is taken modulo a quarter turn. That removes a change of all twelve decisions together, but not a split between two quadrants (D2).
      - ``loop``: channel phase near 45 degrees
    * - S6
      - One domain's asynchronous reset changes signals that a running domain samples without a synchronizer.
@@ -181,3 +182,28 @@ The testbench runs are named by their ``+test`` argument.
      - minor
      - ``make signoff`` runs the flow, the ECO, the views, the sign-off run and the own checks on variant ``base-eco``.
      - open: run 19 was started as ``make signoff`` in a clean clone, but the clone took the global-route repairs before that step ran again, and its views are not yet committed, so no release run has been made
+   * - D1
+     - Subframes that the radio misses in a gap are not counted in the subframe index ``j``, which advanced only on written ``rx_sof`` marks. After a stop of 1.3 to 2.3 periods every later subframe is combined one slot early, and slot 0's coherent gain falls to 0.46 to 0.72.
+     - serious
+     - The gap timer gives each mark a 16-bit subframe index: the previous index plus one, or after a gap the anchor's index plus ``k`` where that is larger. Bursts carry it as their tag, and ``j`` is the tag less the block's first tag. ``SF_COUNT`` still counts marks written.
+     - ``gap_index`` (radio stop from 1.5 to 2.8 periods, each slot's coherent gain over 0.95, combining ends after the transmission's last subframe), ``gap``, ``gap_reset``
+   * - D2
+     - Where the channel phase puts the stored constellation near an axis, the decisions of one symbol split between two quadrants, and the loop swings to 10 to 18 times the offset, at times with the wrong sign (1 to 4 of 16 carrier phases at ``FFT_WIDTH`` 11).
+     - serious
+     - Each bin is decided on the diagonal grid and on a grid turned by 1/8 turn. The turned grid's correlation goes to the CORDIC when 7 or more of the 12 bins lie within 26.6 degrees of an axis. The loop takes 321 cycles, as before.
+     - ``decisions`` (16 carrier phases, ``CORR_WORD`` within 3 times the offset after every estimated symbol and within 50% of it at the end), the model's self-check "loop at each phase"
+   * - D3
+     - A register write was performed one ``clk_bus`` edge after its acceptance, from held halves that ``rst_bus_n`` clears, so a write followed by a bus reset was lost, and ``s_axi_bvalid`` came a cycle late.
+     - serious
+     - The write is performed on the edge that accepts its second half, from the bus or from the half already held.
+     - ``write_reset`` (five registers and a start, each with ``rst_bus_n`` 0.1 ns after the accepting edge), ``bus``
+   * - D4
+     - A catch-up counted one period short when ``P`` was measured under a running anchor, because the gap timer's half-period tick was missed once the new ``P`` fell below the running count.
+     - serious
+     - ``P`` changes only at a mark that follows a whole subframe, whose symbol 0 is the anchor, so the count restarts there at one period.
+     - ``catch_up`` (7.68 MHz, symbol 0 of the measuring subframe dropped by a radio stop and by ``rst_rx_n`` alone)
+   * - D5
+     - ``rst_dsp_n`` alone cleared the two ``clk_bus`` registers whose exclusive OR raises the block-done interrupt at different instants, which could set ``IRQ_STATUS`` bit 0. The power state, kept over that reset, sampled ``dsp_idle`` while the reset changed it, so ``running`` and ``pm_stop_ack`` could resolve apart.
+     - serious
+     - The power state reads ``dsp_idle`` through a two-stage synchronizer (``pm_stop_ack`` two edges later). On ``clk_bus``, ``rst_dsp_n`` clears no register and arrives as a synchronized level that masks the done toggle, which passes one stage more than the mask. The wake settings in transfer have no reset. Every reset still asserts asynchronously, as the requirements ask, so a ``rst_bus_n`` asserted within the setup window of the edge that completes a write can still leave the written register unknown (specification, Resets).
+     - ``make reset-skew`` (clears 60 ps apart around a ``clk_bus`` edge, and a stop pending while the stream is stalled), in CI and the own checks

@@ -923,33 +923,33 @@ no cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a44fcc3``, the last change to ``rtl/``, which
-reached the main line in the merge ``59e9533``.
-The changes since the previous freeze at ``cd4dc6c`` and their reasons are
-listed below.
+The RTL is frozen at the merge ``1adad37``, which holds the last change to
+``rtl/``.
+Run 20 and later layouts are built from it.
+The previous freeze was ``a44fcc3`` (runs 14 to 19), and the changes since then
+and their reasons are listed below.
 
-.. list-table:: RTL changes after ``cd4dc6c``
+.. list-table:: RTL changes after ``a44fcc3``
    :header-rows: 1
 
    * - Commit
      - Change
      - Reason
-   * - ``e87ccac``
-     - ``FFT_WIDTH`` 11 by default in the RTL and the model
-     - the sizing rule in the data-flow section, applied to the trial synthesis
-   * - ``5626317``
-     - rotator phase brought forward over a radio stop or a reset of ``rst_rx_n`` alone, with the new gap timer (``crx_gap_timer``)
-     - design review, case S2. The ``acceptance``, ``bus`` and ``stops`` runs, with expectations from the model that follows the rule, failed on the earlier RTL.
-   * - ``618426c``
-     - the gap timer's cycle count wraps instead of saturating
-     - the count is read only just after an ``rx_sof`` mark, so the saturation never acted and left a branch that no testbench run reaches
-   * - ``a44fcc3``
-     - one frequency-word sum feeds both the rotator and the gap timer
-     - one definition of the word in place of the gap timer's own copy. The count at ``FFT_WIDTH`` 11 rose from 49,006 to 49,203 cells.
-
-The clock pulse-width check (design review, case F3) changed no RTL.
-The layout runs recorded so far were built from ``cd4dc6c`` at ``FFT_WIDTH`` 12,
-and none has yet been built from ``a44fcc3``.
+   * - ``866682b``
+     - a register write is performed on the edge that accepts its second half
+     - design review, case D3. A write followed by ``rst_bus_n`` was lost, and ``s_axi_bvalid`` came one cycle later than the interface states. The ``write_reset`` run fails on the earlier RTL.
+   * - ``fabb61f``
+     - the gap timer's count restarts at one period at a mark that measures ``P``
+     - design review, case D4. A catch-up counted one period short. The ``catch_up`` run fails on the earlier RTL.
+   * - ``ca8aa6b``
+     - each mark gets a subframe index that counts periods over a gap, and ``j`` is taken from it
+     - design review, case D1. Subframes missed in a gap were not counted. The ``gap_index`` run fails on the earlier RTL.
+   * - ``94172a7``
+     - the power state reads ``dsp_idle`` through a synchronizer, ``rst_dsp_n`` reaches ``clk_bus`` only as a synchronized mask, and the wake settings in transfer have no reset
+     - design review, case D5. Registers kept over a reset of their own domain sampled values that the reset cleared between clock edges. ``make reset-skew`` fails on the earlier RTL.
+   * - ``10014c5``, ``154432f``, ``2b05baf``
+     - the estimator decides on two grids and uses the turned grid when most bins lie near an axis
+     - design review, case D2. The loop swung to many times the offset at some carrier phases. The ``decisions`` run fails on the earlier RTL.
 
 A later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.

@@ -127,7 +127,19 @@ module crx_clkrst (
   // power state
   reg running;
 
-  wire stop_take = stop_req_dsp & ~pm_stop_ack & (idle_dsp | ~running);
+  // The request waits three cycles, the synchronizer's two and one for the
+  // units to answer it, so that the idle value it acts on was taken after the
+  // sample buffer's writer started its hold.
+  reg [2:0] stop_wait;
+
+  always @(posedge clk_dsp or negedge rst_both_dsp_n) begin
+    if (!rst_both_dsp_n)
+      stop_wait <= 3'b000;
+    else
+      stop_wait <= {stop_wait[1:0], stop_req_dsp};
+  end
+
+  wire stop_take = stop_req_dsp & stop_wait[2] & ~pm_stop_ack & (idle_dsp | ~running);
   wire wake_open = wake_req_dsp & ~pm_wake_ack & ~running;
 
   assign radio_on = running;

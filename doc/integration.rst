@@ -435,6 +435,8 @@ synchronizer on its domain's clock, so the domain leaves reset on the second
 rising edge of its clock after the pin rises.
 The minimum lengths and the effect of each reset are given in the specification
 (Gaspeite-CRX specification, section Resets).
+The decoder's stream input must be reset together with ``rst_dsp_n`` (Gaspeite-CRX
+interface, section Decoder stream).
 The lengths count clock periods, so the clocks must run while a reset is held.
 
 The reset pins have no clock at the top.
@@ -501,7 +503,7 @@ window.
      - Edge
      - Condition
    * - ``pm_stop_ack`` rises, root gate closes on the same edge
-     - third after ``pm_stop_req`` rises
+     - sixth after ``pm_stop_req`` rises, seventh when the writer holds an open symbol
      - the block is idle (no burst, no combining, FIFO empty, no word offered on the decoder stream), otherwise the first edge on which it is idle
    * - ``pm_stop_ack`` falls
      - third after ``pm_stop_req`` falls
@@ -516,6 +518,9 @@ window.
      - third after ``pm_wake_req`` falls
      -
 
+The stop takes three edges more than the other events because the writer stays
+busy for three cycles after the synchronized request, so that a sample still in
+the FIFO's pointer synchronizers is processed.
 A request for the state that the block is already in is acknowledged on the
 third edge without a change of state.
 A stop waits for the decoder, because a block that is streaming is busy until
@@ -525,9 +530,11 @@ With the block idle, the testbench requires ``pm_stop_ack`` within 32
 ``clk_dsp`` cycles of the request.
 
 ``pm_alarm`` is a level from a ``clk_slp`` register.
-It rises between ``WAKE_COUNT`` + 2 and ``WAKE_COUNT`` + 3 ``clk_slp`` periods
-after the arming write, which the testbench checks, and falls on a disarm, a
-rearm or ``rst_slp_n``.
+It rises N + 2 to N + 3 ``clk_slp`` periods after the arming transfer is sent
+(Gaspeite-CRX interface, section Requests between clocks), where N is
+``WAKE_COUNT``, or 1 for a count of 0.
+The testbench checks this window for counts of 3 and 100.
+It falls on a disarm, a rearm or ``rst_slp_n``.
 
 Interface budgets
 -----------------

@@ -110,6 +110,9 @@ Once ``dec_valid`` is high it stays high, with ``dec_data``, ``dec_last`` and
 ``dec_ready`` may stay low for any time.
 The stream holds the ``N_SF * 168`` words of one block in slot order, and
 ``dec_valid`` is low whenever the combiner is not streaming.
+An assertion of ``rst_dsp_n`` lowers ``dec_valid`` at once, between clock
+edges, and the subframe being sent ends without ``dec_last``.
+The decoder's stream input must therefore be reset together with ``rst_dsp_n``.
 
 Front end
 ~~~~~~~~~
@@ -150,7 +153,9 @@ Registers
 ---------
 
 The registers are at byte addresses on the AXI4-Lite port.
-Every access is a single 32-bit transfer and ``s_axi_wstrb`` is ignored.
+Every access is a single 32-bit transfer.
+``s_axi_wstrb`` and the two low address bits are ignored, and reserved bits read
+as zero.
 Unmapped addresses read as zero, ignore writes and respond OKAY.
 One read and one write may be outstanding at a time.
 A write is performed when both its address and its data have been accepted, and
@@ -215,12 +220,12 @@ first, so the read returns the written value.
      - ``LOOP_CYCLES``
      - R
      - 0
-     - bits 9:0 longest time from a burst's first read to the correction update, saturating at 1023
+     - bits 9:0 longest time from a burst's first read to the correction update, saturating at 1023, measured on every symbol that the estimator processes, with the loop enabled or not
    * - 0x028
      - ``BURST_CYCLES``
      - R
      - 0
-     - bits 8:0 longest burst, in cycles from its first sample to its last
+     - bits 8:0 longest burst, in cycles from its first sample to its last, both counted (a 138-sample burst reads 138)
    * - 0x02C
      - ``IRQ_STATUS``
      - R, W1C
@@ -240,7 +245,7 @@ first, so the read returns the written value.
      - ``WAKE_CTRL``
      - RW
      - 0
-     - write bit 0: 1 arms the timer with ``WAKE_COUNT``, 0 disarms it. Read: bit 0 last written arm value, bit 1 transfer pending, bit 2 armed as seen by the timer
+     - write bit 0: 1 arms the timer with ``WAKE_COUNT``, 0 disarms it. Read: bit 0 last written arm value, bit 1 transfer pending, bit 2 armed as seen by the timer, which stays set after the alarm until a disarm or ``rst_slp_n``
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
 ``IRQ_ENABLE`` are both set.
@@ -272,10 +277,16 @@ The configuration should therefore be written before the start command.
 
 A write to ``WAKE_COUNT`` or ``WAKE_CTRL`` starts a transfer to the ``clk_slp``
 side.
+Every transfer carries both the count and the arm value, so a ``WAKE_COUNT``
+write while the timer is armed rearms it.
 A write made while a transfer is pending is kept and sent when that transfer
-completes, so the timer always ends with the last written values.
-Arming loads the count and ``pm_alarm`` rises when it has counted down to zero.
-Disarming, rearming or ``rst_slp_n`` lowers ``pm_alarm``.
+completes, within six ``clk_slp`` periods and three ``clk_bus`` periods of the
+write, so the timer always ends with the last written values.
+Arming loads the count and ``pm_alarm`` rises when it has counted down to zero,
+with the delay counted from the send (Gaspeite-CRX integration, section
+Power-manager handshakes).
+Disarming, rearming or ``rst_slp_n`` lowers ``pm_alarm``, and a rearm restarts
+the count.
 
 Status registers that ``clk_dsp`` drives read as undefined during a reset of
 ``clk_dsp`` alone.

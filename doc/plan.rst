@@ -162,8 +162,10 @@ angle ``z = (-theta) mod 2^32``:
 4. Output: ``x >>> (16 - W)`` and ``y >>> (16 - W)`` as ``W``-bit signed values.
 
 The CORDIC gain of 1.6468 and the factor of 4 give an output of 0.4117 times the
-input, so an output component never exceeds 0.4117 x 2,048 x 2^(W-12) in
-magnitude (843 for ``W`` = 11) and the FFT below cannot overflow.
+input.
+With both input components at full scale, an output component reaches
+0.4117 x 2,048 x sqrt(2) x 2^(W-12) in magnitude, and slightly more through the
+CORDIC's rounding (597 for ``W`` = 11), so the FFT below cannot overflow.
 
 Phase over a gap
 ~~~~~~~~~~~~~~~~
@@ -207,7 +209,10 @@ After ``rst_dsp_n`` there is no anchor until the first symbol 0 is burst, so tha
 burst starts from the cleared accumulator.
 
 The rule covers every way in which a subframe is cut short: a stop, a reset of
-``rst_rx_n`` alone and an ``rx_sof`` that arrives before symbol 13 is complete.
+``rst_rx_n`` alone and an ``rx_sof`` that arrives after symbol 0 is complete and
+before symbol 13 is.
+A subframe cut short by ``rx_sof`` before its symbol 0 is complete starts no
+catch-up.
 A symbol 0 that is dropped leaves the anchor where it was, so ``k`` is then
 counted from the older mark.
 Before such a burst the reader waits while ``k*1920*F`` is formed, one bit of
@@ -307,10 +312,13 @@ At the end of every pass whose overflow flag is set, the slot's exponent is
 raised by one (not above 15), all 168 stored sums are halved by an arithmetic
 shift right of one bit, and the flag is cleared.
 
-The block's combining ends when the pass of subframe ``N_SF * N_rep - 1`` ends.
+The block's combining ends when the pass of subframe ``N_SF * N_rep - 1`` ends,
+or when a symbol of a later subframe reaches the combiner, even if no pass of
+the block was received.
 The combiner then streams ``N_SF * 168`` words on the decoder stream, slot by slot
 and within a slot in address order.
-A word whose symbol valid bit is clear is sent as zero.
+A word whose symbol valid bit is clear is sent as zero, so a block with no pass
+received streams zeros.
 ``dec_exp`` carries the slot's exponent, and ``dec_last`` marks word 167 of each
 slot.
 Symbols that reach the combiner while it is idle, armed or streaming are not
@@ -464,13 +472,13 @@ it must clear, as listed below.
      - clears the AXI4-Lite state, the interrupt status and enables. The configuration registers, ``BASE_WORD`` and the held requests are kept, so a block in progress is not changed.
    * - ``rst_rx_n``
      - 4 ``rx_clk`` and 4 ``clk_dsp`` periods
-     - clears both FIFO pointers. The read side takes it through a synchronizer as a synchronous clear. The buffer drops the open symbol and waits for ``rx_sof``. Blocks, sums and the correction are kept, and the accumulator is brought forward over the gap.
+     - clears both FIFO pointers. The read side takes it through a synchronizer as a synchronous clear. The buffer drops the open symbol and waits for ``rx_sof``. Samples still in the FIFO are lost, and a symbol that they would have completed is dropped. A sample that the writer is taking when the clear arrives is counted in ``DROP_COUNT``, and its ``rx_sof`` is not counted in ``SF_COUNT``. Blocks, sums and the correction are kept, and the accumulator is brought forward over the gap.
    * - ``rst_slp_n``
      - 4 ``clk_slp`` periods
-     - stops the wake timer and drops ``pm_alarm``. The bus side sees the timer disarmed.
+     - stops the wake timer and drops ``pm_alarm``. The bus side sees the timer disarmed. A transfer from ``clk_bus`` that is in flight completes after the release and loads its values.
    * - ``rst_dsp_n`` and ``rst_bus_n`` together
      - 4 ``clk_bus`` periods of overlap
-     - also clear the power state (to running), the configuration registers and the held requests.
+     - also clear the power state (to running), the configuration registers and the held requests. The ``clk_slp`` side is not reset, so an armed timer keeps counting and raises ``pm_alarm``.
 
 The joint reset is formed from the two ports, so ``rst_dsp_n`` and ``rst_bus_n``
 must never change in opposite directions at the same time.
@@ -506,6 +514,9 @@ The power manager then lowers ``pm_stop_req`` and the block lowers
 ``pm_stop_ack``.
 At wake-up, ``pm_wake_req`` opens the root gate, ``pm_wake_ack`` follows, and both
 return low in the same way.
+The front end must restart ``rx_clk`` only after ``pm_wake_ack`` has risen,
+because samples written while the root gate is closed would complete symbols
+that the gated burst reader cannot send.
 The combiner and the estimator keep their state across the stop, and the
 accumulator is brought forward over the gap as the rotator section describes.
 ``clk_dsp`` must keep running at its port while the radio is off.

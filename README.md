@@ -92,7 +92,7 @@ rests on the kit's typical-only view, which sign-off derates.
 | Global route overflow | 0 | 0 | run 17 |
 | No control output unknown after reset | pass | pass | `make reset-x` |
 | Clock pulses at the gates at least 45% of the period | pass | pass on the RTL, the synthesized and the final netlist | `make pulse` |
-| Size | about 35,000 cells (ceiling 1.5 times) | 49,203 synthesized at `FFT_WIDTH` 11 | synthesis report |
+| Size | about 35,000 cells, sign-off ceiling 70,000 (twice the plan) | 49,203 synthesized at `FFT_WIDTH` 11 | synthesis report |
 | Die area (bounding box) | at most 6,421,200 um2 | 6,421,156 um2 | signoff goals |
 
 The outline is an L: a 2,534 um square less its 1,267 um north-east quarter.

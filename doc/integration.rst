@@ -496,15 +496,15 @@ At 76.8 MHz the third edge is therefore 26.0 to 39.1 ns after the request reache
 the pin, or one period later when the request falls in the first stage's setup
 window.
 
-.. list-table:: Handshake timing (RTL of commit ``a44fcc3``, ``crx_clkrst`` unchanged since ``cd4dc6c``)
+.. list-table:: Handshake timing (RTL frozen at ``1adad37``, with ``crx_clkrst`` of commit ``6e51741``)
    :header-rows: 1
 
    * - Event
      - Edge
      - Condition
    * - ``pm_stop_ack`` rises, root gate closes on the same edge
-     - sixth after ``pm_stop_req`` rises, seventh when the writer holds an open symbol
-     - the block is idle (no burst, no combining, FIFO empty, no word offered on the decoder stream), otherwise the first edge on which it is idle
+     - eighth after ``pm_stop_req`` rises, ninth when the writer holds an open symbol
+     - the block is idle (no burst, no combining, FIFO empty, no word offered on the decoder stream), otherwise the second edge after the first edge on which it is idle
    * - ``pm_stop_ack`` falls
      - third after ``pm_stop_req`` falls
      -
@@ -518,16 +518,20 @@ window.
      - third after ``pm_wake_req`` falls
      -
 
-The stop takes three edges more than the other events because the writer stays
-busy for three cycles after the synchronized request, so that a sample still in
-the FIFO's pointer synchronizers is processed.
-A request for the state that the block is already in is acknowledged on the
-third edge without a change of state.
+The stop takes five edges more than the other events.
+The writer stays busy for three cycles after the synchronized request, so that
+a sample still in the FIFO's pointer synchronizers is processed, and the power
+state reads the idle flag through a two-stage synchronizer, because
+``rst_dsp_n`` alone changes that flag between clock edges.
+The request therefore waits three cycles before it reads the flag.
+A wake request while running is acknowledged on the third edge, and a stop
+request while stopped on the sixth, without a change of state.
 A stop waits for the decoder, because a block that is streaming is busy until
 its last word has been taken.
 The decoder must therefore keep taking words for a stop to complete.
 With the block idle, the testbench requires ``pm_stop_ack`` within 32
-``clk_dsp`` cycles of the request.
+``clk_dsp`` cycles of the request, and from a running block never before the
+eighth edge.
 
 ``pm_alarm`` is a level from a ``clk_slp`` register.
 It rises N + 2 to N + 3 ``clk_slp`` periods after the arming transfer is sent

@@ -932,8 +932,7 @@ no cells.
 RTL freeze
 ----------
 
-The RTL is frozen at the merge ``1adad37``, which holds the last change to
-``rtl/``.
+The RTL is frozen at commit ``6e51741``, the last change to ``rtl/``.
 Run 20 and later layouts are built from it.
 The previous freeze was ``a44fcc3`` (runs 14 to 19), and the changes since then
 and their reasons are listed below.
@@ -956,6 +955,9 @@ and their reasons are listed below.
    * - ``94172a7``
      - the power state reads ``dsp_idle`` through a synchronizer, ``rst_dsp_n`` reaches ``clk_bus`` only as a synchronized mask, and the wake settings in transfer have no reset
      - design review, case D5. Registers kept over a reset of their own domain sampled values that the reset cleared between clock edges. ``make reset-skew`` fails on the earlier RTL.
+   * - ``6e51741``
+     - a stop request waits three cycles before it reads the synchronized idle flag
+     - with the synchronizer of ``94172a7`` an idle block acknowledged the stop on the third edge, ahead of the writer's hold for a sample in flight. The ``stops`` and ``resets`` runs fail on ``94172a7`` since ``e662c1d``.
    * - ``10014c5``, ``154432f``, ``2b05baf``
      - the estimator decides on two grids and uses the turned grid when most bins lie near an axis
      - design review, case D2. The loop swung to many times the offset at some carrier phases. The ``decisions`` run fails on the earlier RTL.

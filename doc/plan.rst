@@ -957,7 +957,7 @@ and their reasons are listed below.
      - design review, case D5. Registers kept over a reset of their own domain sampled values that the reset cleared between clock edges. ``make reset-skew`` fails on the earlier RTL.
    * - ``6e51741``
      - a stop request waits three cycles before it reads the synchronized idle flag
-     - with the synchronizer of ``94172a7`` an idle block acknowledged the stop on the third edge, ahead of the writer's hold for a sample in flight. The ``stops`` and ``resets`` runs fail on ``94172a7`` since ``e662c1d``.
+     - with the synchronizer of ``94172a7`` an idle block acknowledged the stop on the third edge, ahead of the writer's hold for a sample in flight. The ``bus`` and ``resets`` runs fail on ``94172a7`` since ``e662c1d``.
    * - ``10014c5``, ``154432f``, ``2b05baf``
      - the estimator decides on two grids and uses the turned grid when most bins lie near an axis
      - design review, case D2. The loop swung to many times the offset at some carrier phases. The ``decisions`` run fails on the earlier RTL.

@@ -132,7 +132,9 @@ its subframe timing, so that the first ``rx_sof`` afterwards marks a subframe a
 whole number of subframes after the last one, and its oscillator must keep its
 phase.
 The block then brings the rotator's phase forward over the missed subframes, as
-the Rotator section of the specification (Phase over a gap) describes.
+the Rotator section of the specification (Phase over a gap) describes, and
+counts them in the block's subframe index (specification, Combining), so each
+later subframe is combined into its own slot.
 A phase jump of the front end's oscillator across the gap is not corrected.
 
 Power manager

@@ -86,7 +86,7 @@ The testbench runs are named by their ``+test`` argument.
      - The accumulator advances only with burst samples, so after a long gap later repetitions arrive turned against the stored sums.
      - serious
      - Fixed. The free-running ``clk_dsp`` keeps time through a stop. The writer measures the subframe period between ``rx_sof`` marks and counts the periods from the last burst symbol 0, rounded to the nearest. After a stop or an ``rst_rx_n`` alone, the next symbol 0 starts from that symbol's accumulator value plus ``k*1920*F``, formed bit-serially before the burst.
-     - ``gap`` and ``gap_reset``: 10.5 subframes of radio stop or of ``rst_rx_n`` alone between repetitions, combined magnitude within 1% of the same run without the gap
+     - ``gap`` and ``gap_reset``: 11.5 subframes of radio stop or of ``rst_rx_n`` alone between repetitions, combined magnitude within 1% of the same run without the gap
    * - S3
      - Capture writes a sample on the edge after it is taken, so the last sample before ``rx_clk`` stops is stranded, and a stranded ``rx_sof`` misframes the next subframe.
      - serious

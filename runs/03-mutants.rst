@@ -189,3 +189,30 @@ With the claimed row's own halving removed from a copy of the combiner,
 ``sweep`` failed on all 168 words (word 0 read at exponent 15 against 3)
 while ``exponent`` passed.
 The mutation check was not run again.
+
+Mutant 108 and the stop acknowledge
+-----------------------------------
+
+The stop handshake does not tell mutant 108 apart either.
+The estimator's input valid is the combiner's third pipeline stage
+(``s3_rmw``), and its registered copy is high while the fourth stage
+(``s4_rmw``) writes the same bin back, so ``cmb_busy`` holds ``dsp_idle`` low
+in both cycles with or without the two terms.
+The terms therefore act only on the datapath gate's enable, and only outside
+the latency window.
+
+A monitor bound into the block, in a build kept outside the repository,
+compared the datapath gate's enable and ``dsp_idle`` with and without the two
+terms in every ``clk_dsp`` cycle of the twelve bench runs.
+They never differed.
+A bin or its registered copy reached the estimator at most 303 cycles after
+its burst started (``sweep``), at least 209 cycles before the window closes.
+In a copy of the testbench, the stop of the ``gap`` run was then requested 0
+to 520 cycles after the burst of symbol 13 started.
+The RTL and the mutant acknowledged every request on the same edge, and every
+request made before the correction update was acknowledged 15 cycles after it.
+With the window cut to 256 cycles in a copy of the estimator, the RTL still
+passes ``workload``, ``loop``, ``stops`` and ``gap``, and the mutant fails the
+first three on ``CORR_WORD``, so the bench does see the two terms once a bin
+falls outside the window.
+No test was added for mutant 108.

@@ -234,21 +234,33 @@ grt-trial:
 	TRIAL_DB=$(FLOW_RESULTS)/4_cts.odb CRX_VIEWS=$(FLOW_WORK)/views \
 	  openroad -no_init -threads 4 -exit scripts/grt_trial.tcl 2>&1 | grep 'FLW-09\|ERROR'
 
-# ECO on the routed block (flow/eco.tcl), from the flow's 6_final of FLOW_VARIANT
-# into variant FLOW_VARIANT-eco, then its final report and GDS: notches within
-# one net filled, drivers over a limit resized in place and the clock leaves'
-# delay cells swapped, all on sign-off's extraction and without new wiring
+# ECO on the routed block, from the flow's 6_final of FLOW_VARIANT into
+# variant FLOW_VARIANT-eco, then its final report and GDS. flow/eco.tcl fills
+# notches within one net, resizes drivers over a limit in place and swaps the
+# clock leaves' delay cells, all on sign-off's extraction and without new
+# wiring. Leaves still early then take a delay cell with their two nets
+# routed again (flow/eco_pad.tcl), and a second pass of flow/eco.tcl tunes
+# those cells on a new extraction.
 ECO_VARIANT = $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/crx/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/crx/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT)
+ECO_ENV = CRX_VIEWS=$(FLOW_WORK)/views CRX_FUNC_SDC=constraints/crx_func.sdc
 eco:
-	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)/tune $(ECO_REPORTS)/pad $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_DRC=$(FLOW_WORK)/reports/sky130hd/crx/$(FLOW_VARIANT)/5_route_drc.rpt \
-	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(FLOW_WORK)/reports/sky130hd/crx/$(ECO_VARIANT) \
-	  CRX_VIEWS=$(FLOW_WORK)/views CRX_FUNC_SDC=constraints/crx_func.sdc \
+	$(ECO_ENV) ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_DRC=$(FLOW_WORK)/reports/sky130hd/crx/$(FLOW_VARIANT)/5_route_drc.rpt \
+	  ECO_OUT=$(ECO_RESULTS)/6_1_tuned.odb ECO_REPORTS=$(ECO_REPORTS)/tune \
+	  openroad -no_init -threads 4 -exit flow/eco.tcl > $(ECO_LOGS)/eco_tune.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_tune.log; exit 1)
+	grep 'FLW-09[67]' $(ECO_LOGS)/eco_tune.log
+	$(ECO_ENV) ECO_DB=$(ECO_RESULTS)/6_1_tuned.odb ECO_SPEF=$(ECO_REPORTS)/tune/eco_slow.spef \
+	  ECO_OUT=$(ECO_RESULTS)/6_1_padded.odb ECO_REPORTS=$(ECO_REPORTS)/pad \
+	  openroad -no_init -threads 8 -exit flow/eco_pad.tcl > $(ECO_LOGS)/eco_pad.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_pad.log; exit 1)
+	grep 'FLW-098' $(ECO_LOGS)/eco_pad.log
+	$(ECO_ENV) ECO_DB=$(ECO_RESULTS)/6_1_padded.odb ECO_DRC=$(ECO_REPORTS)/pad/eco_pad_drc.rpt \
+	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
 	  openroad -no_init -threads 4 -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || (tail -20 $(ECO_LOGS)/eco.log; exit 1)
 	grep 'FLW-09[67]' $(ECO_LOGS)/eco.log
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \

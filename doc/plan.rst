@@ -933,7 +933,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``6e51741``, the last change to ``rtl/``.
-Run 20 and later layouts are built from it.
+Runs 21 and 22 are built from it.
 The previous freeze was ``a44fcc3`` (runs 14 to 19), and the changes since then
 and their reasons are listed below.
 

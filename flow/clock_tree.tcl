@@ -28,7 +28,7 @@ set ::crx_ct_leaf_fanout 20
 set ::crx_ct_leaf_span [ord::microns_to_dbu 150.0]
 # one mid level above the leaves, then the levels above it from the root
 # down, each net held to a wire budget (see crx_ct_down). An upper net takes
-# as many nodes as a mid buffer: with at most 6, run 20's placement formed a
+# as many nodes as a mid buffer: with at most 6, run 21's placement formed a
 # group of seven mids under one repeater, whose extra level detoured through
 # the west edge and set the latest sink at 4.26 ns on placement parasitics
 # (tree step alone: 3.89 ns with 8, 3.81 with 10, 3.83 with 12, and the

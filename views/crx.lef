@@ -86,7 +86,7 @@ MACRO crx
   PIN dec_data[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met3 ;
         RECT 1265 1291.51 1267 1291.81 ;
@@ -113,7 +113,7 @@ MACRO crx
   PIN dec_data[17]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met3 ;
         RECT 1265 1320.07 1267 1320.37 ;
@@ -122,7 +122,7 @@ MACRO crx
   PIN dec_data[18]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met3 ;
         RECT 1265 1329.59 1267 1329.89 ;
@@ -176,7 +176,7 @@ MACRO crx
   PIN dec_data[23]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met3 ;
         RECT 1265 1377.19 1267 1377.49 ;
@@ -185,7 +185,7 @@ MACRO crx
   PIN dec_data[24]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met3 ;
         RECT 1265 1386.71 1267 1387.01 ;
@@ -203,7 +203,7 @@ MACRO crx
   PIN dec_data[26]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met3 ;
         RECT 1265 1405.75 1267 1406.05 ;
@@ -212,7 +212,7 @@ MACRO crx
   PIN dec_data[27]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met3 ;
         RECT 1265 1415.27 1267 1415.57 ;
@@ -230,7 +230,7 @@ MACRO crx
   PIN dec_data[29]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 1.3365 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met3 ;
         RECT 1265 1434.31 1267 1434.61 ;
@@ -239,7 +239,7 @@ MACRO crx
   PIN dec_data[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1364.45 1265 1364.73 1267 ;
@@ -248,7 +248,7 @@ MACRO crx
   PIN dec_data[30]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 1.3365 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met3 ;
         RECT 1265 1443.83 1267 1444.13 ;
@@ -365,7 +365,7 @@ MACRO crx
   PIN dec_last
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1300.05 1265 1300.33 1267 ;
@@ -374,7 +374,7 @@ MACRO crx
   PIN dec_ready
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 1290.85 1265 1291.13 1267 ;
@@ -392,7 +392,7 @@ MACRO crx
   PIN irq
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 1.3365 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met2 ;
         RECT 543.81 0 544.09 2 ;
@@ -419,7 +419,7 @@ MACRO crx
   PIN pm_stop_req
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.7425 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1566.39 0 1566.67 2 ;
@@ -428,7 +428,7 @@ MACRO crx
   PIN pm_wake_ack
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 3.5640 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 1575.59 0 1575.87 2 ;
@@ -437,7 +437,7 @@ MACRO crx
   PIN pm_wake_req
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.4950 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1584.79 0 1585.07 2 ;
@@ -464,7 +464,7 @@ MACRO crx
   PIN rst_rx_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.4260 ;
     PORT
       LAYER met3 ;
         RECT 0 2113.63 2 2113.93 ;
@@ -609,7 +609,6 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.1260 ;
-    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met3 ;
         RECT 0 2290.43 2 2290.73 ;
@@ -769,7 +768,7 @@ MACRO crx
   PIN s_axi_araddr[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 580.61 0 580.89 2 ;
@@ -778,7 +777,7 @@ MACRO crx
   PIN s_axi_araddr[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 589.81 0 590.09 2 ;
@@ -787,7 +786,7 @@ MACRO crx
   PIN s_axi_araddr[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 599.01 0 599.29 2 ;
@@ -796,7 +795,8 @@ MACRO crx
   PIN s_axi_araddr[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1590 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 608.21 0 608.49 2 ;
@@ -805,7 +805,7 @@ MACRO crx
   PIN s_axi_araddr[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 617.41 0 617.69 2 ;
@@ -814,7 +814,7 @@ MACRO crx
   PIN s_axi_araddr[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 626.61 0 626.89 2 ;
@@ -823,7 +823,7 @@ MACRO crx
   PIN s_axi_araddr[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 635.81 0 636.09 2 ;
@@ -832,7 +832,7 @@ MACRO crx
   PIN s_axi_arready
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 663.41 0 663.69 2 ;
@@ -858,7 +858,7 @@ MACRO crx
   PIN s_axi_awaddr[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 773.81 0 774.09 2 ;
@@ -884,7 +884,7 @@ MACRO crx
   PIN s_axi_awaddr[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1260 ;
     ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
@@ -895,6 +895,7 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.2130 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 709.41 0 709.69 2 ;
@@ -904,7 +905,6 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.2130 ;
-    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 718.61 0 718.89 2 ;
@@ -913,8 +913,7 @@ MACRO crx
   PIN s_axi_awaddr[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
-    ANTENNADIFFAREA 0.4347 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 727.81 0 728.09 2 ;
@@ -923,7 +922,7 @@ MACRO crx
   PIN s_axi_awaddr[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 737.01 0 737.29 2 ;
@@ -932,7 +931,7 @@ MACRO crx
   PIN s_axi_awaddr[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 746.21 0 746.49 2 ;
@@ -941,7 +940,7 @@ MACRO crx
   PIN s_axi_awaddr[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 755.41 0 755.69 2 ;
@@ -950,7 +949,7 @@ MACRO crx
   PIN s_axi_awaddr[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 764.61 0 764.89 2 ;
@@ -968,7 +967,7 @@ MACRO crx
   PIN s_axi_awvalid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 801.41 0 801.69 2 ;
@@ -977,7 +976,7 @@ MACRO crx
   PIN s_axi_bready
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 810.61 0 810.89 2 ;
@@ -1038,7 +1037,7 @@ MACRO crx
   PIN s_axi_rdata[12]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 957.81 0 958.09 2 ;
@@ -1119,7 +1118,7 @@ MACRO crx
   PIN s_axi_rdata[20]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1031.41 0 1031.69 2 ;
@@ -1182,7 +1181,7 @@ MACRO crx
   PIN s_axi_rdata[27]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1095.81 0 1096.09 2 ;
@@ -1191,7 +1190,7 @@ MACRO crx
   PIN s_axi_rdata[28]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1105.01 0 1105.29 2 ;
@@ -1200,7 +1199,7 @@ MACRO crx
   PIN s_axi_rdata[29]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1114.21 0 1114.49 2 ;
@@ -1209,7 +1208,7 @@ MACRO crx
   PIN s_axi_rdata[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 865.81 0 866.09 2 ;
@@ -1218,7 +1217,7 @@ MACRO crx
   PIN s_axi_rdata[30]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1123.41 0 1123.69 2 ;
@@ -1227,7 +1226,7 @@ MACRO crx
   PIN s_axi_rdata[31]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.4455 ;
+    ANTENNADIFFAREA 0.3763 ;
     PORT
       LAYER met2 ;
         RECT 1132.61 0 1132.89 2 ;
@@ -1300,6 +1299,7 @@ MACRO crx
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAGATEAREA 0.2130 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 1141.81 0 1142.09 2 ;
@@ -1324,7 +1324,7 @@ MACRO crx
   PIN s_axi_rvalid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.8910 ;
     PORT
       LAYER met2 ;
         RECT 1169.41 0 1169.69 2 ;
@@ -1333,7 +1333,7 @@ MACRO crx
   PIN s_axi_wdata[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 1178.61 0 1178.89 2 ;
@@ -1342,7 +1342,7 @@ MACRO crx
   PIN s_axi_wdata[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1270.61 0 1270.89 2 ;
@@ -1351,7 +1351,7 @@ MACRO crx
   PIN s_axi_wdata[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1279.81 0 1280.09 2 ;
@@ -1360,7 +1360,7 @@ MACRO crx
   PIN s_axi_wdata[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1289.01 0 1289.29 2 ;
@@ -1369,7 +1369,7 @@ MACRO crx
   PIN s_axi_wdata[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 1298.21 0 1298.49 2 ;
@@ -1378,7 +1378,7 @@ MACRO crx
   PIN s_axi_wdata[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1307.41 0 1307.69 2 ;
@@ -1387,7 +1387,7 @@ MACRO crx
   PIN s_axi_wdata[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 1316.61 0 1316.89 2 ;
@@ -1396,7 +1396,8 @@ MACRO crx
   PIN s_axi_wdata[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 1325.81 0 1326.09 2 ;
@@ -1405,7 +1406,7 @@ MACRO crx
   PIN s_axi_wdata[17]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1335.01 0 1335.29 2 ;
@@ -1414,7 +1415,7 @@ MACRO crx
   PIN s_axi_wdata[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 1344.21 0 1344.49 2 ;
@@ -1423,7 +1424,7 @@ MACRO crx
   PIN s_axi_wdata[19]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 1353.41 0 1353.69 2 ;
@@ -1441,7 +1442,7 @@ MACRO crx
   PIN s_axi_wdata[20]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 1362.61 0 1362.89 2 ;
@@ -1450,7 +1451,8 @@ MACRO crx
   PIN s_axi_wdata[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.4950 ;
+    ANTENNAGATEAREA 0.2130 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 1371.81 0 1372.09 2 ;
@@ -1459,7 +1461,7 @@ MACRO crx
   PIN s_axi_wdata[22]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 1381.01 0 1381.29 2 ;
@@ -1468,7 +1470,7 @@ MACRO crx
   PIN s_axi_wdata[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 1390.21 0 1390.49 2 ;
@@ -1477,7 +1479,7 @@ MACRO crx
   PIN s_axi_wdata[24]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 1399.41 0 1399.69 2 ;
@@ -1486,7 +1488,7 @@ MACRO crx
   PIN s_axi_wdata[25]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1408.61 0 1408.89 2 ;
@@ -1504,7 +1506,7 @@ MACRO crx
   PIN s_axi_wdata[27]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.4950 ;
     PORT
       LAYER met2 ;
         RECT 1427.01 0 1427.29 2 ;
@@ -1513,7 +1515,7 @@ MACRO crx
   PIN s_axi_wdata[28]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1436.21 0 1436.49 2 ;
@@ -1522,7 +1524,7 @@ MACRO crx
   PIN s_axi_wdata[29]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1445.41 0 1445.69 2 ;
@@ -1531,7 +1533,8 @@ MACRO crx
   PIN s_axi_wdata[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 1197.01 0 1197.29 2 ;
@@ -1540,7 +1543,7 @@ MACRO crx
   PIN s_axi_wdata[30]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.7425 ;
+    ANTENNAGATEAREA 0.4950 ;
     PORT
       LAYER met2 ;
         RECT 1454.61 0 1454.89 2 ;
@@ -1549,7 +1552,7 @@ MACRO crx
   PIN s_axi_wdata[31]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1463.81 0 1464.09 2 ;
@@ -1558,7 +1561,7 @@ MACRO crx
   PIN s_axi_wdata[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.1590 ;
     PORT
       LAYER met2 ;
         RECT 1206.21 0 1206.49 2 ;
@@ -1567,7 +1570,8 @@ MACRO crx
   PIN s_axi_wdata[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 1215.41 0 1215.69 2 ;
@@ -1576,7 +1580,8 @@ MACRO crx
   PIN s_axi_wdata[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 1224.61 0 1224.89 2 ;
@@ -1585,7 +1590,8 @@ MACRO crx
   PIN s_axi_wdata[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 1233.81 0 1234.09 2 ;
@@ -1594,7 +1600,8 @@ MACRO crx
   PIN s_axi_wdata[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 1243.01 0 1243.29 2 ;
@@ -1603,7 +1610,7 @@ MACRO crx
   PIN s_axi_wdata[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     PORT
       LAYER met2 ;
         RECT 1252.21 0 1252.49 2 ;
@@ -1612,7 +1619,8 @@ MACRO crx
   PIN s_axi_wdata[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2475 ;
+    ANTENNADIFFAREA 0.4347 ;
     PORT
       LAYER met2 ;
         RECT 1261.41 0 1261.69 2 ;
@@ -1621,7 +1629,7 @@ MACRO crx
   PIN s_axi_wready
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.3763 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 1473.01 0 1473.29 2 ;
@@ -1662,7 +1670,7 @@ MACRO crx
   PIN s_axi_wvalid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.4950 ;
     PORT
       LAYER met2 ;
         RECT 1519.01 0 1519.29 2 ;
@@ -1671,7 +1679,7 @@ MACRO crx
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1623.43 0 1623.71 2 ;
@@ -1680,7 +1688,7 @@ MACRO crx
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.1590 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1632.63 0 1632.91 2 ;
@@ -1716,7 +1724,7 @@ MACRO crx
   PIN scan_in[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.4260 ;
+    ANTENNAGATEAREA 0.4950 ;
     PORT
       LAYER met2 ;
         RECT 1669.43 0 1669.71 2 ;
@@ -1734,7 +1742,7 @@ MACRO crx
   PIN scan_in[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.7425 ;
+    ANTENNAGATEAREA 0.4260 ;
     PORT
       LAYER met2 ;
         RECT 1687.83 0 1688.11 2 ;
@@ -1743,7 +1751,7 @@ MACRO crx
   PIN scan_in[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.4950 ;
+    ANTENNAGATEAREA 0.2475 ;
     PORT
       LAYER met2 ;
         RECT 1697.03 0 1697.31 2 ;
@@ -1752,7 +1760,7 @@ MACRO crx
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.6730 ;
+    ANTENNADIFFAREA 3.1808 ;
     PORT
       LAYER met2 ;
         RECT 1706.23 0 1706.51 2 ;
@@ -1797,7 +1805,7 @@ MACRO crx
   PIN scan_out[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 1.3365 ;
     PORT
       LAYER met2 ;
         RECT 1752.23 0 1752.51 2 ;
@@ -1815,7 +1823,7 @@ MACRO crx
   PIN scan_out[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.8910 ;
+    ANTENNADIFFAREA 0.4455 ;
     PORT
       LAYER met2 ;
         RECT 1770.63 0 1770.91 2 ;
@@ -1824,7 +1832,7 @@ MACRO crx
   PIN test_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAGATEAREA 0.7425 ;
+    ANTENNAGATEAREA 0.4260 ;
     PORT
       LAYER met2 ;
         RECT 1614.23 0 1614.51 2 ;

@@ -1,11 +1,12 @@
 # Clock leaves that the ECO's swaps cannot bring into the insertion window
-# take a delay cell ahead of their input, and only the two nets at the new
-# cell are routed again. Detailed routing lowers the nearest leaves by about
-# 0.2 ns against the global-route estimate that the balance reads (run 19:
-# four leaves of clk_dsp at 3.199 to 3.24 ns on sign-off's extraction), and a
-# leaf without a delay cell above it has nothing to swap. The cells come from
-# the ECO's one footprint, so that its next pass tunes them on a new
-# extraction.
+# take a delay cell ahead of their input, or lose the pad that stands there,
+# and only the nets at that cell are routed again. Detailed routing moves the
+# leaves by up to 0.2 ns against the global-route estimate that the balance
+# reads (run 19: four leaves of clk_dsp at 3.199 to 3.24 ns on sign-off's
+# extraction, run 22: seven combiner leaves at 3.82 to 3.87 ns), and a leaf
+# without a delay cell of the ECO's footprint above it has nothing to swap.
+# New cells come from that footprint, so that the ECO's next pass tunes them
+# on a new extraction.
 # Environment: ECO_DB, ECO_SPEF (sign-off's extraction of the same wiring),
 # ECO_OUT, ECO_REPORTS, CRX_VIEWS, CRX_FUNC_SDC.
 
@@ -71,15 +72,19 @@ foreach pin $sinks {
 }
 
 set early {}
+set late {}
 dict for {leaf arrivals} $leaves {
-  if {[lindex [lsort -real $arrivals] 0] < $window_low} {
+  set sorted [lsort -real $arrivals]
+  if {[lindex $sorted 0] < $window_low} {
     lappend early $leaf
+  } elseif {[lindex $sorted end] > $window_high} {
+    lappend late $leaf
   }
 }
 file mkdir $::env(ECO_REPORTS)
 set drc $::env(ECO_REPORTS)/eco_pad_drc.rpt
-if {![llength $early]} {
-  utl::info FLW 986 "eco pad: 0 clock leaves padded"
+if {![llength $early] && ![llength $late]} {
+  utl::info FLW 986 "eco pad: 0 clock leaves padded, 0 pads taken out"
   close [open $drc w]
   write_db $::env(ECO_OUT)
   exit
@@ -90,6 +95,48 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1-met4 0.2
 remove_fillers
 global_route -start_incremental
+
+# leaves with a late sink lose the pad right ahead of them where that
+# leaves less summed miss, measured on the pad's own delay in place
+set rerouted {}
+set changed {}
+set removed 0
+foreach leaf $late {
+  set arrivals [dict get $leaves $leaf]
+  set base_miss [crx_miss $arrivals 0.0 $window_low $window_high]
+  set input [[$block findInst $leaf] findITerm A]
+  set pad_net [$input getNet]
+  set pad ""
+  foreach iterm [$pad_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pad [$iterm getInst]
+    }
+  }
+  if {$pad eq "" || ![string match crx_clk_pad_* [$pad getName]] || [llength [$pad_net getITerms]] != 2} {
+    utl::warn FLW 987 [format "eco pad: %s, no pad of its own ahead (%.3f ns outside the window)" $leaf $base_miss]
+    continue
+  }
+  set delay [expr {[crx_arrival [get_pins $leaf/A]] - [crx_arrival [get_pins [$pad getName]/A]]}]
+  set miss [crx_miss $arrivals [expr {-$delay}] $window_low $window_high]
+  if {$miss >= $base_miss - 0.005} {
+    utl::warn FLW 987 [format "eco pad: %s, taking out %s does not help (%.3f ns outside the window)" $leaf [$pad getName] $base_miss]
+    continue
+  }
+  set net [[$pad findITerm A] getNet]
+  set master [[$pad getMaster] getName]
+  set pad_name [$pad getName]
+  set box [$pad getBBox]
+  lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  $input disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  $input connect $net
+  lappend rerouted $net
+  incr removed
+  set sorted [lsort -real $arrivals]
+  utl::info FLW 988 [format "eco pad: %s, %d sinks at %.3f to %.3f ns, %s (%s) of %.3f ns taken out, %.3f to %.3f ns outside the window" \
+    $leaf [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $pad_name $master $delay $base_miss $miss]
+}
 
 # leaves with an early sink, each padded with the cell that leaves the least
 # summed miss, measured on the new cell's own delay in place
@@ -135,13 +182,14 @@ foreach leaf $early {
     continue
   }
   $pad swapMaster [$db findMaster $best]
-  lappend padded $pad $net $pad_net
+  lappend padded $pad
+  lappend rerouted $net
   incr count
   set sorted [lsort -real $arrivals]
   utl::info FLW 985 [format "eco pad: %s, %d sinks at %.3f to %.3f ns, %s of %.3f ns ahead, %.3f to %.3f ns outside the window" \
     $leaf [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $best $best_delay $base_miss $best_miss]
 }
-utl::info FLW 986 "eco pad: $count clock leaves padded"
+utl::info FLW 986 "eco pad: $count clock leaves padded, $removed pads taken out"
 
 # the new cells are legalized with every other cell held in place
 set held {}
@@ -156,13 +204,90 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# the nets at each new cell are routed again
-foreach {pad net pad_net} $padded {
+# The nets whose pins changed are routed again, the new cells' own nets
+# have no wiring yet. So are the nets of every cell beside a new or removed
+# cell: on run 22 the router found no access point on such a cell's pin
+# (DRT-1231) while its old wiring stood.
+foreach pad $padded {
+  set box [$pad getBBox]
+  lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set margin [ord::microns_to_dbu 5.0]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $changed {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] < $x0 - $margin || [$box xMin] > $x1 + $margin || [$box yMax] < $y0 - $margin || [$box yMin] > $y1 + $margin} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend rerouted $net
+      }
+    }
+    break
+  }
+}
+set rerouted [lsort -unique $rerouted]
+utl::info FLW 989 "eco pad: [llength $rerouted] nets routed again"
+foreach net $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
+
+# The router can find no access point on a pin of an untouched cell while the
+# old wiring around it stands (DRT-1231, on run 22 at a flip-flop of the gap
+# timer far from any changed cell). A trial route of the edited block in a
+# session of its own names such pins, and the wiring of their cells' nets and
+# of the cells beside them is taken out too, until the trial names none.
+set probe_db $::env(ECO_REPORTS)/eco_pad_probe.odb
+set probe_script $::env(ECO_REPORTS)/eco_pad_probe.tcl
+set probe_log $::env(ECO_REPORTS)/eco_pad_probe.log
+set script [open $probe_script w]
+puts $script [list read_db $probe_db]
+puts $script [list detailed_route -droute_end_iter 1 -output_drc $::env(ECO_REPORTS)/eco_pad_probe_drc.rpt -verbose 0]
+close $script
+for {set attempt 1} {1} {incr attempt} {
+  write_db $probe_db
+  catch {exec openroad -no_init -threads 8 -exit $probe_script > $probe_log 2>@1}
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [set log [open $probe_log]]]]
+  close $log
+  if {![llength $pins]} {
+    break
+  }
+  if {$attempt > 4} {
+    utl::error FLW 991 "eco pad: pins without access point after $attempt trial routes, see $probe_log"
+  }
+  set nets {}
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 992 "eco pad: no instance for pin $pin"
+    }
+    set box [$inst getBBox]
+    set margin [ord::microns_to_dbu 5.0]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
+          [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend nets $net
+        }
+      }
+    }
+    utl::info FLW 990 "eco pad: trial route $attempt, no access point on $pin"
+  }
+  utl::info FLW 990 "eco pad: trial route $attempt, [llength [lsort -unique $nets]] more nets routed again"
+}
+file delete $probe_db
 detailed_route -output_drc $drc -verbose 1
 check_placement
 

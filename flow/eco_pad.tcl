@@ -83,7 +83,25 @@ dict for {leaf arrivals} $leaves {
 }
 file mkdir $::env(ECO_REPORTS)
 set drc $::env(ECO_REPORTS)/eco_pad_drc.rpt
-if {![llength $early] && ![llength $late]} {
+# sinks far from their leaf (see below)
+set far_sinks 0
+foreach inst [$block getInsts] {
+  if {![regexp {^crx_ct_.*_leaf_\d+$} [$inst getName]]} {
+    continue
+  }
+  lassign [[$inst findITerm X] getAvgXY] ok lx ly
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [$master getType] eq "BLOCK" || [string match *diode* [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok sx sy
+    if {abs($sx - $lx) + abs($sy - $ly) > [ord::microns_to_dbu 300.0]} {
+      incr far_sinks
+    }
+  }
+}
+if {![llength $early] && ![llength $late] && $far_sinks == 0} {
   utl::info FLW 986 "eco pad: 0 clock leaves padded, 0 pads taken out"
   close [open $drc w]
   write_db $::env(ECO_OUT)
@@ -138,6 +156,88 @@ foreach leaf $late {
     $leaf [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $pad_name $master $delay $base_miss $miss]
 }
 
+# A sink more than 300 um from its leaf moves to the nearest leaf of the
+# same branch where that is less than half as far. Run 22's leaf_181 stood
+# between its two sinks, 870 um apart, and gave them 160 ps of clock slew at
+# the typical corner against sign-off's 150. A leaf left without a sink is
+# taken out with its antenna diodes.
+set far [ord::microns_to_dbu 300.0]
+set branch_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(crx_ct_.*)_leaf_\d+$} [$inst getName] -> branch]} {
+    dict lappend branch_leaves $branch $inst
+  }
+}
+set moved 0
+set gone {}
+dict for {branch group} $branch_leaves {
+  foreach leaf $group {
+    if {$leaf in $gone} {
+      continue
+    }
+    lassign [[$leaf findITerm X] getAvgXY] ok lx ly
+    set leaf_net [[$leaf findITerm X] getNet]
+    foreach iterm [$leaf_net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$master getType] eq "BLOCK" || [string match *diode* [$master getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok sx sy
+      set distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
+      if {$distance <= $far} {
+        continue
+      }
+      set nearest ""
+      foreach other $group {
+        if {$other in $gone} {
+          continue
+        }
+        lassign [[$other findITerm X] getAvgXY] ok ox oy
+        set other_distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+        if {$other ne $leaf && $other_distance < $distance / 2 && ($nearest eq "" || $other_distance < $nearest_distance)} {
+          set nearest $other
+          set nearest_distance $other_distance
+        }
+      }
+      if {$nearest eq ""} {
+        utl::warn FLW 993 [format "eco pad: %s is %.0f um from %s, with no leaf of the branch nearer" \
+          [[$iterm getInst] getName] [ord::dbu_to_microns $distance] [$leaf getName]]
+        continue
+      }
+      set nearest_net [[$nearest findITerm X] getNet]
+      $iterm disconnect
+      $iterm connect $nearest_net
+      lappend rerouted $leaf_net $nearest_net
+      incr moved
+      utl::info FLW 994 [format "eco pad: %s moves from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] \
+        [$leaf getName] [ord::dbu_to_microns $distance] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+    }
+    set loads 0
+    foreach iterm [$leaf_net getITerms] {
+      if {![$iterm isOutputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      set input_net [[$leaf findITerm A] getNet]
+      set box [$leaf getBBox]
+      lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      foreach iterm [$leaf_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      set leaf_name [$leaf getName]
+      lappend gone $leaf
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+      set rerouted [lsearch -all -inline -not -exact $rerouted $leaf_net]
+      lappend rerouted $input_net
+      utl::info FLW 994 "eco pad: $leaf_name has no sink left and is taken out"
+    }
+  }
+}
+
 # leaves with an early sink, each padded with the cell that leaves the least
 # summed miss, measured on the new cell's own delay in place
 set count 0
@@ -146,6 +246,9 @@ foreach leaf $early {
   set arrivals [dict get $leaves $leaf]
   set base_miss [crx_miss $arrivals 0.0 $window_low $window_high]
   set inst [$block findInst $leaf]
+  if {$inst eq "NULL"} {
+    continue
+  }
   set input [$inst findITerm A]
   set net [$input getNet]
   lassign [$inst getLocation] x y
@@ -189,7 +292,7 @@ foreach leaf $early {
   utl::info FLW 985 [format "eco pad: %s, %d sinks at %.3f to %.3f ns, %s of %.3f ns ahead, %.3f to %.3f ns outside the window" \
     $leaf [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $best $best_delay $base_miss $best_miss]
 }
-utl::info FLW 986 "eco pad: $count clock leaves padded, $removed pads taken out"
+utl::info FLW 986 "eco pad: $count clock leaves padded, $removed pads taken out, $moved sinks moved to a nearer leaf"
 
 # the new cells are legalized with every other cell held in place
 set held {}

@@ -160,8 +160,8 @@ The testbench runs are named by their ``+test`` argument.
    * - F11
      - On run 17 the earliest ``clk_dsp`` sinks lay 13 ps above the 3.2 ns lower bound on the flow's extraction and at 3.102 ns, under it, on sign-off's extraction without the derates, which is how the top will time the block. Detailed routing spread ``clk_dsp`` by 0.26 ns after the global-route balance, and one 0.83 ns repeater set the latest sink.
      - serious
-     - ``make clock-report`` reads both extractions, reports the physical insertion without the derates, and fails where sign-off's extraction puts a ``clk_dsp`` or ``clk_bus`` sink outside 3.25 to 3.75 ns at ss. The global-route window is 0.2 ns, and the ECO on the routed block swaps the delay cells of the clock tree within one footprint, on sign-off's extraction, towards 3.29 to 3.71 ns. The repeater was not split: a reach of 700 um in place of 1 mm made the latest sink 0.17 ns later on run 17's placement.
-     - not met: ``make clock-report`` on run 19 (run record "Run 19"), sign-off's extraction, ``clk_dsp`` 3.199 to 3.659 ns and ``clk_bus`` 3.476 to 3.585 ns at ss without derates (run 17: 3.102 to 3.700 ns), skew 0.459 ns at ss and 0.197 ns at ff; 23 sinks below four leaves stay under 3.25 ns, and no delay cell stands ahead of them for the ECO to swap. Listed as open.
+     - ``make clock-report`` reads both extractions, reports the physical insertion without the derates, and fails where sign-off's extraction puts a ``clk_dsp`` or ``clk_bus`` sink outside 3.25 to 3.75 ns at ss. The global-route window is 0.2 ns. After routing, the ECO swaps the tree's delay cells within one footprint on sign-off's extraction towards 3.29 to 3.71 ns, and puts a delay cell of that footprint ahead of each leaf still early, routing only its two nets again (``flow/eco_pad.tcl``). The repeater was not split: a reach of 700 um in place of 1 mm made the latest sink 0.17 ns later on run 17's placement.
+     - run 20 (run 19 rebuilt, run record "Runs 20 to 22"): 14 leaves padded, ``clk_dsp`` 3.290 to 3.691 ns and ``clk_bus`` 3.476 to 3.585 ns on sign-off's extraction at ss without derates, CLOCK PASS (run 19: 3.199 to 3.659 ns). run 22: 12 pads taken out ahead of late leaves and two far sinks moved, ``clk_dsp`` 3.322 to 3.734 ns and ``clk_bus`` 3.393 to 3.434 ns, CLOCK PASS, skew 0.412 ns at ss and 0.160 ns at ff
    * - F12
      - Run 17's trees held 730 pads, most of them chains of up to five ``clkbuf_2`` ahead of the near leaves, in a block that clocks at 76.8 MHz whenever the radio is on.
      - minor
@@ -175,13 +175,13 @@ The testbench runs are named by their ``+test`` argument.
    * - F14
      - The flow had no repair after detailed routing. ``PATCH_RESIZE`` named one instance of run 17 by hand, ``make eco`` did not converge and ``make route-eco`` routed the whole block again.
      - serious
-     - One ECO stage (``make eco``, ``flow/eco.tcl``) takes its changes from the routed database on sign-off's extraction: router notches within a net are filled, drivers over a slew or capacitance limit are resized in place where every via stays on its pin, and the clock's delay cells are swapped within their footprint. Nothing is routed again, the stage stops after four rounds, and it fails on any limit that it cannot meet in place. The old ECO scripts and ``PATCH_RESIZE`` are gone.
+     - One ECO stage (``make eco``, ``flow/eco.tcl``) takes its changes from the routed database on sign-off's extraction: router notches within a net are filled, drivers over a slew or capacitance limit are resized in place where every via stays on its pin, and the clock's delay cells are swapped within their footprint. It stops after four rounds and fails on any limit that it cannot meet in place. Early clock leaves then take a delay cell with their two nets routed again, and a second pass tunes those cells (F11). The old ECO scripts and ``PATCH_RESIZE`` are gone.
      - run 19: ``make eco`` converged in its first round with nothing to change; on run 17's routed block it resized ``_66660_`` by itself and filled the notch; ``make eco-fault`` stops on ``FLW-0979``. Its first version wrote run 19 without the router's minimum-area patches, which its in-session extraction had dropped, and sign-off failed ``routing`` and ``drc`` on it; the second extracts in a child session, and ``routing`` and ``drc`` pass on its output when run alone (run record "Run 19")
    * - F15
      - ``make signoff`` had never run as one command. Release 1.2 was assembled stage by stage in two clones.
      - minor
      - ``make signoff`` runs the flow, the ECO, the views, the sign-off run and the own checks on variant ``base-eco``.
-     - open: run 19 was started as ``make signoff`` in a clean clone, but the clone took the global-route repairs before that step ran again, and its views are not yet committed, so no release run has been made
+     - open: run 22 was also built stage by stage, its tree step and its ECO again after the scripts changed (run record "Runs 20 to 22"), so ``make signoff`` has still not run as one command in a clean clone
    * - D1
      - Subframes that the radio misses in a gap are not counted in the subframe index ``j``, which advanced only on written ``rx_sof`` marks. After a stop of 1.3 to 2.3 periods every later subframe is combined one slot early, and slot 0's coherent gain falls to 0.46 to 0.72.
      - serious

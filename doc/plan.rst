@@ -781,9 +781,14 @@ the whole block at ``FFT_WIDTH`` 11.
    * - die
      - L of side 2,534 um less its north-east quarter, 4.816 mm2
 
-The synthesized count is 14,203 cells (41%) above the planned 35,000.
-Between the trial synthesis and this one the RTL gained the phase over a gap,
+The sizes above were derived at the RTL of ``a44fcc3``, whose synthesized
+count is 14,203 cells (41%) above the planned 35,000.
+Between the trial synthesis and that one the RTL gained the phase over a gap,
 and the count rose by 1,941 cells.
+The RTL frozen at ``6e51741`` synthesizes to 50,187 cells in the flow's report
+(50,180 in sign-off's size check), 15,180 (43%) above the plan, and run 22
+placed it at 48.0% of the L core.
+The unit table below is that of ``a44fcc3``.
 
 The flow synthesizes the block flat, and its netlist has no unit boundaries.
 The table below comes from syntheses that are otherwise the flow's own.

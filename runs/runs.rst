@@ -212,6 +212,36 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - 49,203 in the synthesis report
      - release 1.3 candidate
 
+   * - 20
+     - ``base`` in a clean clone at ``cc9aaed`` (run 19's flow and RTL) on 5 cores, then ``base-eco`` by ``make eco`` of ``e2560de`` (run record "Runs 20 to 22")
+     - GDS; the ECO padded 14 early leaves and routed their nets with no violation; sign-off not run
+     - +1.30 (flow, ss)
+     - 0
+     - not read
+     - 0
+     - 0 after each of the three detailed-route passes (9, 5 and 4 iterations) and after the ECO's incremental route
+     - 49,203 in the synthesis report
+     - trial of the delay-cell ECO; same clock figures as run 19 through global routing
+   * - 21
+     - ``base`` in a clean clone at ``6e51741`` (mended RTL)
+     - stopped in detailed routing
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - 50,180 in the synthesis report
+     - the tree step set the latest ``clk_dsp`` sink at 4.28 ns as built (run record "Runs 20 to 22")
+   * - 22
+     - ``base`` from run 21's placement, tree step on in a clone of ``01ee00d`` (upper fan-out 12), then ``base-eco`` by ``make eco``
+     - RUN22_STAGE
+     - RUN22_WNS
+     - 0
+     - RUN22_HOLD
+     - 0
+     - 0 after each of the four detailed-route passes (10, 5, 4 and 3 iterations, 39 minutes)RUN22_DRC
+     - 50,180 in the synthesis report
+     - release 1.3 layout
 
 .. list-table:: FFT_WIDTH trial synthesis (flow recipe of run 2, cells include the seven macros)
    :header-rows: 1

@@ -11,9 +11,9 @@ symbol's first buffered sample.
 The target is 76.8 MHz at ss (1.60 V, 100 C) on an L-shaped outline, with four
 clocks and two modes (`func` and scan `shift`).
 
-![routed block](runs/crx_routed.png)
+![routed block](runs/crx_routed_run22.png)
 
-The picture shows met1 to met4 of the routed block's GDS (run 17, drawn by
+The picture shows met1 to met4 of run 22's GDS (drawn by
 `scripts/gds_image.py`): the sample buffer at the north-west corner, the two
 FFT delay lines below it, the four combiner banks around their cross channel
 south of the inner corner, and the signal wiring of the datapath between
@@ -36,155 +36,168 @@ where run 17 reads 3.102 to 3.700 ns and fails (see Open items), and the
 crossing between `clk_dsp` and `clk_bus` holds with 0.15 ns of
 pin skew in either direction.
 
-## Run 19, the release 1.3 candidate
+## Run 22, the release 1.3 layout
 
-Run 19 (run record "Run 19: the release 1.3 layout") is the next layout,
-from a clean clone of commit `833d81a` with the global-route repairs of
-`00c9f6f`, finished by the new ECO stage (`make eco`, variant `base-eco`).
-Its figures below come from that clone.
+The RTL is frozen at commit `6e51741` (specification, RTL freeze). Against
+release 1.2 it mends five faults that a reading of the RTL against the
+specification and the interface found (design review, cases D1 to D5). Each
+mend has a test that fails on the RTL before it.
 
-| Item | Run 17 (release 1.2) | Run 19 |
+| Case | Fault | Mend | Test |
+| --- | --- | --- | --- |
+| D1 | Subframes missed in a gap were not counted in the subframe index `j`, so later subframes were combined one slot early | each `rx_sof` mark gets a subframe index that counts periods over a gap | `gap_index` |
+| D2 | The loop swung to 10 to 18 times the offset where the stored points lay near an axis and the decisions split | decisions on the diagonal grid and on a grid turned by 1/8 turn, the turned one used when most bins lie near an axis | `decisions` |
+| D3 | A register write was performed one edge after its acceptance and lost to `rst_bus_n` in between | the write is performed on the accepting edge | `write_reset` |
+| D4 | A catch-up counted one period short when `P` was measured under a running anchor | the gap timer restarts at one period at a mark that measures `P` | `catch_up` |
+| D5 | `rst_dsp_n` alone could set `IRQ_STATUS` bit 0 and split the power state | the power state reads the idle flag through a synchronizer, `rst_dsp_n` reaches `clk_bus` only as a synchronized mask | `make reset-skew` |
+
+The four bench cases run as one testbench run
+(`+test=gap_index,catch_up,write_reset,decisions`), because the sign-off
+command takes at most 12 runs. `pm_stop_ack` now rises on the eighth
+`clk_dsp` edge after `pm_stop_req` for a running, idle block (integration
+notes, Power-manager handshakes), and the testbench fails an earlier
+acknowledge. The loop still takes 321 cycles.
+
+Run 22 (run record "Runs 20 to 22") is the layout of this RTL. Its
+synthesis, floorplan and placement come from run 21, a clean clone of
+`6e51741`, whose clock tree was rebuilt after the tree's upper fan-out was
+raised from 6 to 12 (commit `01ee00d`): with 6, one extra level detoured
+through the west edge and the latest `clk_dsp` sink came 0.45 ns late. The
+ECO (`make eco`) now also adds a delay cell ahead of a clock leaf that is
+still early after the swaps, or takes out the pad ahead of one that is late,
+and routes only the nets at that cell again.
+
+| Item | Run 19 (RTL of release 1.2) | Run 22 |
 | --- | --- | --- |
-| `clk_dsp` insertion at ss, sign-off's extraction, without derates (target 3.25 to 3.75 ns) | 3.102 to 3.700 ns, skew 0.598 | 3.199 to 3.659 ns, skew 0.459 (23 sinks under 3.25 ns) |
-| `clk_bus` insertion at ss, same | 3.274 to 3.354 ns | 3.476 to 3.585 ns |
-| `clk_dsp` at ss, flow extraction, without derates | 3.060 to 3.577 ns | 3.131 to 3.536 ns |
-| Skew at ff, `clk_dsp`, sign-off's extraction | 0.211 ns | 0.197 ns |
-| Clock pads | 730 | 557 |
-| Clock network power on the workload (`make clock-power`) | 2.890 mW (pads 0.432 mW) | 2.716 mW (pads 0.413 mW) |
-| Detailed routing | 3 passes of 64 iterations, 2 h 14 min, 3 markers left | 9, 5 and 4 iterations, 54 min, none left |
-| Repair after routing | one resize named by hand | `make eco`: nothing to change |
-| Setup, hold (sign-off, with the 0.15 ns pin skew) | +0.406 ns, +0.079 ns | +1.112 ns (ss, `func`), +0.086 ns (ff) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `routing` and `drc`: the ECO's first version wrote the block without the router's minimum-area patches (728 met3 markers) and drc found two m1 markers; on the ECO's second version `routing` (6 of 6) and `drc` (3 of 3) pass when run alone; the whole run has not been repeated on it |
+| `clk_dsp` insertion at ss, sign-off's extraction, without derates (target 3.25 to 3.75 ns) | 3.199 to 3.659 ns, skew 0.459 (23 sinks under 3.25 ns) | 3.322 to 3.734 ns, skew 0.412 |
+| `clk_bus` insertion at ss, same | 3.476 to 3.585 ns | 3.393 to 3.434 ns |
+| `clk_dsp` at ss, flow extraction, without derates | 3.131 to 3.536 ns | 3.255 to 3.680 ns |
+| Skew at ff, `clk_dsp`, sign-off's extraction | 0.197 ns | 0.160 ns |
+| Detailed routing | 9, 5 and 4 iterations, 54 min, no marker | 10, 5, 4 and 3 iterations, 39 min, no marker |
+| Repair after routing (`make eco`) | nothing to change | 12 pads taken out ahead of late leaves, 2 sinks moved off a leaf that stood 437 um from each, their nets routed again with no violation |
+| Synthesized cells | 49,203 | 50,180 |
+| Whole sign-off run | SIGNOFF FAIL (ECO's first version) | RUN22_VERDICT |
 
 ## Targets and results
 
-Figures come from run 17, the release 1.2 layout, unless a row says
-otherwise: flow variant `base-eco` built in a clean clone, the whole sign-off
-run on it (commit `cbf30fe`), and the project's own reports on that layout.
-Function figures come from the RTL of commit `a44fcc3` with the testbench of
-commit `11978e8` (sign-off `bench`, `mutants`, `coverage`). The SRAM timing
-rests on the kit's typical-only view, which sign-off derates.
+Figures come from run 22, the release 1.3 layout (flow variant `base-eco`),
+the whole sign-off run on it (RUN22_RECORD_COMMIT) and the project's own
+reports on that layout, unless a row says otherwise. Function figures come
+from the RTL frozen at `6e51741` with the testbench of `e662c1d` (sign-off
+`bench`, `mutants`, `coverage`). The SRAM timing rests on the kit's
+typical-only view, which sign-off derates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Bit-exact output against the model | every run | 11 of 11 runs pass, on the RTL and on the synthesized and final netlists | signoff bench, gatesim |
+| Bit-exact output against the model | every run | 12 of 12 runs (18 items) pass on the RTL, and the function checks pass on the synthesized and final netlists | signoff bench, gatesim |
 | Loop latency (`bench_loop_cycles`) | 360 cycles | 321 | workload run |
 | Burst length (`bench_burst_cycles`) | 138 cycles | 138 | workload run |
-| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (28 of 30 where the proof of mutant 22 ends in time) | signoff mutants |
-| Line and branch coverage | 90% each | 99.51% and 98.36% | signoff coverage |
-| Setup at 76.8 MHz, every mode and corner, extracted | 0 | +0.406 ns (ss, `dec_ready`) | signoff slack |
-| Hold, every mode and corner, extracted, with 0.15 ns of skew between `clk_dsp` and `clk_bus` | 0 | +0.079 ns (ff) | signoff slack |
-| DRC, LVS, routing | clean | pass, pass, pass (0 router violations after the patch ECO) | signoff drc, lvs, routing |
-| Static IR drop per rail | 3% | 0.11% | signoff ir |
-| Antennas | none | none | signoff antenna |
-| Slew, ss | 0.75 ns | none over, worst 0.133 ns (3 pins of one net at 0.953 ns before the patch ECO's resize) | signoff electrical |
-| Capacitance | Liberty limits | none over | signoff electrical |
-| Fanout | 20 | none over | signoff electrical |
-| Clock-pin slew at typical | 150 ps | none over, worst 126.3 ps | signoff clocks |
-| Port registers near their clock's mean arrival | 0.5 ns | `clk_dsp` 0.237 ns at ss | signoff clocks |
-| Power on the workload | reported | 37.5 mW | signoff power |
-| Insertion delay, `clk_dsp` and `clk_bus`, ss | 3.5 ns within 0.3 ns | flow extraction with the 5% derate: `clk_dsp` 3.213 to 3.755 ns, `clk_bus` 3.436 to 3.518 ns (run 14: 4.45 to 4.94 ns); sign-off's extraction without derates: `clk_dsp` 3.102 to 3.700 ns, `clk_bus` 3.274 to 3.354 ns (missed, see Open items) | `make clock-report` |
-| Skew within each domain, ss | 0.6 ns | `clk_dsp` 0.54 ns, `clk_bus` 0.08 ns | `make clock-report` |
-| Skew within each domain, ff | 0.6 ns | `clk_dsp` 0.28 ns, `clk_bus` 0.04 ns | `make clock-report` |
-| Clock-network slew, ss | 0.75 ns (SDC) | 0.48 ns | `make clock-report` |
-| Crossing between `clk_dsp` and `clk_bus` with 0.15 ns of pin skew | setup and hold met | hold +0.169 ns and +0.121 ns at ff, setup +2.441 ns at ss | `make interface-report` |
-| `clk_dsp` reset, ss | recovery within the period | recovery +6.394 ns, removal +0.748 ns, tree 5.526 ns to the farthest flip-flop | `make reset-report` |
-| Global route overflow | 0 | 0 | run 17 |
+| Mutants, all modules / control logic | 85% / 70% | 26 of 30 (86.7%) / 18 of 20 (90%) | signoff mutants |
+| Line and branch coverage | 90% each | RUN22_COVERAGE | signoff coverage |
+| Setup at 76.8 MHz, every mode and corner, extracted | 0 | RUN22_SETUP | signoff slack |
+| Hold, every mode and corner, extracted, with 0.15 ns of skew between `clk_dsp` and `clk_bus` | 0 | RUN22_HOLD | signoff slack |
+| DRC, LVS, routing | clean | RUN22_DRC | signoff drc, lvs, routing |
+| Static IR drop per rail | 3% | RUN22_IR | signoff ir |
+| Antennas | none | RUN22_ANT | signoff antenna |
+| Slew, capacitance and fanout | Liberty limits, fanout 20 | RUN22_ELEC | signoff electrical |
+| Clock-pin slew at typical | 150 ps | RUN22_CLKSLEW | signoff clocks |
+| Power on the workload | reported | RUN22_POWER | signoff power |
+| Insertion delay, `clk_dsp` and `clk_bus`, ss, sign-off's extraction without derates | 3.25 to 3.75 ns | `clk_dsp` 3.322 to 3.734 ns, `clk_bus` 3.393 to 3.434 ns (flow extraction: 3.255 to 3.680 ns and 3.373 to 3.409 ns) | `make clock-report` |
+| Skew within each domain, ss / ff | 0.6 ns | `clk_dsp` 0.412 / 0.160 ns, `clk_bus` 0.041 / 0.021 ns | `make clock-report` |
+| Clock-network slew, ss | 0.75 ns (SDC) | 0.584 ns | `make clock-report` |
+| Crossing between `clk_dsp` and `clk_bus` with 0.15 ns of pin skew | setup and hold met | hold +0.068 ns (to `clk_dsp`) and +0.092 ns (to `clk_bus`) at ff, setup +2.366 ns at ss | `make interface-report` |
+| `clk_dsp` reset, ss | recovery within the period | recovery +6.912 ns, removal +1.154 ns, tree 5.090 ns to the farthest flip-flop | `make reset-report` |
+| Global route overflow | 0 | 0 | run 22 |
 | No control output unknown after reset | pass | pass | `make reset-x` |
+| No reset-driven change sampled between edges by a register kept over that reset | pass | pass | `make reset-skew` |
 | Clock pulses at the gates at least 45% of the period | pass | pass on the RTL, the synthesized and the final netlist | `make pulse` |
-| Size | about 35,000 cells, sign-off ceiling 70,000 (twice the plan) | 49,203 synthesized at `FFT_WIDTH` 11 | synthesis report |
+| Size | about 35,000 cells, sign-off ceiling 70,000 (twice the plan) | 50,180 synthesized at `FFT_WIDTH` 11 | signoff size |
 | Die area (bounding box) | at most 6,421,200 um2 | 6,421,156 um2 | signoff goals |
 
 The outline is an L: a 2,534 um square less its 1,267 um north-east quarter.
 Its die is 4.816 mm2 and its core 4.708 mm2, sized at 45% starting
 utilization (44.99% at `FFT_WIDTH` 11); sign-off's `die_area_um2` and
 `core_area_um2` are the bounding boxes.
-The block is 41% over the planned 35,000 cells; the specification's Sizing
-section gives the cells by unit and where the excess lies.
+The block is 43% over the planned 35,000 cells (50,180 synthesized); the
+specification's Sizing section gives the cells by unit, at the RTL of
+release 1.2, and where the excess lies.
 
 ## Closed
 
-- Layout to GDS in a clean clone on the designed L floorplan at the real
-  clock: placement, own clock trees planned by stage delay and balanced
-  again on global-route parasitics, buffers at every SRAM pin, global
-  routing with no overflow, detailed routing, antenna repair, fill, GDS, and
-  the patch ECO of `make patch-eco` (run 17).
-- Whole sign-off on run 17: SIGNOFF PASS, with DRC, LVS, routing, antennas,
-  slack in both modes at every corner with the 0.15 ns of pin skew, IR drop,
-  power, electrical limits, clock tree and port skew, the function checks on
-  the RTL and both netlists, `rebuilt` (the nine committed views equal the
-  ones built) and `faults` (each own check caught its planted defect). The
-  own checks pass on the same layout (`make own-checks
-  FLOW_VARIANT=base-eco` in the clone of run 18).
-- Clock insertion on the flow's extraction with the 5% derate: every
-  `clk_dsp` and `clk_bus` sink at 3.21 to 3.76 ns at ss on run 17 (run 14:
-  4.45 to 4.94 ns), with the gates at the
-  `clk_dsp` port, upper nets held to 1 mm of wire with repeaters, and whole
-  steps of padding at branch roots (specification, section Clock trees).
+- The five RTL faults of design review cases D1 to D5 are mended, each with
+  a test that fails on the RTL before the mend (RTL frozen at `6e51741`,
+  specification, RTL freeze). The testbench passes 12 runs (18 items) on the
+  RTL, and `make reset-skew` runs in CI and among the own checks.
+- Interface, specification and integration notes: the stop and alarm
+  timing, the rotator's bound, the register map's open cases, the resets'
+  effects and the front end's restart are stated as the mended RTL behaves.
+- Layout of the mended RTL to GDS on the designed L floorplan at the real
+  clock (run 22): own clock trees with the upper fan-out at 12, global
+  routing with no overflow, detailed routing with no marker, antenna repair,
+  fill, GDS, and the ECO on the routed block.
+- Clock insertion on sign-off's extraction without derates within 3.25 to
+  3.75 ns at ss (`make clock-report`, CLOCK PASS): `clk_dsp` 3.322 to 3.734
+  ns and `clk_bus` 3.393 to 3.434 ns on run 22 (design review, case F11).
+- The ECO (`make eco`) swaps the tree's delay cells, puts a delay cell ahead
+  of an early leaf or takes out the pad ahead of a late one, moves a sink
+  that stands far from its leaf, and routes only the changed nets again,
+  with a trial route that finds pins left without an access point. It
+  resizes drivers over a limit in place and fails where a limit cannot be
+  met (`make eco-fault`).
 - The crossing between `clk_dsp` and `clk_bus` tolerates 0.15 ns of pin skew
-  in either direction: the constraints carry it in setup and hold, the flow
-  repaired those paths, and run 17 holds +0.121 ns at ff on top of it.
-- Hand-off views in `views/` (`make views`), now of run 19 (release 1.2 keeps run 17's at its tag): LEF abstract with the
-  L outline, pin order, SDC per mode with the measured insertion delays and
-  the skew tolerance, one Liberty model per corner holding both modes with
-  the earliest and latest clock-to-output and the scan arcs of `shift`,
-  checksums of the GDS, netlists and SPEF.
+  in either direction: the constraints carry it in setup and hold, and the
+  flow repairs those paths.
+- Hand-off views of run 22 in `views/` (`make views`; release 1.2 keeps run
+  17's at its tag): LEF abstract with the L outline, pin order, SDC per mode
+  with the measured insertion delays and the skew tolerance, one Liberty
+  model per corner holding both modes, and checksums of the GDS, netlists
+  and SPEF (VIEWS ARCS PASS, 63 rows).
 - A reproducible build: `make finish` writes the GDS with zero dates
-  (`scripts/gds_time.py`), and runs 17 and 18, two clean clones of one
-  commit, gave the same GDS, DEF and views byte for byte (as runs 15 and 16
-  did).
-- Own checks on the final layout, each seen to fail on a planted defect and
-  entered under `[[fault]]`: four-state reset, scan shift, clock report,
-  floorplan, supplies, clock pulse widths, GDS dates.
-- `FFT_WIDTH` 11, the rotator's phase over a radio-off gap (review case S2,
-  `gap` and `gap_reset` runs), RTL frozen at commit `a44fcc3`. The `sweep`
-  run exercises the block exponent's halving after a pass cut short.
-- Detailed routing converges by itself: each macro stands on the site that
-  puts most of its met4 pins on a track, and run 19 routed with no marker
-  after 9, 5 and 4 iterations in 54 minutes (run 17: three passes of 64
-  iterations, 2 hours 14 minutes).
-- One ECO stage on the routed block (`make eco`), on sign-off's extraction,
-  with no hand list and no new wiring: it resized run 17's `_66660_` by
-  itself, and fails where a limit cannot be met in place (`make eco-fault`).
-- `make clock-report` reads the flow's and sign-off's extraction and reports
-  the insertion without derates; `make clock-power` sums sign-off's power
-  over the clock network.
-- Continuous integration takes about 10 minutes in a clean clone (614 s at
-  `fc5e717`; before: 51 minutes).
+  (`scripts/gds_time.py`), and two clean clones of one commit gave the same
+  GDS, DEF and views byte for byte (runs 15 and 16, 17 and 18). Run 20, a
+  clean clone of run 19's commit, gave run 19's clock figures again through
+  global routing.
+- Own checks on the final layout, each seen to fail on a planted defect:
+  four-state reset, reset skew, scan shift, clock report, floorplan,
+  supplies, clock pulse widths, GDS dates.
+- Detailed routing converges by itself (run 22: 10, 5, 4 and 3 iterations
+  in 39 minutes; run 17: three passes of 64 iterations).
+- Continuous integration took 409 s in a clean clone with an empty HOME at
+  commit `e2560de`.
 
 ## Open items
 
-- Insertion with sign-off's extraction, the target of 3.25 to 3.75 ns at ss
-  without derates (`make clock-report`): run 17, the released layout, reads
-  `clk_dsp` 3.102 to 3.700 ns; run 19 reads 3.199 to 3.659 ns, with 23 sinks
-  below four near leaves under 3.25 ns. Detailed routing moves those sinks
-  about 0.2 ns earlier than the global-route balance predicts, and the ECO can
-  only swap delay cells that already stand in the tree, while none stands
-  ahead of those leaves. A delay cell added after routing with its two nets
-  routed again, or a balance that predicts the near leaves' routed delay,
-  would reach the window.
-- Release 1.3 has not been made. Run 19 was started as `make signoff` in a
-  clean clone, but the clone took the global-route repairs and the ECO's
-  extraction fix before those steps ran again. Its whole sign-off run failed
-  on the ECO's first version (router patches dropped); on the second,
-  `routing` and `drc` pass when run alone, but the whole run has not been
-  repeated, its record is not written, and no release run has been made
-  from a clean clone.
-- The clock trees hold 557 pads on run 19 (run 17: 730). The near groups
-  reach their sinks up to 2 ns before the farthest, and that delay now sits
-  in one or two delay cells a leaf.
+- RUN22_RELEASE_OPEN
+- `make signoff` has not run as one command in a clean clone (design review,
+  case F15). Run 22 took run 21's synthesis, floorplan and placement, and its
+  tree step and its ECO were run again after those scripts changed (run
+  record "Runs 20 to 22").
+- The clock trees of run 22 hold 721 pads; the near groups reach their
+  sinks up to 2 ns before the farthest, and that delay sits in delay cells
+  ahead of the leaves and at the branch roots.
 - The global-route step sizes up every driver whose own slew is over the
-  repair's target on a net under 20 um (1,205 on run 19), because the
-  flow's repair looped, and crashed, on one such net of run 19.
-- Four mutants survive every run (two of all modules, two of control logic),
-  and a fifth (mutant 22) counts as a survivor when its equivalence proof
-  does not end within its time limit. No legal stimulus reaches them (run
-  record "Runs B to D: mutation baseline and survivors").
-- The Liberty models of release 1.2 (run 17, tag `v1.2`) time the handshake
-  and reset ports up to 3.2 ns away from the block and have no `scan_en`
-  arcs. The committed views of run 19 close both ("crx hand-off views"),
-  except the reset paths to a bypass input that `test_mode` switches off and
-  `test_mode` itself, which has no arcs.
+  repair's target on a net under 20 um (1,234 on run 22), because the flow's
+  repair looped, and crashed, on one such net of run 19.
+- Mutants 21, 22, 25 and 26 (all modules) and 91 and 108 (control logic)
+  survive on the mended RTL: 26 of 30 caught against a floor of 85%, and 18
+  of 20 against 70% (CI at `e2560de` and the whole sign-off runs on run 22).
+  No legal stimulus reaches 22 to 91 (run record "Runs B to D: mutation
+  baseline and survivors"), and the estimator's busy terms that mutant 108
+  removes never decide the stop or the datapath clock under legal input
+  (same record, section Mutant 108 and the stop acknowledge). Mutant 21
+  (the combiner's `s4_sum_i` never reset) was caught in a run on the RTL
+  before the stop request's wait (`94172a7`) and has not been analysed.
+- A `rst_bus_n` asserted within a register's setup or hold window of the
+  `clk_bus` edge that completes a write can leave that register unknown,
+  because every reset asserts asynchronously as the requirements ask
+  (specification, Resets). The host must not assert it in that cycle.
+- Two of the new tests are weaker than the faults: on the RTL before the
+  mend, `gap_index` read slot 0's coherent gain at 0.938 against its floor
+  of 0.95 (it also fails on the end of combining), and case 2 of `make
+  reset-skew` emulates the two power-state registers resolving apart, which
+  a zero-delay simulation cannot show.
+- The Liberty models time every port but the reset paths to a bypass input
+  that `test_mode` switches off, and `test_mode` itself, which has no arcs.
 - The CI database is a legalized global placement of its own variant, with
   no resizer buffers and no SRAM pin buffers, so it is not the placement of
   the full flow.

@@ -392,6 +392,16 @@ for {set attempt 1} {1} {incr attempt} {
 }
 file delete $probe_db
 detailed_route -output_drc $drc -verbose 1
+
+# The rerouted nets get the flow's antenna repair after routing: on run 22 a
+# reset net routed again here broke the met1 ratio (488 against 400) at a
+# flip-flop's RESET_B, since detailed routing alone places no diode.
+for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
+  detailed_route -output_drc $drc -verbose 1
+}
+if {[check_antennas]} {
+  utl::error FLW 995 "eco pad: antenna violations left after repair"
+}
 check_placement
 
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

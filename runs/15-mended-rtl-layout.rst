@@ -179,3 +179,21 @@ stood between them.
 The ECO now moves a sink that lies more than 300 um from its leaf to the
 nearest leaf of the same branch where that is less than half as far, and
 takes out a leaf left without a sink, with its antenna diodes.
+
+The whole sign-off run on that ECO's output then passed the clock tree and
+failed one antenna:
+
+::
+
+   FAIL  antenna      0 of 1 items passed, 292 s
+           fail nets: 1 nets break an antenna rule: net16618 on met1 at u_fft.out_i[2]$_DFFE_PN0P_/RESET_B (ratio 488.10, at most 400.00)
+   SIGNOFF FAIL crx (not signed off): 30 passed; failed: antenna; not applicable: frozen, levels, record
+
+A reset net that the trial routes had taken out was routed again without
+the flow's antenna repair.
+The ECO now runs ``repair_antennas`` and routes again, up to three rounds,
+and fails if ``check_antennas`` still finds a violation.
+On that run, setup read +0.303 ns, hold +0.044 ns with the 0.15 ns of pin
+skew, and power 38.60 mW, and ``make clock-power`` summed 3.762 mW for the
+clock network (507 tree buffers 3.028 mW, 721 delay and balance cells 0.709
+mW; run 19: 2.716 mW).

@@ -9,39 +9,21 @@ The block contains seven OpenRAM macros, takes four clocks (``clk_dsp``,
 and scan ``shift``.
 It has one supply pair, fed at the ends of its met5 straps.
 
-Run 17 is the layout of release 1.2, flow variant ``base-eco``.
-The whole block was built by ``make finish`` in a clean clone from commit
-``9f72c3c``, with the RTL frozen at commit ``a44fcc3`` (Gaspeite-CRX
-specification, section RTL freeze), and then by ``make patch-eco`` of commit
-``77ebf5e``.
-The patch ECO adds one met4 shape of ``u_fft.macro_data32[11]``, which fills a
-notch within that net that the router left at pin ``dout1[11]`` of the FFT's
-32-word SRAM.
-It also resizes ``_66660_`` in place from ``inv_1`` to ``inv_6``, whose output
-net detailed routing had taken 350 um round a congested channel, and fills
-with li1 the notch that the old output via leaves against the new pin.
-Run 18, a second clean clone built the same way, gave the same GDS and DEF
-byte for byte.
-
-Run 17 replaces run 14, the layout of release 1.1.
-Its clock trees are planned by stage delay (Gaspeite-CRX specification,
-section Clock trees), and it meets the project's insertion delay target on
-``make clock-report``, which run 14 missed.
-The constraints now hold 0.15 ns of pin skew between ``clk_dsp`` and
-``clk_bus`` (see Clocks), and the met1 edge strips reach the core's outer
-rail (see Keep-outs).
-The figures here come from the project's own reports on run 17 (``make
-clock-report``, ``make clock-stages``, ``make interface-report`` and ``make
-reset-report``) and from its hand-off views.
+Run 22 is the layout described here, flow variant ``base-eco``, with the RTL
+frozen at commit ``6e51741`` (Gaspeite-CRX specification, section RTL freeze).
+After routing, the ECO (``make eco``) took out 12 pads ahead of late clock
+leaves, moved 2 sinks to a nearer leaf of their branch and routed the 412 nets
+at those cells again.
+The figures here come from the project's own reports on run 22 (``make
+clock-report``, ``make interface-report`` and ``make reset-report``) and from
+its hand-off views.
 Every table names the run and the command that made its figures.
 The layout is judged by the whole sign-off run on the same variant
-(``make signoff-run FLOW_VARIANT=base-eco SIGNOFF_FLAGS=--record``), which
-ends ``SIGNOFF PASS crx: 31 passed; not applicable: frozen, levels, record``
-(record committed in ``cbf30fe``).
+(``make signoff-run FLOW_VARIANT=base-eco SIGNOFF_FLAGS=--record``).
 
-The top is timed with the block's hand-off views of run 17, built by ``make
+The top is timed with the block's hand-off views of run 22, built by ``make
 views FLOW_VARIANT=base-eco`` and copied into ``views/`` by ``make
-views-commit``.
+views-commit`` (commit ``6ab8fa8``).
 The folder's README ("crx hand-off views") describes how each view is built
 and checked.
 
@@ -65,7 +47,7 @@ core straight above them.
 The host bus follows east of them, then the power-manager, test and scan pins.
 Every pin is where run 14 had it.
 
-.. list-table:: Signal pins (run 17 layout, ``crx_pins.csv`` from ``make views FLOW_VARIANT=base-eco``)
+.. list-table:: Signal pins (run 22 layout, ``crx_pins.csv`` from ``make views FLOW_VARIANT=base-eco``)
    :header-rows: 1
 
    * - Pins
@@ -189,7 +171,7 @@ the block's margin, not part of the tolerance.
 A top that leaves more than 0.15 ns between the two pins must time the
 crossing paths flat, with the block's netlist and parasitics.
 
-.. list-table:: Slack between clk_dsp and clk_bus (run 17 layout, ``make interface-report``, flow extraction, ``func``)
+.. list-table:: Slack between clk_dsp and clk_bus (run 22 layout, ``make interface-report``, flow extraction, ``func``)
    :header-rows: 1
 
    * - Launch to capture
@@ -199,24 +181,24 @@ crossing paths flat, with the block's netlist and parasitics.
      - Hold endpoint
    * - ``clk_bus`` to ``clk_dsp``
      - ss
-     - +2.441
-     - +0.891
-     - ``u_combiner.block_ki[2]``
+     - +2.366
+     - +0.617
+     - ``u_combiner.block_nrep[4]``
    * - ``clk_dsp`` to ``clk_bus``
      - ss
-     - +7.516
-     - +1.051
-     - ``u_regs.s_axi_rdata[15]``
+     - +7.271
+     - +0.938
+     - ``u_regs.s_axi_rdata[14]``
    * - ``clk_bus`` to ``clk_dsp``
      - ff
-     - +9.042
-     - +0.169
-     - ``u_combiner.block_nrep[1]``
+     - +9.039
+     - +0.068
+     - ``u_combiner.block_kp[4]``
    * - ``clk_dsp`` to ``clk_bus``
      - ff
-     - +10.594
-     - +0.121
-     - ``u_regs.s_axi_rdata[8]``
+     - +10.574
+     - +0.092
+     - ``u_regs.s_axi_rdata[14]``
 
 ``rx_clk`` may stop between any two edges, and the power manager raises
 ``pm_stop_req`` after it has stopped (Gaspeite-CRX specification, section
@@ -243,7 +225,7 @@ corner.
 The front-end inputs in ``func`` are the exception, because their budget counts
 from the ``rx_clk`` pin.
 
-.. list-table:: Clock arrival at the registers and SRAM clock pins (run 17 layout, header of ``crx_func.sdc`` and ``crx_shift.sdc`` from ``make views FLOW_VARIANT=base-eco``, ``func`` and ``shift`` alike)
+.. list-table:: Clock arrival at the registers and SRAM clock pins (run 22 layout, header of ``crx_func.sdc`` and ``crx_shift.sdc`` from ``make views FLOW_VARIANT=base-eco``, ``func`` and ``shift`` alike)
    :header-rows: 1
 
    * - Clock
@@ -254,85 +236,86 @@ from the ``rx_clk`` pin.
      - Reference (ns)
    * - ``clk_dsp``
      - ss
-     - 3.257
+     - 3.488
+     - 3.723
+     - 3.920
      - 3.546
-     - 3.885
-     - 3.377
    * - ``clk_dsp``
      - tt
-     - 1.769
-     - 1.949
-     - 2.135
-     - 1.856
+     - 1.924
+     - 2.048
+     - 2.184
+     - 1.950
    * - ``clk_dsp``
      - ff
-     - 1.169
-     - 1.285
-     - 1.391
-     - 1.223
+     - 1.264
+     - 1.346
+     - 1.431
+     - 1.282
    * - ``clk_bus``
      - ss
-     - 3.438
-     - 3.480
-     - 3.522
-     - 3.314
+     - 3.562
+     - 3.581
+     - 3.605
+     - 3.410
    * - ``clk_bus``
      - tt
-     - 1.933
-     - 1.958
-     - 1.983
-     - 1.865
+     - 1.997
+     - 2.009
+     - 2.025
+     - 1.913
    * - ``clk_bus``
      - ff
-     - 1.291
-     - 1.308
-     - 1.325
-     - 1.246
+     - 1.335
+     - 1.345
+     - 1.357
+     - 1.281
    * - ``rx_clk``
      - ss
-     - 1.114
-     - 1.159
-     - 1.202
-     - 1.104
+     - 1.073
+     - 1.084
+     - 1.093
+     - 1.032
    * - ``rx_clk``
      - tt
-     - 0.628
-     - 0.656
-     - 0.681
-     - 0.625
-   * - ``rx_clk``
-     - ff
-     - 0.426
-     - 0.446
-     - 0.463
-     - 0.425
-   * - ``clk_slp``
-     - ss
-     - 1.104
-     - 1.108
-     - 1.113
-     - 1.055
-   * - ``clk_slp``
-     - tt
+     - 0.610
      - 0.617
-     - 0.620
+     - 0.622
+     - 0.587
+   * - ``rx_clk``
+     - ff
+     - 0.415
+     - 0.420
+     - 0.424
+     - 0.400
+   * - ``clk_slp``
+     - ss
+     - 1.115
+     - 1.120
+     - 1.127
+     - 1.066
+   * - ``clk_slp``
+     - tt
      - 0.623
-     - 0.590
+     - 0.627
+     - 0.631
+     - 0.597
    * - ``clk_slp``
      - ff
-     - 0.406
-     - 0.408
-     - 0.410
-     - 0.388
+     - 0.409
+     - 0.412
+     - 0.415
+     - 0.392
 
 Earliest, mean and latest are taken over the late rising edge at every
 register and SRAM clock pin, with sign-off's extraction of each corner and the
 constraints' 5% late derate.
 The reference is the mean register arrival midway between early and late.
-``make clock-report`` times the same sinks with the flow's own extraction, and
-it judges the project's targets.
+``make clock-report`` times the same sinks without the derates, on sign-off's
+extraction and on the flow's, and judges the project's insertion target on
+sign-off's extraction.
 
-.. list-table:: Clock insertion delay (run 17 layout, ``make clock-report``, flow extraction, ``func`` and ``shift`` alike)
+.. list-table:: Clock insertion delay (run 22 layout, ``make clock-report``, sign-off's extraction without derates, ``func`` and ``shift`` alike)
    :header-rows: 1
 
    * - Clock
@@ -344,71 +327,69 @@ it judges the project's targets.
      - Skew (ns)
    * - ``clk_dsp``
      - slow
-     - 3,852
-     - 3.213
-     - 3.453
-     - 3.755
-     - 0.543
+     - 3,927
+     - 3.322
+     - 3.546
+     - 3.734
+     - 0.412
    * - ``clk_dsp``
      - fast
-     - 3,852
-     - 1.197
-     - 1.317
-     - 1.479
-     - 0.282
+     - 3,927
+     - 1.203
+     - 1.282
+     - 1.363
+     - 0.160
    * - ``clk_bus``
      - slow
-     - 241
-     - 3.436
-     - 3.477
-     - 3.518
-     - 0.082
-   * - ``clk_bus``
-     - fast
-     - 241
-     - 1.321
-     - 1.341
-     - 1.360
-     - 0.039
-   * - ``rx_clk``
-     - slow
-     - 219
-     - 1.084
-     - 1.128
-     - 1.166
-     - 0.082
-   * - ``rx_clk``
-     - fast
-     - 219
-     - 0.430
-     - 0.451
-     - 0.470
+     - 242
+     - 3.393
+     - 3.410
+     - 3.434
      - 0.041
-   * - ``clk_slp``
+   * - ``clk_bus``
+     - fast
+     - 242
+     - 1.272
+     - 1.281
+     - 1.292
+     - 0.021
+   * - ``rx_clk``
      - slow
-     - 39
-     - 1.051
-     - 1.054
-     - 1.058
+     - 219
+     - 1.022
+     - 1.032
+     - 1.041
+     - 0.019
+   * - ``rx_clk``
+     - fast
+     - 219
+     - 0.395
+     - 0.400
+     - 0.403
      - 0.008
    * - ``clk_slp``
+     - slow
+     - 39
+     - 1.062
+     - 1.066
+     - 1.073
+     - 0.012
+   * - ``clk_slp``
      - fast
      - 39
-     - 0.411
-     - 0.413
-     - 0.415
-     - 0.004
+     - 0.390
+     - 0.392
+     - 0.395
+     - 0.005
 
-Run 17 meets the planned skew of 0.6 ns in every domain at ss and ff, and the
-planned insertion delay of 3.5 +/- 0.3 ns at ss for ``clk_dsp`` and
-``clk_bus``.
-``make clock-report`` passes in both modes at both corners, with a worst
-clock-network slew of 0.483 ns at ss against the limit of 0.75 ns.
-Run 14 reached the ``clk_dsp`` sinks at 4.445 to 4.940 ns at ss.
-With sign-off's extraction and without the 5% derate, the same sinks read
-3.102 to 3.700 ns at ss (the header's late figures divided by 1.05), so the
-earliest ``clk_dsp`` pin lies 0.1 ns under the target's lower bound there (see
-Limitations and open items).
+Run 22 meets the planned skew of 0.6 ns in every domain at ss and ff, and the
+insertion target of 3.25 to 3.75 ns at ss for ``clk_dsp`` and ``clk_bus``
+(3.5 +/- 0.3 ns with 50 ps to spare at each bound).
+``make clock-report`` passes in both modes at both corners on both
+extractions, with a worst clock-network slew of 0.584 ns at ss against the
+limit of 0.75 ns.
+With the flow's extraction the same sinks read 3.255 to 3.680 ns on
+``clk_dsp`` and 3.373 to 3.409 ns on ``clk_bus`` at ss.
 
 The root gate and both unit gates of ``clk_dsp`` stand beside the port on the
 south edge with no port buffer in front of them.

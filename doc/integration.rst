@@ -429,14 +429,14 @@ same time, because the block forms the joint reset from both.
 
 The ``clk_dsp`` reset tree is buffered by the flow from wherever its
 synchronizer is placed.
-``make reset-report`` times its 2,310 reset pins on run 17 with the flow's
+``make reset-report`` times its 2,380 reset pins on run 22 with the flow's
 extraction.
-At ss the latest (``u_rx_fifo.rd_bin[2]``) is reached 5.526 ns after the
-synchronizer's output, and at ff the latest (``u_fft.count[6]``) 2.143 ns after
-it.
+At ss the latest (``u_combiner.valid_bits[49]``) is reached 5.090 ns after the
+synchronizer's output, and at ff the latest (``u_estimator.axis_acc_q[7]``)
+1.968 ns after it.
 Recovery and removal pass at ss and ff.
 
-.. list-table:: Reset timing of the clk_dsp reset (run 17 layout, ``make reset-report``, flow extraction, ``func``)
+.. list-table:: Reset timing of the clk_dsp reset (run 22 layout, ``make reset-report``, flow extraction, ``func``)
    :header-rows: 1
 
    * - Check
@@ -445,20 +445,20 @@ Recovery and removal pass at ss and ff.
      - Endpoint
    * - recovery
      - ss
-     - +6.394
-     - ``u_rx_fifo.g_sync[2].u_wr_to_rd.stage1``
+     - +6.912
+     - ``u_estimator.acc_fresh``
    * - recovery
      - ff
-     - +10.173
-     - ``u_fft.count[6]``
+     - +10.461
+     - ``u_estimator.axis_acc_q[8]``
    * - removal
      - ss
-     - +0.748
-     - ``u_estimator.integral[7]``
+     - +1.154
+     - ``u_gap_timer.sof_elapsed[4]``
    * - removal
      - ff
-     - +0.309
-     - ``u_rotator.step[4].full.x_q[10]``
+     - +0.365
+     - ``u_gap_timer.sof_elapsed[4]``
 
 In ``shift`` the test controls route each reset straight from its pin, past its
 synchronizer, so all four reset pins must be held high for the whole shift.
@@ -630,12 +630,12 @@ The scan ports carry no data in operation, which is why their budget is only
 
 The slack left at each group of ports shows how much of a budget the block
 does not need.
-``dec_ready`` has the least in ``func``, +0.576 ns at ss with the flow's
-extraction (run 14: +1.372 ns).
+``dec_ready`` has the least in ``func``, +1.625 ns at ss with the flow's
+extraction.
 Sign-off's own extraction gives +0.406 ns on
 ``dec_ready`` at ss.
 
-.. list-table:: Worst slack at the ports (run 17 layout, ``make interface-report``, flow extraction)
+.. list-table:: Worst slack at the ports (run 22 layout, ``make interface-report``, flow extraction)
    :header-rows: 1
 
    * - Ports
@@ -644,54 +644,54 @@ Sign-off's own extraction gives +0.406 ns on
      - ``shift`` setup, ss (ns)
      - ``shift`` hold, ff (ns)
    * - front end
-     - +266.943
-     - +0.091
-     - +33.106
-     - +0.495
+     - +267.502
+     - +0.124
+     - +33.738
+     - +0.506
    * - ``dec_ready``
-     - +0.576
-     - +0.531
-     - +31.645
-     - +0.531
+     - +1.625
+     - +0.245
+     - +32.694
+     - +0.245
    * - decoder outputs
-     - +3.235
-     - +0.285
-     - +34.304
-     - +0.285
+     - +2.897
+     - +0.387
+     - +33.966
+     - +0.387
    * - host inputs
-     - +8.946
-     - +0.074
-     - +35.185
-     - +0.074
+     - +6.416
+     - +0.093
+     - +32.655
+     - +0.093
    * - host outputs, ``irq``
-     - +9.539
-     - +0.262
-     - +35.778
-     - +0.262
+     - +9.738
+     - +0.338
+     - +35.977
+     - +0.338
    * - ``scan_in``
-     - +7.551
-     - +0.226
-     - +35.062
-     - +0.226
+     - +7.517
+     - +0.283
+     - +35.269
+     - +0.283
    * - ``scan_out``
-     - +7.471
-     - +0.350
-     - +34.649
-     - +0.350
+     - +8.049
+     - +0.388
+     - +35.135
+     - +0.388
    * - resets
-     - +10.855
+     - +10.376
      - not checked
      - held
      - held
    * - power-manager requests
-     - +10.282
+     - +11.516
      - not checked
-     - +47.261
+     - +48.495
      - not checked
    * - power-manager outputs
-     - +11.083
+     - +10.841
      - not checked
-     - +48.062
+     - +47.820
      - not checked
 
 Each corner has one Liberty model (``crx_ss_100C_1v60.lib``,
@@ -710,7 +710,7 @@ Each corner's model was written in a session of its own, from the mode's
 constraints without ``set_driving_cell``, so its arcs start at the bare pin
 and the top's own drivers are counted once.
 The SDCs in the views keep the drivers and loads of the constraints.
-On run 17 the model agrees with the block without derates within 0.002 ns on
+On run 22 the model agrees with the block without derates within 0.003 ns on
 every synchronous port, in both modes at every corner (``crx_arcs.rst``).
 The model leaves out the block's derates, so the chip's own derates apply to
 its arcs.
@@ -730,7 +730,7 @@ chip's grid feeds the block.
 The straps of the north leg stop 1.6 um short of the notch edge (x = 1,265.4 um),
 so they have no feed point on the notch side.
 
-.. list-table:: Supply connection points (run 17 layout, met5 straps of ``crx.lef`` from ``make views FLOW_VARIANT=base-eco``)
+.. list-table:: Supply connection points (run 22 layout, met5 straps of ``crx.lef`` from ``make views FLOW_VARIANT=base-eco``)
    :header-rows: 1
 
    * - Net
@@ -800,7 +800,7 @@ Every flip-flop is a scan flip-flop, and eight chains are stitched by location
 after global placement.
 No chain mixes clocks or ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains (run 17 layout, scan stitch step of ``make finish``, ``flow/scan_stitch.tcl``)
+.. list-table:: Scan chains (run 22 layout, ``make check-floorplan`` and ``make scan`` of ``make own-checks``)
    :header-rows: 1
 
    * - Chain
@@ -812,32 +812,32 @@ No chain mixes clocks or ends on a synchronizer's first stage.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk_dsp``
-     - 764
+     - 779
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk_dsp``
-     - 765
+     - 780
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk_dsp``
-     - 765
+     - 780
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk_dsp``
-     - 765
+     - 780
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk_dsp``
-     - 765
+     - 780
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk_bus``
-     - 241
+     - 242
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -849,7 +849,7 @@ No chain mixes clocks or ends on a synchronizer's first stage.
      - ``clk_slp``
      - 39
 
-The chains hold all 4,323 registers of the block.
+The chains hold all 4,399 registers of the block.
 The ``clk_dsp`` chains include the registers behind the root gate and both unit
 gates.
 
@@ -857,12 +857,12 @@ To shift, the tester holds ``test_mode`` and ``scan_en`` high and all four
 resets high, and drives the 20 MHz (50 ns) scan clock on every clock pin.
 ``test_mode`` opens every clock gate and routes each reset straight from its
 pin.
-The four trees are not balanced against each other (in run 17 ``rx_clk`` and
-``clk_slp`` arrive about 2.4 ns before ``clk_dsp`` at ss), which does no harm
+The four trees are not balanced against each other (in run 22 ``rx_clk`` and
+``clk_slp`` arrive about 2.5 ns before ``clk_dsp`` at ss), which does no harm
 in shift because no chain crosses domains.
 All four clock pins can therefore be driven from one source, as the scan check
 does.
-A full load of the longest chain takes 765 cycles, 38.25 us at 20 MHz.
+A full load of the longest chain takes 780 cycles, 39.0 us at 20 MHz.
 
 ``scripts/check_scan.sh`` traces each chain from ``scan_in`` to ``scan_out``
 through the scan data pins, the port buffers and the hold-repair delay cells
@@ -872,7 +872,7 @@ On the run 14 layout it passed, and with the scan enable of one flip-flop
 (``u_fft.count[2]``) tied low, as ``make scan-fault`` and sign-off's
 ``faults`` check do, it failed on the same layout with 501 mismatches in
 chain 3.
-On run 17 (``make scan FLOW_VARIANT=base-eco STAGE_DB=6_final.odb``, part
+On run 22 (``make scan FLOW_VARIANT=base-eco STAGE_DB=6_final.odb``, part
 of ``make own-checks``) it passed through all eight chains.
 
 In run 17 the ``shift`` mode has +18.027 ns of setup slack

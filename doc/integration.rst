@@ -884,17 +884,14 @@ no test patterns have been generated.
 Limitations and open items
 --------------------------
 
-The open items of run 17 are the clock insertion read with sign-off's
-extraction, the repair after routing and the limits of the Liberty models at the
-handshake, reset and test-control pins.
-Three items of run 14 are closed.
-The insertion delay target is met on ``make clock-report``.
-Each output of the Liberty models now has its earliest clock-to-output arc
-beside the latest, so hold at the outputs is read as the block has it,
-with a spread of up to 2.012 ns (``dec_data[20]``, ss) between the two.
-The scan ports now carry their ``shift`` arcs.
+The insertion target is met on run 22, with ``clk_dsp`` at 3.322 to 3.734 ns
+and ``clk_bus`` at 3.393 to 3.434 ns at ss on sign-off's extraction without
+derates (see Insertion delay).
+Each output of the Liberty models has its earliest clock-to-output arc beside
+the latest, with a spread of up to 2.429 ns (``dec_data[15]``, ss) between the
+two, and the scan ports carry their ``shift`` arcs.
 
-.. list-table:: Open items with their figures (run 17, the released layout, and run 19)
+.. list-table:: Open items with their figures (run 22)
    :header-rows: 1
 
    * - Item
@@ -902,26 +899,26 @@ The scan ports now carry their ``shift`` arcs.
      - Limit
      - Cause
      - Source
-   * - clock insertion delay at ss with sign-off's extraction
-     - run 17: ``clk_dsp`` 3.102 to 3.700 ns, ``clk_bus`` 3.274 to 3.354 ns without the 5% late derate (the header's late arrivals of 3.257 to 3.885 ns and 3.438 to 3.522 ns); run 19: ``clk_dsp`` 3.199 to 3.659 ns, ``clk_bus`` 3.476 to 3.585 ns
-     - 3.5 +/- 0.3 ns, with 50 ps to spare (``make clock-report``)
-     - Detailed routing moves the near leaves' sinks about 0.2 ns earlier than the global-route balance predicts. On run 19, 23 sinks below four leaves stay under 3.25 ns, and no delay cell stands ahead of them for the ECO to swap.
-     - ``make clock-report`` on both extractions (run record "Run 19: the release 1.3 layout")
-   * - repair after routing
-     - run 17 was finished by the patch ECO with one resize named by hand; the ECO stage that replaced it (``make eco``) changed nothing on run 19
+   * - ``make signoff`` as one command in a clean clone
+     - not run
      -
-     - The stage works on sign-off's extraction and changes cells only where the wiring stays as it is, so it cannot add a cell. Run 19 is not yet released.
-     - run record "Run 19: the release 1.3 layout"
-   * - handshake and reset ports in the Liberty models
-     - the model less the block reads -3.161 to +3.161 ns (ss), -1.770 to +1.769 ns (tt) and -1.189 to +1.189 ns (ff) on the handshakes, and +0.881 to +4.097 ns (ss), +0.477 to +2.165 ns (tt) and +0.317 to +1.400 ns (ff) on the resets
+     - Run 22 took run 21's synthesis, floorplan and placement, and its tree step and its ECO were run again after those scripts changed.
+     - run record "Runs 20 to 22"
+   * - reset paths to the bypass input of a reset multiplexer in the Liberty models
+     - the model less the block reads up to 0.715 ns (ss), 0.274 ns (tt) and 0.138 ns (ff), on ``rst_bus_n``
      -
-     - These ports have no clock and are bounded with ``-ignore_clock_latency``, while the models of release 1.2 hold the clock insertion inside their arcs. The generators now take the insertion out of these arcs: on run 17 the handshakes agree within 0.001 ns and the resets within 0.000 ns on every path to a check, and only the reset paths to the bypass input of a reset multiplexer that ``test_mode`` switches off remain, up to 0.883 ns at ss ("crx hand-off views"). The views of release 1.2 (run 17) keep the earlier arcs, and the committed views of run 19 carry the new ones.
+     - ``test_mode`` switches that input off, so no register lies behind it, and the Liberty format has no arc without a related clock for an input. On every path to a check the handshakes agree with the block within 0.001 ns and the resets within 0.000 ns.
      - ``crx_arcs.rst`` (``make views FLOW_VARIANT=base-eco``)
-   * - test controls in the Liberty models
-     - no arcs for ``test_mode``; ``scan_en`` arcs in the views of run 19, none in those of release 1.2
+   * - ``test_mode`` in the Liberty models
+     - no arcs
      -
-     - Both modes hold the two pins by case analysis. The generators now add setup and hold arcs for ``scan_en`` from a shift session with the pin released (within 0.000 ns of the block on run 17). ``test_mode`` changes the mode, which no constraints time.
-     - ``crx_*.lib`` (``make views FLOW_VARIANT=base-eco``)
+     - Both modes hold ``test_mode`` and ``scan_en`` by case analysis, and a change of ``test_mode`` is a change of mode, which no constraints time. The ``scan_en`` arcs come from a shift session with the pin released and agree with the block within 0.000 ns.
+     - ``crx_*.lib``, ``crx_arcs.rst`` (``make views FLOW_VARIANT=base-eco``)
+   * - ``rst_bus_n`` asserted in the cycle that completes a register write
+     - the written register can be left unknown
+     - the host must not assert ``rst_bus_n`` in that cycle
+     - Every reset asserts asynchronously, and so does the clear of the accepting handshake.
+     - Gaspeite-CRX specification, section Resets
 
 In the whole sign-off run on run 17 the worst slack over both modes and every
 corner is +0.406 ns (``func``, ss, ``dec_ready``) for setup and +0.079 ns (ff, ``s_axi_wdata[12]``)
@@ -929,8 +926,5 @@ for hold, with the 0.15 ns of pin skew in the constraints.
 No pin breaks the slew, capacitance or fanout limits at any corner, and
 the ``clk_dsp`` port skew at ss is 0.237 ns against its
 limit of 0.5 ns.
-The layout is the one the flow built, apart from the patch ECO's met4 fill,
-its in-place resize of ``_66660_`` and the li1 fill beside that cell's output
-via.
 Neither SDC times a capture cycle, and no test patterns have been generated
 (see Scan).

@@ -19,7 +19,10 @@ clock-report``, ``make interface-report`` and ``make reset-report``) and from
 its hand-off views.
 Every table names the run and the command that made its figures.
 The layout is judged by the whole sign-off run on the same variant
-(``make signoff-run FLOW_VARIANT=base-eco SIGNOFF_FLAGS=--record``).
+(``make signoff-run FLOW_VARIANT=base-eco SIGNOFF_FLAGS=--record``), which
+ends ``SIGNOFF FAIL crx (not signed off): 30 passed; failed: antenna; not
+applicable: frozen, levels, record`` on run 22 (see Limitations and open
+items).
 
 The top is timed with the block's hand-off views of run 22, built by ``make
 views FLOW_VARIANT=base-eco`` and copied into ``views/`` by ``make
@@ -539,8 +542,8 @@ a ``sky130_fd_sc_hd__buf_2`` driving every other input and 10 fF on every
 output.
 An input driven more weakly, or an output that sees more load, needs a buffer
 next to the pin in the top.
-At 10 fF no pin of run 17 exceeds the 0.75 ns slew limit at any corner
-(sign-off ``electrical``, worst 0.133 ns at ss on an SRAM address pin).
+At 10 fF no pin of run 22 exceeds the 0.75 ns slew limit at any corner
+(sign-off ``electrical``, worst 0.130 ns at ss on an SRAM address pin).
 
 .. list-table:: Budgets in ``func`` (constraints/crx_func.sdc and signoff/crx.toml)
    :header-rows: 1
@@ -751,26 +754,26 @@ edge, as the ideal sources of the IR-drop analysis.
 The drop that the chip's grid adds on the way to these points comes on top of
 the figures below.
 
-.. list-table:: Static IR drop and power (run 17, sign-off ``ir`` and ``power`` of ``make signoff-run FLOW_VARIANT=base-eco``)
+.. list-table:: Static IR drop and power (run 22, sign-off ``ir`` and ``power`` of ``make signoff-run FLOW_VARIANT=base-eco``)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - ``VDD`` drop, worst
-     - 0.105% (1.89 mV)
+     - 0.106% (1.9 mV)
      - 3%
    * - ``VSS`` drop, worst
-     - 0.109% (1.96 mV)
+     - 0.110% (1.98 mV)
      - 3%
    * - power on the workload run, tt
-     - 37.5 mW, 31.6 mW of it in the SRAMs
+     - 38.6 mW, 31.6 mW of it in the SRAMs
      - reported
 
 The SRAMs' power comes only from their Liberty views and the 4 mW that
 sign-off counts for each SRAM, so both figures are estimates.
-The north leg is fed from the west edge alone, and the worst drop of run 17
-lies there, at the FFT's 32-word SRAM (855.37, 1781.79).
+The north leg is fed from the west edge alone, and the worst drop of run 22
+lies there, at the FFT's 32-word SRAM (855.83, 1781.79).
 
 SRAM timing
 -----------
@@ -789,8 +792,8 @@ The SRAM address and mask pins are held to the SDC's 0.75 ns slew limit in
 place of the 0.04 ns of their own view, which no kit cell meets at ss.
 
 Every slack on a path through an SRAM is an estimate, and sign-off says so.
-In run 17 the worst setup paths at tt (+2.911 ns) and ff (+3.811 ns) are
-reads from combiner bank 1 (``dout0[31]`` to ``u_combiner.s3_word[31]``,
+In run 22 the worst setup paths at tt (+3.173 ns) and ff (+4.015 ns) are
+reads from combiner bank 3 (``dout0[17]`` to ``u_combiner.s3_word[17]``,
 sign-off ``slack``).
 
 Scan
@@ -875,9 +878,8 @@ chain 3.
 On run 22 (``make scan FLOW_VARIANT=base-eco STAGE_DB=6_final.odb``, part
 of ``make own-checks``) it passed through all eight chains.
 
-In run 17 the ``shift`` mode has +18.027 ns of setup slack
-at ss and +0.079 ns of hold slack at ff (sign-off timing),
-against +18.337 ns and +0.085 ns in run 14.
+In run 22 the ``shift`` mode has +18.645 ns of setup slack at ss and +0.044 ns
+of hold slack at ff (sign-off ``slack``).
 Neither SDC times a capture cycle (``test_mode`` high and ``scan_en`` low), and
 no test patterns have been generated.
 
@@ -899,6 +901,11 @@ two, and the scan ports carry their ``shift`` arcs.
      - Limit
      - Cause
      - Source
+   * - antenna rule on one net
+     - ``net16618`` on met1 at the reset pin of ``u_fft.out_i[2]``, ratio 488.10
+     - 400
+     - Not analysed. It is the one check that the whole sign-off run on run 22 fails.
+     - sign-off ``antenna`` of ``make signoff-run FLOW_VARIANT=base-eco``
    * - ``make signoff`` as one command in a clean clone
      - not run
      -
@@ -917,14 +924,14 @@ two, and the scan ports carry their ``shift`` arcs.
    * - ``rst_bus_n`` asserted in the cycle that completes a register write
      - the written register can be left unknown
      - the host must not assert ``rst_bus_n`` in that cycle
-     - Every reset asserts asynchronously, and so does the clear of the accepting handshake.
+     - The reset clears the accepting handshake asynchronously.
      - Gaspeite-CRX specification, section Resets
 
-In the whole sign-off run on run 17 the worst slack over both modes and every
-corner is +0.406 ns (``func``, ss, ``dec_ready``) for setup and +0.079 ns (ff, ``s_axi_wdata[12]``)
-for hold, with the 0.15 ns of pin skew in the constraints.
-No pin breaks the slew, capacitance or fanout limits at any corner, and
-the ``clk_dsp`` port skew at ss is 0.237 ns against its
-limit of 0.5 ns.
+In the whole sign-off run on run 22 the worst slack over both modes and every
+corner is +0.303 ns for setup (``func``, ss, at the enable of the datapath
+clock gate ``u_clkrst.u_gate_dp.u_gate``) and +0.044 ns for hold (ff, at
+``u_combiner.arm_tag[8]``), with the 0.15 ns of pin skew in the constraints.
+No pin breaks the slew, capacitance or fanout limits at any corner, and the
+``clk_dsp`` port skew at ss is 0.158 ns against its limit of 0.5 ns.
 Neither SDC times a capture cycle, and no test patterns have been generated
 (see Scan).

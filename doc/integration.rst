@@ -9,39 +9,24 @@ The block contains seven OpenRAM macros, takes four clocks (``clk_dsp``,
 and scan ``shift``.
 It has one supply pair, fed at the ends of its met5 straps.
 
-Run 17 is the layout of release 1.2, flow variant ``base-eco``.
-The whole block was built by ``make finish`` in a clean clone from commit
-``9f72c3c``, with the RTL frozen at commit ``a44fcc3`` (Gaspeite-CRX
-specification, section RTL freeze), and then by ``make patch-eco`` of commit
-``77ebf5e``.
-The patch ECO adds one met4 shape of ``u_fft.macro_data32[11]``, which fills a
-notch within that net that the router left at pin ``dout1[11]`` of the FFT's
-32-word SRAM.
-It also resizes ``_66660_`` in place from ``inv_1`` to ``inv_6``, whose output
-net detailed routing had taken 350 um round a congested channel, and fills
-with li1 the notch that the old output via leaves against the new pin.
-Run 18, a second clean clone built the same way, gave the same GDS and DEF
-byte for byte.
-
-Run 17 replaces run 14, the layout of release 1.1.
-Its clock trees are planned by stage delay (Gaspeite-CRX specification,
-section Clock trees), and it meets the project's insertion delay target on
-``make clock-report``, which run 14 missed.
-The constraints now hold 0.15 ns of pin skew between ``clk_dsp`` and
-``clk_bus`` (see Clocks), and the met1 edge strips reach the core's outer
-rail (see Keep-outs).
-The figures here come from the project's own reports on run 17 (``make
-clock-report``, ``make clock-stages``, ``make interface-report`` and ``make
-reset-report``) and from its hand-off views.
+Run 22 is the layout described here, flow variant ``base-eco``, with the RTL
+frozen at commit ``6e51741`` (Gaspeite-CRX specification, section RTL freeze).
+After routing, the ECO (``make eco``) took out 12 pads ahead of late clock
+leaves, moved 2 sinks to a nearer leaf of their branch and routed the 412 nets
+at those cells again.
+The figures here come from the project's own reports on run 22 (``make
+clock-report``, ``make interface-report`` and ``make reset-report``) and from
+its hand-off views.
 Every table names the run and the command that made its figures.
 The layout is judged by the whole sign-off run on the same variant
 (``make signoff-run FLOW_VARIANT=base-eco SIGNOFF_FLAGS=--record``), which
-ends ``SIGNOFF PASS crx: 31 passed; not applicable: frozen, levels, record``
-(record committed in ``cbf30fe``).
+ends ``SIGNOFF FAIL crx (not signed off): 30 passed; failed: antenna; not
+applicable: frozen, levels, record`` on run 22 (see Limitations and open
+items).
 
-The top is timed with the block's hand-off views of run 17, built by ``make
+The top is timed with the block's hand-off views of run 22, built by ``make
 views FLOW_VARIANT=base-eco`` and copied into ``views/`` by ``make
-views-commit``.
+views-commit`` (commit ``6ab8fa8``).
 The folder's README ("crx hand-off views") describes how each view is built
 and checked.
 
@@ -65,7 +50,7 @@ core straight above them.
 The host bus follows east of them, then the power-manager, test and scan pins.
 Every pin is where run 14 had it.
 
-.. list-table:: Signal pins (run 17 layout, ``crx_pins.csv`` from ``make views FLOW_VARIANT=base-eco``)
+.. list-table:: Signal pins (run 22 layout, ``crx_pins.csv`` from ``make views FLOW_VARIANT=base-eco``)
    :header-rows: 1
 
    * - Pins
@@ -189,7 +174,7 @@ the block's margin, not part of the tolerance.
 A top that leaves more than 0.15 ns between the two pins must time the
 crossing paths flat, with the block's netlist and parasitics.
 
-.. list-table:: Slack between clk_dsp and clk_bus (run 17 layout, ``make interface-report``, flow extraction, ``func``)
+.. list-table:: Slack between clk_dsp and clk_bus (run 22 layout, ``make interface-report``, flow extraction, ``func``)
    :header-rows: 1
 
    * - Launch to capture
@@ -199,24 +184,24 @@ crossing paths flat, with the block's netlist and parasitics.
      - Hold endpoint
    * - ``clk_bus`` to ``clk_dsp``
      - ss
-     - +2.441
-     - +0.891
-     - ``u_combiner.block_ki[2]``
+     - +2.366
+     - +0.617
+     - ``u_combiner.block_nrep[4]``
    * - ``clk_dsp`` to ``clk_bus``
      - ss
-     - +7.516
-     - +1.051
-     - ``u_regs.s_axi_rdata[15]``
+     - +7.271
+     - +0.938
+     - ``u_regs.s_axi_rdata[14]``
    * - ``clk_bus`` to ``clk_dsp``
      - ff
-     - +9.042
-     - +0.169
-     - ``u_combiner.block_nrep[1]``
+     - +9.039
+     - +0.068
+     - ``u_combiner.block_kp[4]``
    * - ``clk_dsp`` to ``clk_bus``
      - ff
-     - +10.594
-     - +0.121
-     - ``u_regs.s_axi_rdata[8]``
+     - +10.574
+     - +0.092
+     - ``u_regs.s_axi_rdata[14]``
 
 ``rx_clk`` may stop between any two edges, and the power manager raises
 ``pm_stop_req`` after it has stopped (Gaspeite-CRX specification, section
@@ -243,7 +228,7 @@ corner.
 The front-end inputs in ``func`` are the exception, because their budget counts
 from the ``rx_clk`` pin.
 
-.. list-table:: Clock arrival at the registers and SRAM clock pins (run 17 layout, header of ``crx_func.sdc`` and ``crx_shift.sdc`` from ``make views FLOW_VARIANT=base-eco``, ``func`` and ``shift`` alike)
+.. list-table:: Clock arrival at the registers and SRAM clock pins (run 22 layout, header of ``crx_func.sdc`` and ``crx_shift.sdc`` from ``make views FLOW_VARIANT=base-eco``, ``func`` and ``shift`` alike)
    :header-rows: 1
 
    * - Clock
@@ -254,85 +239,86 @@ from the ``rx_clk`` pin.
      - Reference (ns)
    * - ``clk_dsp``
      - ss
-     - 3.257
+     - 3.488
+     - 3.723
+     - 3.920
      - 3.546
-     - 3.885
-     - 3.377
    * - ``clk_dsp``
      - tt
-     - 1.769
-     - 1.949
-     - 2.135
-     - 1.856
+     - 1.924
+     - 2.048
+     - 2.184
+     - 1.950
    * - ``clk_dsp``
      - ff
-     - 1.169
-     - 1.285
-     - 1.391
-     - 1.223
+     - 1.264
+     - 1.346
+     - 1.431
+     - 1.282
    * - ``clk_bus``
      - ss
-     - 3.438
-     - 3.480
-     - 3.522
-     - 3.314
+     - 3.562
+     - 3.581
+     - 3.605
+     - 3.410
    * - ``clk_bus``
      - tt
-     - 1.933
-     - 1.958
-     - 1.983
-     - 1.865
+     - 1.997
+     - 2.009
+     - 2.025
+     - 1.913
    * - ``clk_bus``
      - ff
-     - 1.291
-     - 1.308
-     - 1.325
-     - 1.246
+     - 1.335
+     - 1.345
+     - 1.357
+     - 1.281
    * - ``rx_clk``
      - ss
-     - 1.114
-     - 1.159
-     - 1.202
-     - 1.104
+     - 1.073
+     - 1.084
+     - 1.093
+     - 1.032
    * - ``rx_clk``
      - tt
-     - 0.628
-     - 0.656
-     - 0.681
-     - 0.625
-   * - ``rx_clk``
-     - ff
-     - 0.426
-     - 0.446
-     - 0.463
-     - 0.425
-   * - ``clk_slp``
-     - ss
-     - 1.104
-     - 1.108
-     - 1.113
-     - 1.055
-   * - ``clk_slp``
-     - tt
+     - 0.610
      - 0.617
-     - 0.620
+     - 0.622
+     - 0.587
+   * - ``rx_clk``
+     - ff
+     - 0.415
+     - 0.420
+     - 0.424
+     - 0.400
+   * - ``clk_slp``
+     - ss
+     - 1.115
+     - 1.120
+     - 1.127
+     - 1.066
+   * - ``clk_slp``
+     - tt
      - 0.623
-     - 0.590
+     - 0.627
+     - 0.631
+     - 0.597
    * - ``clk_slp``
      - ff
-     - 0.406
-     - 0.408
-     - 0.410
-     - 0.388
+     - 0.409
+     - 0.412
+     - 0.415
+     - 0.392
 
 Earliest, mean and latest are taken over the late rising edge at every
 register and SRAM clock pin, with sign-off's extraction of each corner and the
 constraints' 5% late derate.
 The reference is the mean register arrival midway between early and late.
-``make clock-report`` times the same sinks with the flow's own extraction, and
-it judges the project's targets.
+``make clock-report`` times the same sinks without the derates, on sign-off's
+extraction and on the flow's, and judges the project's insertion target on
+sign-off's extraction.
 
-.. list-table:: Clock insertion delay (run 17 layout, ``make clock-report``, flow extraction, ``func`` and ``shift`` alike)
+.. list-table:: Clock insertion delay (run 22 layout, ``make clock-report``, sign-off's extraction without derates, ``func`` and ``shift`` alike)
    :header-rows: 1
 
    * - Clock
@@ -344,71 +330,69 @@ it judges the project's targets.
      - Skew (ns)
    * - ``clk_dsp``
      - slow
-     - 3,852
-     - 3.213
-     - 3.453
-     - 3.755
-     - 0.543
+     - 3,927
+     - 3.322
+     - 3.546
+     - 3.734
+     - 0.412
    * - ``clk_dsp``
      - fast
-     - 3,852
-     - 1.197
-     - 1.317
-     - 1.479
-     - 0.282
+     - 3,927
+     - 1.203
+     - 1.282
+     - 1.363
+     - 0.160
    * - ``clk_bus``
      - slow
-     - 241
-     - 3.436
-     - 3.477
-     - 3.518
-     - 0.082
-   * - ``clk_bus``
-     - fast
-     - 241
-     - 1.321
-     - 1.341
-     - 1.360
-     - 0.039
-   * - ``rx_clk``
-     - slow
-     - 219
-     - 1.084
-     - 1.128
-     - 1.166
-     - 0.082
-   * - ``rx_clk``
-     - fast
-     - 219
-     - 0.430
-     - 0.451
-     - 0.470
+     - 242
+     - 3.393
+     - 3.410
+     - 3.434
      - 0.041
-   * - ``clk_slp``
+   * - ``clk_bus``
+     - fast
+     - 242
+     - 1.272
+     - 1.281
+     - 1.292
+     - 0.021
+   * - ``rx_clk``
      - slow
-     - 39
-     - 1.051
-     - 1.054
-     - 1.058
+     - 219
+     - 1.022
+     - 1.032
+     - 1.041
+     - 0.019
+   * - ``rx_clk``
+     - fast
+     - 219
+     - 0.395
+     - 0.400
+     - 0.403
      - 0.008
    * - ``clk_slp``
+     - slow
+     - 39
+     - 1.062
+     - 1.066
+     - 1.073
+     - 0.012
+   * - ``clk_slp``
      - fast
      - 39
-     - 0.411
-     - 0.413
-     - 0.415
-     - 0.004
+     - 0.390
+     - 0.392
+     - 0.395
+     - 0.005
 
-Run 17 meets the planned skew of 0.6 ns in every domain at ss and ff, and the
-planned insertion delay of 3.5 +/- 0.3 ns at ss for ``clk_dsp`` and
-``clk_bus``.
-``make clock-report`` passes in both modes at both corners, with a worst
-clock-network slew of 0.483 ns at ss against the limit of 0.75 ns.
-Run 14 reached the ``clk_dsp`` sinks at 4.445 to 4.940 ns at ss.
-With sign-off's extraction and without the 5% derate, the same sinks read
-3.102 to 3.700 ns at ss (the header's late figures divided by 1.05), so the
-earliest ``clk_dsp`` pin lies 0.1 ns under the target's lower bound there (see
-Limitations and open items).
+Run 22 meets the planned skew of 0.6 ns in every domain at ss and ff, and the
+insertion target of 3.25 to 3.75 ns at ss for ``clk_dsp`` and ``clk_bus``
+(3.5 +/- 0.3 ns with 50 ps to spare at each bound).
+``make clock-report`` passes in both modes at both corners on both
+extractions, with a worst clock-network slew of 0.584 ns at ss against the
+limit of 0.75 ns.
+With the flow's extraction the same sinks read 3.255 to 3.680 ns on
+``clk_dsp`` and 3.373 to 3.409 ns on ``clk_bus`` at ss.
 
 The root gate and both unit gates of ``clk_dsp`` stand beside the port on the
 south edge with no port buffer in front of them.
@@ -448,14 +432,14 @@ same time, because the block forms the joint reset from both.
 
 The ``clk_dsp`` reset tree is buffered by the flow from wherever its
 synchronizer is placed.
-``make reset-report`` times its 2,310 reset pins on run 17 with the flow's
+``make reset-report`` times its 2,380 reset pins on run 22 with the flow's
 extraction.
-At ss the latest (``u_rx_fifo.rd_bin[2]``) is reached 5.526 ns after the
-synchronizer's output, and at ff the latest (``u_fft.count[6]``) 2.143 ns after
-it.
+At ss the latest (``u_combiner.valid_bits[49]``) is reached 5.090 ns after the
+synchronizer's output, and at ff the latest (``u_estimator.axis_acc_q[7]``)
+1.968 ns after it.
 Recovery and removal pass at ss and ff.
 
-.. list-table:: Reset timing of the clk_dsp reset (run 17 layout, ``make reset-report``, flow extraction, ``func``)
+.. list-table:: Reset timing of the clk_dsp reset (run 22 layout, ``make reset-report``, flow extraction, ``func``)
    :header-rows: 1
 
    * - Check
@@ -464,20 +448,20 @@ Recovery and removal pass at ss and ff.
      - Endpoint
    * - recovery
      - ss
-     - +6.394
-     - ``u_rx_fifo.g_sync[2].u_wr_to_rd.stage1``
+     - +6.912
+     - ``u_estimator.acc_fresh``
    * - recovery
      - ff
-     - +10.173
-     - ``u_fft.count[6]``
+     - +10.461
+     - ``u_estimator.axis_acc_q[8]``
    * - removal
      - ss
-     - +0.748
-     - ``u_estimator.integral[7]``
+     - +1.154
+     - ``u_gap_timer.sof_elapsed[4]``
    * - removal
      - ff
-     - +0.309
-     - ``u_rotator.step[4].full.x_q[10]``
+     - +0.365
+     - ``u_gap_timer.sof_elapsed[4]``
 
 In ``shift`` the test controls route each reset straight from its pin, past its
 synchronizer, so all four reset pins must be held high for the whole shift.
@@ -558,8 +542,8 @@ a ``sky130_fd_sc_hd__buf_2`` driving every other input and 10 fF on every
 output.
 An input driven more weakly, or an output that sees more load, needs a buffer
 next to the pin in the top.
-At 10 fF no pin of run 17 exceeds the 0.75 ns slew limit at any corner
-(sign-off ``electrical``, worst 0.133 ns at ss on an SRAM address pin).
+At 10 fF no pin of run 22 exceeds the 0.75 ns slew limit at any corner
+(sign-off ``electrical``, worst 0.130 ns at ss on an SRAM address pin).
 
 .. list-table:: Budgets in ``func`` (constraints/crx_func.sdc and signoff/crx.toml)
    :header-rows: 1
@@ -649,12 +633,12 @@ The scan ports carry no data in operation, which is why their budget is only
 
 The slack left at each group of ports shows how much of a budget the block
 does not need.
-``dec_ready`` has the least in ``func``, +0.576 ns at ss with the flow's
-extraction (run 14: +1.372 ns).
+``dec_ready`` has the least in ``func``, +1.625 ns at ss with the flow's
+extraction.
 Sign-off's own extraction gives +0.406 ns on
 ``dec_ready`` at ss.
 
-.. list-table:: Worst slack at the ports (run 17 layout, ``make interface-report``, flow extraction)
+.. list-table:: Worst slack at the ports (run 22 layout, ``make interface-report``, flow extraction)
    :header-rows: 1
 
    * - Ports
@@ -663,54 +647,54 @@ Sign-off's own extraction gives +0.406 ns on
      - ``shift`` setup, ss (ns)
      - ``shift`` hold, ff (ns)
    * - front end
-     - +266.943
-     - +0.091
-     - +33.106
-     - +0.495
+     - +267.502
+     - +0.124
+     - +33.738
+     - +0.506
    * - ``dec_ready``
-     - +0.576
-     - +0.531
-     - +31.645
-     - +0.531
+     - +1.625
+     - +0.245
+     - +32.694
+     - +0.245
    * - decoder outputs
-     - +3.235
-     - +0.285
-     - +34.304
-     - +0.285
+     - +2.897
+     - +0.387
+     - +33.966
+     - +0.387
    * - host inputs
-     - +8.946
-     - +0.074
-     - +35.185
-     - +0.074
+     - +6.416
+     - +0.093
+     - +32.655
+     - +0.093
    * - host outputs, ``irq``
-     - +9.539
-     - +0.262
-     - +35.778
-     - +0.262
+     - +9.738
+     - +0.338
+     - +35.977
+     - +0.338
    * - ``scan_in``
-     - +7.551
-     - +0.226
-     - +35.062
-     - +0.226
+     - +7.517
+     - +0.283
+     - +35.269
+     - +0.283
    * - ``scan_out``
-     - +7.471
-     - +0.350
-     - +34.649
-     - +0.350
+     - +8.049
+     - +0.388
+     - +35.135
+     - +0.388
    * - resets
-     - +10.855
+     - +10.376
      - not checked
      - held
      - held
    * - power-manager requests
-     - +10.282
+     - +11.516
      - not checked
-     - +47.261
+     - +48.495
      - not checked
    * - power-manager outputs
-     - +11.083
+     - +10.841
      - not checked
-     - +48.062
+     - +47.820
      - not checked
 
 Each corner has one Liberty model (``crx_ss_100C_1v60.lib``,
@@ -729,7 +713,7 @@ Each corner's model was written in a session of its own, from the mode's
 constraints without ``set_driving_cell``, so its arcs start at the bare pin
 and the top's own drivers are counted once.
 The SDCs in the views keep the drivers and loads of the constraints.
-On run 17 the model agrees with the block without derates within 0.002 ns on
+On run 22 the model agrees with the block without derates within 0.003 ns on
 every synchronous port, in both modes at every corner (``crx_arcs.rst``).
 The model leaves out the block's derates, so the chip's own derates apply to
 its arcs.
@@ -749,7 +733,7 @@ chip's grid feeds the block.
 The straps of the north leg stop 1.6 um short of the notch edge (x = 1,265.4 um),
 so they have no feed point on the notch side.
 
-.. list-table:: Supply connection points (run 17 layout, met5 straps of ``crx.lef`` from ``make views FLOW_VARIANT=base-eco``)
+.. list-table:: Supply connection points (run 22 layout, met5 straps of ``crx.lef`` from ``make views FLOW_VARIANT=base-eco``)
    :header-rows: 1
 
    * - Net
@@ -770,26 +754,26 @@ edge, as the ideal sources of the IR-drop analysis.
 The drop that the chip's grid adds on the way to these points comes on top of
 the figures below.
 
-.. list-table:: Static IR drop and power (run 17, sign-off ``ir`` and ``power`` of ``make signoff-run FLOW_VARIANT=base-eco``)
+.. list-table:: Static IR drop and power (run 22, sign-off ``ir`` and ``power`` of ``make signoff-run FLOW_VARIANT=base-eco``)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - ``VDD`` drop, worst
-     - 0.105% (1.89 mV)
+     - 0.106% (1.9 mV)
      - 3%
    * - ``VSS`` drop, worst
-     - 0.109% (1.96 mV)
+     - 0.110% (1.98 mV)
      - 3%
    * - power on the workload run, tt
-     - 37.5 mW, 31.6 mW of it in the SRAMs
+     - 38.6 mW, 31.6 mW of it in the SRAMs
      - reported
 
 The SRAMs' power comes only from their Liberty views and the 4 mW that
 sign-off counts for each SRAM, so both figures are estimates.
-The north leg is fed from the west edge alone, and the worst drop of run 17
-lies there, at the FFT's 32-word SRAM (855.37, 1781.79).
+The north leg is fed from the west edge alone, and the worst drop of run 22
+lies there, at the FFT's 32-word SRAM (855.83, 1781.79).
 
 SRAM timing
 -----------
@@ -808,8 +792,8 @@ The SRAM address and mask pins are held to the SDC's 0.75 ns slew limit in
 place of the 0.04 ns of their own view, which no kit cell meets at ss.
 
 Every slack on a path through an SRAM is an estimate, and sign-off says so.
-In run 17 the worst setup paths at tt (+2.911 ns) and ff (+3.811 ns) are
-reads from combiner bank 1 (``dout0[31]`` to ``u_combiner.s3_word[31]``,
+In run 22 the worst setup paths at tt (+3.173 ns) and ff (+4.015 ns) are
+reads from combiner bank 3 (``dout0[17]`` to ``u_combiner.s3_word[17]``,
 sign-off ``slack``).
 
 Scan
@@ -819,7 +803,7 @@ Every flip-flop is a scan flip-flop, and eight chains are stitched by location
 after global placement.
 No chain mixes clocks or ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains (run 17 layout, scan stitch step of ``make finish``, ``flow/scan_stitch.tcl``)
+.. list-table:: Scan chains (run 22 layout, ``make check-floorplan`` and ``make scan`` of ``make own-checks``)
    :header-rows: 1
 
    * - Chain
@@ -831,32 +815,32 @@ No chain mixes clocks or ends on a synchronizer's first stage.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk_dsp``
-     - 764
+     - 779
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk_dsp``
-     - 765
+     - 780
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk_dsp``
-     - 765
+     - 780
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk_dsp``
-     - 765
+     - 780
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk_dsp``
-     - 765
+     - 780
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk_bus``
-     - 241
+     - 242
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -868,7 +852,7 @@ No chain mixes clocks or ends on a synchronizer's first stage.
      - ``clk_slp``
      - 39
 
-The chains hold all 4,323 registers of the block.
+The chains hold all 4,399 registers of the block.
 The ``clk_dsp`` chains include the registers behind the root gate and both unit
 gates.
 
@@ -876,12 +860,12 @@ To shift, the tester holds ``test_mode`` and ``scan_en`` high and all four
 resets high, and drives the 20 MHz (50 ns) scan clock on every clock pin.
 ``test_mode`` opens every clock gate and routes each reset straight from its
 pin.
-The four trees are not balanced against each other (in run 17 ``rx_clk`` and
-``clk_slp`` arrive about 2.4 ns before ``clk_dsp`` at ss), which does no harm
+The four trees are not balanced against each other (in run 22 ``rx_clk`` and
+``clk_slp`` arrive about 2.5 ns before ``clk_dsp`` at ss), which does no harm
 in shift because no chain crosses domains.
 All four clock pins can therefore be driven from one source, as the scan check
 does.
-A full load of the longest chain takes 765 cycles, 38.25 us at 20 MHz.
+A full load of the longest chain takes 780 cycles, 39.0 us at 20 MHz.
 
 ``scripts/check_scan.sh`` traces each chain from ``scan_in`` to ``scan_out``
 through the scan data pins, the port buffers and the hold-repair delay cells
@@ -891,29 +875,25 @@ On the run 14 layout it passed, and with the scan enable of one flip-flop
 (``u_fft.count[2]``) tied low, as ``make scan-fault`` and sign-off's
 ``faults`` check do, it failed on the same layout with 501 mismatches in
 chain 3.
-On run 17 (``make scan FLOW_VARIANT=base-eco STAGE_DB=6_final.odb``, part
+On run 22 (``make scan FLOW_VARIANT=base-eco STAGE_DB=6_final.odb``, part
 of ``make own-checks``) it passed through all eight chains.
 
-In run 17 the ``shift`` mode has +18.027 ns of setup slack
-at ss and +0.079 ns of hold slack at ff (sign-off timing),
-against +18.337 ns and +0.085 ns in run 14.
+In run 22 the ``shift`` mode has +18.645 ns of setup slack at ss and +0.044 ns
+of hold slack at ff (sign-off ``slack``).
 Neither SDC times a capture cycle (``test_mode`` high and ``scan_en`` low), and
 no test patterns have been generated.
 
 Limitations and open items
 --------------------------
 
-The open items of run 17 are the clock insertion read with sign-off's
-extraction, the repair after routing and the limits of the Liberty models at the
-handshake, reset and test-control pins.
-Three items of run 14 are closed.
-The insertion delay target is met on ``make clock-report``.
-Each output of the Liberty models now has its earliest clock-to-output arc
-beside the latest, so hold at the outputs is read as the block has it,
-with a spread of up to 2.012 ns (``dec_data[20]``, ss) between the two.
-The scan ports now carry their ``shift`` arcs.
+The insertion target is met on run 22, with ``clk_dsp`` at 3.322 to 3.734 ns
+and ``clk_bus`` at 3.393 to 3.434 ns at ss on sign-off's extraction without
+derates (see Insertion delay).
+Each output of the Liberty models has its earliest clock-to-output arc beside
+the latest, with a spread of up to 2.429 ns (``dec_data[15]``, ss) between the
+two, and the scan ports carry their ``shift`` arcs.
 
-.. list-table:: Open items with their figures (run 17, the released layout, and run 19)
+.. list-table:: Open items with their figures (run 22)
    :header-rows: 1
 
    * - Item
@@ -921,35 +901,37 @@ The scan ports now carry their ``shift`` arcs.
      - Limit
      - Cause
      - Source
-   * - clock insertion delay at ss with sign-off's extraction
-     - run 17: ``clk_dsp`` 3.102 to 3.700 ns, ``clk_bus`` 3.274 to 3.354 ns without the 5% late derate (the header's late arrivals of 3.257 to 3.885 ns and 3.438 to 3.522 ns); run 19: ``clk_dsp`` 3.199 to 3.659 ns, ``clk_bus`` 3.476 to 3.585 ns
-     - 3.5 +/- 0.3 ns, with 50 ps to spare (``make clock-report``)
-     - Detailed routing moves the near leaves' sinks about 0.2 ns earlier than the global-route balance predicts. On run 19, 23 sinks below four leaves stay under 3.25 ns, and no delay cell stands ahead of them for the ECO to swap.
-     - ``make clock-report`` on both extractions (run record "Run 19: the release 1.3 layout")
-   * - repair after routing
-     - run 17 was finished by the patch ECO with one resize named by hand; the ECO stage that replaced it (``make eco``) changed nothing on run 19
+   * - antenna rule on one net
+     - ``net16618`` on met1 at the reset pin of ``u_fft.out_i[2]``, ratio 488.10
+     - 400
+     - Not analysed. It is the one check that the whole sign-off run on run 22 fails.
+     - sign-off ``antenna`` of ``make signoff-run FLOW_VARIANT=base-eco``
+   * - ``make signoff`` as one command in a clean clone
+     - not run
      -
-     - The stage works on sign-off's extraction and changes cells only where the wiring stays as it is, so it cannot add a cell. Run 19 is not yet released.
-     - run record "Run 19: the release 1.3 layout"
-   * - handshake and reset ports in the Liberty models
-     - the model less the block reads -3.161 to +3.161 ns (ss), -1.770 to +1.769 ns (tt) and -1.189 to +1.189 ns (ff) on the handshakes, and +0.881 to +4.097 ns (ss), +0.477 to +2.165 ns (tt) and +0.317 to +1.400 ns (ff) on the resets
+     - Run 22 took run 21's synthesis, floorplan and placement, and its tree step and its ECO were run again after those scripts changed.
+     - run record "Runs 20 to 22"
+   * - reset paths to the bypass input of a reset multiplexer in the Liberty models
+     - the model less the block reads up to 0.715 ns (ss), 0.274 ns (tt) and 0.138 ns (ff), on ``rst_bus_n``
      -
-     - These ports have no clock and are bounded with ``-ignore_clock_latency``, while the models of release 1.2 hold the clock insertion inside their arcs. The generators now take the insertion out of these arcs: on run 17 the handshakes agree within 0.001 ns and the resets within 0.000 ns on every path to a check, and only the reset paths to the bypass input of a reset multiplexer that ``test_mode`` switches off remain, up to 0.883 ns at ss ("crx hand-off views"). The views of release 1.2 (run 17) keep the earlier arcs, and the committed views of run 19 carry the new ones.
+     - ``test_mode`` switches that input off, so no register lies behind it, and the Liberty format has no arc without a related clock for an input. On every path to a check the handshakes agree with the block within 0.001 ns and the resets within 0.000 ns.
      - ``crx_arcs.rst`` (``make views FLOW_VARIANT=base-eco``)
-   * - test controls in the Liberty models
-     - no arcs for ``test_mode``; ``scan_en`` arcs in the views of run 19, none in those of release 1.2
+   * - ``test_mode`` in the Liberty models
+     - no arcs
      -
-     - Both modes hold the two pins by case analysis. The generators now add setup and hold arcs for ``scan_en`` from a shift session with the pin released (within 0.000 ns of the block on run 17). ``test_mode`` changes the mode, which no constraints time.
-     - ``crx_*.lib`` (``make views FLOW_VARIANT=base-eco``)
+     - Both modes hold ``test_mode`` and ``scan_en`` by case analysis, and a change of ``test_mode`` is a change of mode, which no constraints time. The ``scan_en`` arcs come from a shift session with the pin released and agree with the block within 0.000 ns.
+     - ``crx_*.lib``, ``crx_arcs.rst`` (``make views FLOW_VARIANT=base-eco``)
+   * - ``rst_bus_n`` asserted in the cycle that completes a register write
+     - the written register can be left unknown
+     - the host must not assert ``rst_bus_n`` in that cycle
+     - The reset clears the accepting handshake asynchronously.
+     - Gaspeite-CRX specification, section Resets
 
-In the whole sign-off run on run 17 the worst slack over both modes and every
-corner is +0.406 ns (``func``, ss, ``dec_ready``) for setup and +0.079 ns (ff, ``s_axi_wdata[12]``)
-for hold, with the 0.15 ns of pin skew in the constraints.
-No pin breaks the slew, capacitance or fanout limits at any corner, and
-the ``clk_dsp`` port skew at ss is 0.237 ns against its
-limit of 0.5 ns.
-The layout is the one the flow built, apart from the patch ECO's met4 fill,
-its in-place resize of ``_66660_`` and the li1 fill beside that cell's output
-via.
+In the whole sign-off run on run 22 the worst slack over both modes and every
+corner is +0.303 ns for setup (``func``, ss, at the enable of the datapath
+clock gate ``u_clkrst.u_gate_dp.u_gate``) and +0.044 ns for hold (ff, at
+``u_combiner.arm_tag[8]``), with the 0.15 ns of pin skew in the constraints.
+No pin breaks the slew, capacitance or fanout limits at any corner, and the
+``clk_dsp`` port skew at ss is 0.158 ns against its limit of 0.5 ns.
 Neither SDC times a capture cycle, and no test patterns have been generated
 (see Scan).

@@ -18,7 +18,7 @@ brings every ``clk_dsp`` and ``clk_bus`` sink into the insertion window of
 Verdict
 -------
 
-RELEASE_VERDICT
+Release 1.3 has not been made at this commit: the whole sign-off run on run 22 with the ECO of ``255ee28`` failed ``antenna`` alone, and the run on the ECO of ``f5c4b34`` has not been made.
 
 Changes from release 1.2
 ------------------------

@@ -234,12 +234,12 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - the tree step set the latest ``clk_dsp`` sink at 4.28 ns as built (run record "Runs 20 to 22")
    * - 22
      - ``base`` from run 21's placement, tree step on in a clone of ``01ee00d`` (upper fan-out 12), then ``base-eco`` by ``make eco``
-     - RUN22_STAGE
-     - RUN22_WNS
+     - GDS, ECO (pads taken out, two sinks moved, nets routed again); whole sign-off run on the ECO of ``255ee28`` failed ``antenna`` alone
+     - +0.303 (sign-off, ss, ``func``)
      - 0
-     - RUN22_HOLD
+     - +0.044 (sign-off, ff, with 0.15 ns of pin skew)
      - 0
-     - 0 after each of the four detailed-route passes (10, 5, 4 and 3 iterations, 39 minutes)RUN22_DRC
+     - 0 after each of the four detailed-route passes (10, 5, 4 and 3 iterations, 39 minutes)
      - 50,180 in the synthesis report
      - release 1.3 layout
 

@@ -76,12 +76,12 @@ and routes only the nets at that cell again.
 | Detailed routing | 9, 5 and 4 iterations, 54 min, no marker | 10, 5, 4 and 3 iterations, 39 min, no marker |
 | Repair after routing (`make eco`) | nothing to change | 12 pads taken out ahead of late leaves, 2 sinks moved off a leaf that stood 437 um from each, their nets routed again with no violation |
 | Synthesized cells | 49,203 | 50,180 |
-| Whole sign-off run | SIGNOFF FAIL (ECO's first version) | RUN22_VERDICT |
+| Whole sign-off run | SIGNOFF FAIL (ECO's first version) | SIGNOFF FAIL on `antenna` alone (one met1 net of the ECO's reroute at ratio 488 against 400); the ECO of `f5c4b34` repairs antennas, and the whole run on its output has not been made at this commit |
 
 ## Targets and results
 
 Figures come from run 22, the release 1.3 layout (flow variant `base-eco`),
-the whole sign-off run on it (RUN22_RECORD_COMMIT) and the project's own
+the whole sign-off run on it (not recorded at this commit; the figures below come from the run on the ECO of `255ee28`, which failed `antenna` alone) and the project's own
 reports on that layout, unless a row says otherwise. Function figures come
 from the RTL frozen at `6e51741` with the testbench of `e662c1d` (sign-off
 `bench`, `mutants`, `coverage`). The SRAM timing rests on the kit's
@@ -93,15 +93,15 @@ typical-only view, which sign-off derates.
 | Loop latency (`bench_loop_cycles`) | 360 cycles | 321 | workload run |
 | Burst length (`bench_burst_cycles`) | 138 cycles | 138 | workload run |
 | Mutants, all modules / control logic | 85% / 70% | 26 of 30 (86.7%) / 18 of 20 (90%) | signoff mutants |
-| Line and branch coverage | 90% each | RUN22_COVERAGE | signoff coverage |
-| Setup at 76.8 MHz, every mode and corner, extracted | 0 | RUN22_SETUP | signoff slack |
-| Hold, every mode and corner, extracted, with 0.15 ns of skew between `clk_dsp` and `clk_bus` | 0 | RUN22_HOLD | signoff slack |
-| DRC, LVS, routing | clean | RUN22_DRC | signoff drc, lvs, routing |
-| Static IR drop per rail | 3% | RUN22_IR | signoff ir |
-| Antennas | none | RUN22_ANT | signoff antenna |
-| Slew, capacitance and fanout | Liberty limits, fanout 20 | RUN22_ELEC | signoff electrical |
-| Clock-pin slew at typical | 150 ps | RUN22_CLKSLEW | signoff clocks |
-| Power on the workload | reported | RUN22_POWER | signoff power |
+| Line and branch coverage | 90% each | 99.53% and 98.29% | signoff coverage |
+| Setup at 76.8 MHz, every mode and corner, extracted | 0 | +0.303 ns (ss, `func`, the datapath gate's enable) | signoff slack |
+| Hold, every mode and corner, extracted, with 0.15 ns of skew between `clk_dsp` and `clk_bus` | 0 | +0.044 ns (ff) | signoff slack |
+| DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | signoff drc, lvs, routing |
+| Static IR drop per rail | 3% | 0.11% | signoff ir |
+| Antennas | none | one net over (ratio 488 against 400) on the ECO of `255ee28` | signoff antenna |
+| Slew, capacitance and fanout | Liberty limits, fanout 20 | none over, worst slew 0.130 ns at ss | signoff electrical |
+| Clock-pin slew at typical | 150 ps | none over, worst 120.2 ps | signoff clocks |
+| Power on the workload | reported | 38.6 mW, of it the clock network 3.76 mW | signoff power |
 | Insertion delay, `clk_dsp` and `clk_bus`, ss, sign-off's extraction without derates | 3.25 to 3.75 ns | `clk_dsp` 3.322 to 3.734 ns, `clk_bus` 3.393 to 3.434 ns (flow extraction: 3.255 to 3.680 ns and 3.373 to 3.409 ns) | `make clock-report` |
 | Skew within each domain, ss / ff | 0.6 ns | `clk_dsp` 0.412 / 0.160 ns, `clk_bus` 0.041 / 0.021 ns | `make clock-report` |
 | Clock-network slew, ss | 0.75 ns (SDC) | 0.584 ns | `make clock-report` |
@@ -167,7 +167,7 @@ release 1.2, and where the excess lies.
 
 ## Open items
 
-- RUN22_RELEASE_OPEN
+- Release 1.3 has not been made: the whole sign-off run on run 22 with the ECO of `255ee28` failed `antenna` alone, and the run on the ECO of `f5c4b34`, which repairs antennas, has not been made at this commit.
 - `make signoff` has not run as one command in a clean clone (design review,
   case F15). Run 22 took run 21's synthesis, floorplan and placement, and its
   tree step and its ECO were run again after those scripts changed (run

@@ -257,9 +257,11 @@ slack at each port group, and between `clk_dsp` and `clk_bus`), `make pulse`,
 `make unit-cells` and `make signoff` (everything to GDS, the ECO, the views,
 `signoff run signoff/crx.toml` and the project's own checks on variant
 `base-eco`; `SIGNOFF_FLAGS=--release` gives the release run).
-On 8 threads run 19 took about 2 hours 16 minutes from synthesis to GDS, as the sum of its stages (global
-route 34 minutes, detailed route 54), the ECO 6 minutes, the views 11 and
-the whole sign-off run 41 (run 17: 3 hours 50 minutes to GDS).
+On 8 threads run 22 took about 1 hour 26 minutes from synthesis to GDS, as
+the sum of its stages (placement 14 minutes, tree 4, global route 22,
+detailed route 39), the ECO about 25 minutes with its trial routes, the
+views 11 and the whole sign-off run about 30 (run 19: 2 hours 16 minutes to
+GDS; run 17: 3 hours 50 minutes).
 
 KLayout writes the time of writing into the BGNLIB record and every BGNSTR
 record of the GDS, and ORFS streams the GDS again at every `make finish`.

@@ -12,21 +12,20 @@ It has one supply pair, fed at the ends of its met5 straps.
 Run 22 is the layout described here, flow variant ``base-eco``, with the RTL
 frozen at commit ``6e51741`` (Gaspeite-CRX specification, section RTL freeze).
 After routing, the ECO (``make eco``) took out 12 pads ahead of late clock
-leaves, moved 2 sinks to a nearer leaf of their branch and routed the 412 nets
-at those cells again.
+leaves, moved 2 sinks to a nearer leaf of their branch, routed the 477 nets
+at those cells and around two pins without an access point again, and
+repaired one antenna with a diode.
 The figures here come from the project's own reports on run 22 (``make
 clock-report``, ``make interface-report`` and ``make reset-report``) and from
 its hand-off views.
 Every table names the run and the command that made its figures.
 The layout is judged by the whole sign-off run on the same variant
 (``make signoff-run FLOW_VARIANT=base-eco SIGNOFF_FLAGS=--record``), which
-ends ``SIGNOFF FAIL crx (not signed off): 30 passed; failed: antenna; not
-applicable: frozen, levels, record`` on run 22 (see Limitations and open
-items).
+ends ``SIGNOFF PASS crx: 31 passed; not applicable: frozen, levels, record`` on run 22, with its record committed in ``4c3f7d5``.
 
 The top is timed with the block's hand-off views of run 22, built by ``make
 views FLOW_VARIANT=base-eco`` and copied into ``views/`` by ``make
-views-commit`` (commit ``6ab8fa8``).
+views-commit`` (commit ``e4fbedc``).
 The folder's README ("crx hand-off views") describes how each view is built
 and checked.
 
@@ -901,11 +900,6 @@ two, and the scan ports carry their ``shift`` arcs.
      - Limit
      - Cause
      - Source
-   * - antenna rule on one net
-     - ``net16618`` on met1 at the reset pin of ``u_fft.out_i[2]``, ratio 488.10
-     - 400
-     - Not analysed. It is the one check that the whole sign-off run on run 22 fails.
-     - sign-off ``antenna`` of ``make signoff-run FLOW_VARIANT=base-eco``
    * - ``make signoff`` as one command in a clean clone
      - not run
      -

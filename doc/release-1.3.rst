@@ -6,9 +6,9 @@ Release 1.3 of ``crx`` is the layout of run 22: the whole block at
 ``base-eco``.
 Its synthesis, floorplan and placement come from run 21, a clean clone of
 ``6e51741``; its clock tree, routing and GDS from commit ``01ee00d``; and its
-ECO (``make eco``) from commit ``255ee28`` (run record "Runs 20 to 22").
+ECO (``make eco``) from commit ``f5c4b34`` (run record "Runs 20 to 22").
 Its hand-off views in ``views/`` were made from it by ``make views`` and
-committed in ``6ab8fa8``.
+committed in ``e4fbedc``.
 
 Against release 1.2 it mends five RTL faults (design review, cases D1 to D5),
 corrects the interface, the specification and the integration notes, and
@@ -18,7 +18,26 @@ brings every ``clk_dsp`` and ``clk_bus`` sink into the insertion window of
 Verdict
 -------
 
-Release 1.3 has not been made at this commit: the whole sign-off run on run 22 with the ECO of ``255ee28`` failed ``antenna`` alone, and the run on the ECO of ``f5c4b34`` has not been made.
+The whole sign-off run, ``make signoff-run FLOW_VARIANT=base-eco
+SIGNOFF_FLAGS=--record`` in the clone of run 22 at commit ``e4fbedc``, took
+31 minutes and wrote ``runs/signoff.csv`` (committed in ``4c3f7d5``)::
+
+   SIGNOFF PASS crx: 31 passed; not applicable: frozen, levels, record
+
+Setup +0.303 ns (ss, ``func``), hold +0.044 ns (ff, with 0.15 ns of pin skew
+between ``clk_dsp`` and ``clk_bus``), IR drop 0.11%, power 38.6 mW on the
+workload, clock-pin slew 120.2 ps at typical.
+The own checks (``make own-checks FLOW_VARIANT=base-eco``) passed on run 22
+with the ECO of ``255ee28``, one antenna diode and its rerouted nets short of
+this layout, and ``make clock-report`` and ``make clock-power`` passed on this
+layout itself.
+
+The release run (``SIGNOFF_FLAGS=--release``) has not been made, so release
+1.3 is not tagged.
+Two earlier whole runs on run 22 failed and led to the ECO's last two steps
+(run record "Runs 20 to 22"): the first on ``clocks`` (two sinks of one leaf at
+160.56 ps of clock slew at typical), the second on ``antenna`` (one net that
+the ECO had routed again).
 
 Changes from release 1.2
 ------------------------

@@ -234,7 +234,7 @@ Stage names follow the flow (``3_place`` is detailed placement).
      - the tree step set the latest ``clk_dsp`` sink at 4.28 ns as built (run record "Runs 20 to 22")
    * - 22
      - ``base`` from run 21's placement, tree step on in a clone of ``01ee00d`` (upper fan-out 12), then ``base-eco`` by ``make eco``
-     - GDS, ECO (pads taken out, two sinks moved, nets routed again); whole sign-off run on the ECO of ``255ee28`` failed ``antenna`` alone
+     - GDS, ECO of ``f5c4b34`` (12 pads taken out, two sinks moved, 477 nets routed again, one antenna diode); whole sign-off run SIGNOFF PASS (31 passed), record in ``4c3f7d5``
      - +0.303 (sign-off, ss, ``func``)
      - 0
      - +0.044 (sign-off, ff, with 0.15 ns of pin skew)

@@ -76,12 +76,12 @@ and routes only the nets at that cell again.
 | Detailed routing | 9, 5 and 4 iterations, 54 min, no marker | 10, 5, 4 and 3 iterations, 39 min, no marker |
 | Repair after routing (`make eco`) | nothing to change | 12 pads taken out ahead of late leaves, 2 sinks moved off a leaf that stood 437 um from each, their nets routed again with no violation |
 | Synthesized cells | 49,203 | 50,180 |
-| Whole sign-off run | SIGNOFF FAIL (ECO's first version) | SIGNOFF FAIL on `antenna` alone (one met1 net of the ECO's reroute at ratio 488 against 400); the ECO of `f5c4b34` repairs antennas, and the whole run on its output has not been made at this commit |
+| Whole sign-off run | SIGNOFF FAIL (ECO's first version) | SIGNOFF PASS crx: 31 passed; not applicable: frozen, levels, record (record committed in `4c3f7d5`) |
 
 ## Targets and results
 
 Figures come from run 22, the release 1.3 layout (flow variant `base-eco`),
-the whole sign-off run on it (not recorded at this commit; the figures below come from the run on the ECO of `255ee28`, which failed `antenna` alone) and the project's own
+the whole sign-off run on it (`make signoff-run FLOW_VARIANT=base-eco SIGNOFF_FLAGS=--record` in the clone of run 22 at commit `e4fbedc`, `SIGNOFF PASS crx: 31 passed`, record committed in `4c3f7d5`) and the project's own
 reports on that layout, unless a row says otherwise. Function figures come
 from the RTL frozen at `6e51741` with the testbench of `e662c1d` (sign-off
 `bench`, `mutants`, `coverage`). The SRAM timing rests on the kit's
@@ -98,7 +98,7 @@ typical-only view, which sign-off derates.
 | Hold, every mode and corner, extracted, with 0.15 ns of skew between `clk_dsp` and `clk_bus` | 0 | +0.044 ns (ff) | signoff slack |
 | DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | signoff drc, lvs, routing |
 | Static IR drop per rail | 3% | 0.11% | signoff ir |
-| Antennas | none | one net over (ratio 488 against 400) on the ECO of `255ee28` | signoff antenna |
+| Antennas | none | none | signoff antenna |
 | Slew, capacitance and fanout | Liberty limits, fanout 20 | none over, worst slew 0.130 ns at ss | signoff electrical |
 | Clock-pin slew at typical | 150 ps | none over, worst 120.2 ps | signoff clocks |
 | Power on the workload | reported | 38.6 mW, of it the clock network 3.76 mW | signoff power |
@@ -167,7 +167,7 @@ release 1.2, and where the excess lies.
 
 ## Open items
 
-- Release 1.3 has not been made: the whole sign-off run on run 22 with the ECO of `255ee28` failed `antenna` alone, and the run on the ECO of `f5c4b34`, which repairs antennas, has not been made at this commit.
+- Release 1.3 has not been made. Run 22 is signed off (whole sign-off run at `e4fbedc`, record in `4c3f7d5`), but no release run (`SIGNOFF_FLAGS=--release`) has been made on it and `v1.3` is not tagged.
 - `make signoff` has not run as one command in a clean clone (design review,
   case F15). Run 22 took run 21's synthesis, floorplan and placement, and its
   tree step and its ECO were run again after those scripts changed (run

@@ -64,8 +64,13 @@ synthesis, floorplan and placement come from run 21, a clean clone of
 raised from 6 to 12 (commit `01ee00d`): with 6, one extra level detoured
 through the west edge and the latest `clk_dsp` sink came 0.45 ns late. The
 ECO (`make eco`) now also adds a delay cell ahead of a clock leaf that is
-still early after the swaps, or takes out the pad ahead of one that is late,
-and routes only the nets at that cell again.
+still early after the swaps, takes out the pad ahead of one that is late,
+moves a sink that stands more than 300 um from its leaf, routes only the
+changed nets again and repairs their antennas.
+
+**Run 22 is signed off** (`SIGNOFF PASS crx: 31 passed; not applicable:
+frozen, levels, record`, whole run in its clone at `e4fbedc`, record in
+`4c3f7d5`); release 1.3 is not yet made (see Open items).
 
 | Item | Run 19 (RTL of release 1.2) | Run 22 |
 | --- | --- | --- |
@@ -135,6 +140,14 @@ release 1.2, and where the excess lies.
   clock (run 22): own clock trees with the upper fan-out at 12, global
   routing with no overflow, detailed routing with no marker, antenna repair,
   fill, GDS, and the ECO on the routed block.
+- Whole sign-off on run 22: SIGNOFF PASS, with DRC, LVS, routing, antennas,
+  slack in both modes at every corner with the 0.15 ns of pin skew, IR drop,
+  power, electrical limits, clock tree and port skew, crossings, the
+  function checks on the RTL and both netlists, mutants, coverage,
+  `rebuilt` (the nine committed views equal the ones built) and `faults`.
+  The own checks passed on run 22 with the ECO of `255ee28` (one antenna
+  diode short of the final layout), and `make clock-report` and `make
+  clock-power` on the final layout.
 - Clock insertion on sign-off's extraction without derates within 3.25 to
   3.75 ns at ss (`make clock-report`, CLOCK PASS): `clk_dsp` 3.322 to 3.734
   ns and `clk_bus` 3.393 to 3.434 ns on run 22 (design review, case F11).

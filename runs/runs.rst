@@ -283,3 +283,6 @@ Stage names follow the flow (``3_place`` is detailed placement).
    * - E
      - bench, coverage with the ``sweep`` run; then gatesim and mutants on run 10's netlists
      - 11 of 11 runs pass on the RTL, the synthesized and the final netlist; 28 of 30 and 18 of 20 caught, the same four survivors; 99.51% of lines and 98.36% of branches
+   * - F
+     - lock, design, bench, mutants, coverage on the RTL frozen at ``6e51741`` with the testbench of ``e662c1d`` (CI at ``e2560de``, and the whole sign-off run on run 22)
+     - 12 of 12 runs (18 items) pass on the RTL, the synthesized and the final netlist; 26 of 30 and 18 of 20 caught, survivors 21, 22, 25, 26, 91 and 108; 99.53% of lines and 98.29% of branches
